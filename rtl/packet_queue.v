@@ -1,0 +1,75 @@
+// ----------------------------------------------------------------------------
+// packet_queue.v   Flop queue of link words for one priority
+// ----------------------------------------------------------------------------
+
+module packet_queue #(
+  parameter DEPTH = 48
+) (
+  input         clk,
+  input         rst_n,
+  input         wr_en,
+  input  [33:0] wr_word,
+  output        rd_valid,
+  output [33:0] rd_word,
+  input         rd_pop,
+  output        room
+);
+
+  localparam integer WIDTH        = 34;
+
+  // One largest packet: start word, 32 cluster words, end word
+  localparam integer PACKET_WORDS = 34;
+  localparam integer LAST_SLOT    = DEPTH - 1;
+  localparam integer ROOM_LIMIT   = DEPTH - PACKET_WORDS;
+
+  reg  [DEPTH*WIDTH-1:0] entries;
+  reg  [5:0]             wr_ptr;
+  reg  [5:0]             rd_ptr;
+  reg  [5:0]             count;
+  reg                    room_reg;
+
+  integer slot;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  wire [DEPTH-1:0] write_slot = {{(DEPTH-1){1'b0}}, wr_en} << wr_ptr;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entries <= {(DEPTH*WIDTH){1'b0}};
+    end else begin
+      for (slot = 0; slot < DEPTH; slot = slot + 1)
+        if (write_slot[slot])
+          entries[slot*WIDTH +: WIDTH] <= wr_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers and room
+  // --------------------------------------------------------------------------
+
+  wire [5:0] count_next = count + {5'd0, wr_en} - {5'd0, rd_pop};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr   <= 6'd0;
+      rd_ptr   <= 6'd0;
+      count    <= 6'd0;
+      room_reg <= 1'b1;
+    end else begin
+      if (wr_en)
+        wr_ptr <= wr_ptr == LAST_SLOT[5:0] ? 6'd0 : wr_ptr + 6'd1;
+      if (rd_pop)
+        rd_ptr <= rd_ptr == LAST_SLOT[5:0] ? 6'd0 : rd_ptr + 6'd1;
+      count    <= count_next;
+      room_reg <= count_next <= ROOM_LIMIT[5:0];
+    end
+  end
+
+  assign rd_valid = count != 6'd0;
+  assign rd_word  = entries[rd_ptr*WIDTH +: WIDTH];
+  assign room     = room_reg;
+
+endmodule

@@ -1,0 +1,126 @@
+// ----------------------------------------------------------------------------
+// tag_table.v   Trigger tag table with skip marks
+// ----------------------------------------------------------------------------
+
+module tag_table (
+  input         clk,
+  input         rst_n,
+  input         trigger_take,
+  input  [6:0]  trigger_tag,
+  input  [11:0] trigger_crossing,
+  input         trigger_unwritten,
+  input         any_free,
+  input  [6:0]  free_slot,
+  output        allocate,
+  output        skip_pulse,
+  input  [6:0]  lookup_tag,
+  output        lookup_valid,
+  output [6:0]  lookup_slot,
+  output [11:0] lookup_crossing,
+  output        lookup_unwritten,
+  output        lookup_skip_mark,
+  input         mark_clear,
+  input         release_valid,
+  input  [6:0]  release_tag
+);
+
+  wire [127:0]      valid_all;
+  wire [127:0]      mark_all;
+  wire [127:0]      unwritten_all;
+  wire [128*7-1:0]  slot_all;
+  wire [128*12-1:0] crossing_all;
+
+  // ==========================================================================
+  // Trigger decision
+  // ==========================================================================
+
+  wire trigger_seen = valid_all[trigger_tag];
+
+  assign allocate = trigger_take & ~trigger_seen & any_free;
+
+  reg skip_reg;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      skip_reg <= 1'b0;
+    else
+      skip_reg <= trigger_take & (trigger_seen | ~any_free);
+  end
+
+  assign skip_pulse = skip_reg;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  genvar i;
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : entry
+      reg        valid;
+      reg [6:0]  slot;
+      reg [11:0] crossing;
+      reg        unwritten;
+      reg        skip_mark;
+      reg        skip_pending;
+
+      wire trigger_here = trigger_take & (trigger_tag == i);
+      wire release_here = release_valid & (release_tag == i);
+      wire clear_here   = mark_clear & (lookup_tag == i) & ~valid;
+
+      // A trigger and a full read can meet on one entry in one cycle. The
+      // trigger counts as the earlier one and its skip goes straight to the
+      // mark.
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid        <= 1'b0;
+          slot         <= 7'd0;
+          crossing     <= 12'd0;
+          unwritten    <= 1'b0;
+          skip_mark    <= 1'b0;
+          skip_pending <= 1'b0;
+        end else if (trigger_here & valid & release_here) begin
+          valid        <= 1'b0;
+          skip_mark    <= 1'b1;
+          skip_pending <= 1'b0;
+        end else if (trigger_here & valid) begin
+          skip_pending <= 1'b1;
+        end else if (trigger_here & ~any_free) begin
+          // Reached only after an upset has lost a slot, because there are
+          // as many slots as tags.
+          skip_mark    <= 1'b1;
+        end else if (trigger_here) begin
+          valid        <= 1'b1;
+          slot         <= free_slot;
+          crossing     <= trigger_crossing;
+          unwritten    <= trigger_unwritten;
+          skip_mark    <= 1'b0;
+          skip_pending <= 1'b0;
+        end else if (release_here) begin
+          valid        <= 1'b0;
+          skip_mark    <= skip_pending;
+          skip_pending <= 1'b0;
+        end else if (clear_here) begin
+          skip_mark    <= 1'b0;
+        end
+      end
+
+      assign valid_all[i]             = valid;
+      assign mark_all[i]              = skip_mark;
+      assign unwritten_all[i]         = unwritten;
+      assign slot_all[7*i +: 7]       = slot;
+      assign crossing_all[12*i +: 12] = crossing;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Lookup
+  // ==========================================================================
+
+  assign lookup_valid     = valid_all[lookup_tag];
+  assign lookup_skip_mark = mark_all[lookup_tag];
+  assign lookup_unwritten = unwritten_all[lookup_tag];
+  assign lookup_slot      = slot_all[7*lookup_tag +: 7];
+  assign lookup_crossing  = crossing_all[12*lookup_tag +: 12];
+
+endmodule
