@@ -1,0 +1,247 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst   Review findings on the rdo_core plan
+.. ----------------------------------------------------------------------------
+
+======================
+rdo_core Design Review
+======================
+
+1 Findings
+==========
+
+The plan of rdo_core was reviewed twice against the requirements alone.
+Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were kept.
+Findings R1 to R16 come from the review before design work and S1 to S5 from
+the second review. The plan was corrected for each of them, except where the
+table says otherwise, and the rdo_core Specification states the corrected
+behaviour. Later work that changes the architecture is reviewed in the same
+way.
+
+A finding is high when it loses or corrupts data or misses a target of the
+specification, medium when it does so only under a rare case or costs a
+margin, and low when it fails a check without harm to the data. A finding
+stays open until the test or run named beside it passes. Tests named
+test=NAME are runs of the top-level testbench, selected by that plusarg.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 38 33 13 5
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - A plain buffer on fwd_clk leads the lanes by one flop clock-to-output.
+       At the slow corner the offset is 0.54 x 1.05 - 0.17 x 0.95 = +0.40 ns,
+       outside the +0.35 ns window.
+     - fwd_clk passes through a clock gate cell and then a buffer of the
+       lanes' output type, so both paths start with a clocked cell. The
+       offset is derived at both corners in the rdo_core Specification,
+       section 16.3.
+     - make skew-table at slow and fast, sign-off timing in func at slow and
+       fast
+     - open
+   * - R2
+     - high
+     - When port B reads the low word and then the high word, the cluster at
+       strip 62 needs strips 63 to 65 after the neighbouring slice already
+       holds strips 96 to 127, or after those strips were removed from its
+       search.
+     - Both words of a quarter are loaded into a 64-bit slice register before
+       the scan, and each slice keeps an unmasked copy of its first three
+       strips for its west neighbour.
+     - test=edges
+     - open
+   * - R3
+     - high
+     - A trigger registered in phase 2 and the next one in phase 0 both need
+       the single read of the next crossing, so the first is read outside its
+       own crossing.
+     - Triggers are taken only in phase 0, where trig_ready is high. The
+       pipeline reads in phase 1 and writes in phase 2.
+     - test=triggers
+     - open
+   * - R4
+     - high
+     - With 129 outstanding triggers no slot is free. A held trigger would
+       copy crossing t+d-L, and a reused valid tag would leak its slot until
+       reset.
+     - Triggers are not refused for space. A trigger without a free slot
+       is skipped, counted and answered by a header-only packet with the
+       skipped flag. A trigger on a valid tag follows S1. The slot count is
+       conserved.
+     - test=triggers, make model
+     - open
+   * - R5
+     - high
+     - A ring reset alone turns the request toggle from 1 to 0, which looks
+       like a new request and writes reset data. A core reset alone flips
+       the acknowledge toggle, which looks like a completed access.
+     - Both sides of the handshake have ready flags. Each side reloads its
+       view of the other toggle from the synchronized value once the other
+       side's ready flag rises.
+     - test=ring_reset, test=core_reset
+     - open
+   * - R6
+     - high
+     - Every flop is a scan flop, so the last flop of a reset synchronizer
+       carries chain data in shift. The first 0 shifted through it resets the
+       domain and clears its chains.
+     - In test mode the reset synchronizer passes the reset pin straight
+       through.
+     - make scan-sim
+     - open
+   * - R7
+     - medium
+     - A read registered one cycle after its trigger looks up the tag before
+       the last write of the copy and finds it invalid.
+     - The tag entry is written in the cycle after the trigger, and the copy
+       is marked pending. The header is built at once and the port B reads
+       wait until the copy has ended.
+     - test=latency
+     - open
+   * - R8
+     - medium
+     - trig_bcr every 3,564 crossings zeroes the shared write address, so
+       the L crossings after it read the wrong word (2.8% of triggers at
+       L = 100).
+     - The write address runs free. A separate crossing number is zeroed by
+       trig_bcr and stored with each event.
+     - test=bcr
+     - open
+   * - R9
+     - medium
+     - After a core reset the write address restarts, and a trigger within L
+       crossings reads words that were never written (unknown in the
+       four-state simulation, stale hits in silicon).
+     - A triplicated fill counter marks such a trigger, which copies an
+       empty event and sets the unwritten flag.
+     - test=core_reset, make reset-sim
+     - open
+   * - R10
+     - medium
+     - One upset in the latency register moves all later events, and one
+       upset in a reset synchronizer resets the core.
+     - The configuration registers, the free-running counters and the reset
+       synchronizers are triplicated, and each copy reloads from the vote
+       on each cycle.
+     - make bench-upset, make tmr-count
+     - open
+   * - R11
+     - medium
+     - A K28.7 start code followed by K28.5, or by bytes such as D20, forms a
+       comma five bits off the symbol boundary, and a hub that realigns on it
+       slips the lane.
+     - K28.5 is the only comma. The start, end and abort codes are K27.7,
+       K29.7 and K30.7.
+     - test=workload, test=dense
+     - open
+   * - R12
+     - medium
+     - An event with two clusters in each half gives eight clusters a cycle
+       against one two-cluster word a cycle into the queue, and a stall
+       signal would run 3 mm back into the find-first loop.
+     - Each slice writes into a 16-entry cluster FIFO, which holds the most
+       that one quarter can give. The builder empties the four FIFOs, in
+       strip order, before it takes the next packet. No slice stalls, and no
+       stall signal exists.
+     - test=dense
+     - open
+   * - R13
+     - low
+     - Scan shift at 40 ns cannot hold the functional ring budget of 45 ns.
+     - In shift mode each port is budgeted at 10 ns in and out against the
+       clock of its domain.
+     - sign-off timing in shift at slow and fast
+     - open
+   * - R14
+     - low
+     - A tree that meets the 0.6 ns skew limit can still place the south port
+       registers 0.55 ns from the hit registers and fail the sign-off rule of
+       500 ps from the mean arrival.
+     - The hit band and the south band port registers are balanced against
+       each other.
+     - make clock-report, sign-off timing in func at slow and fast
+     - open
+   * - R15
+     - medium
+     - The SRAM inputs need 0.85 to 1.0 ns of hold after the macro clock at
+       the slow corner, so about 650 address, data and enable pins each need
+       delay cells that the area estimate left out.
+     - Hold delay cells are budgeted beside the macro pins, and the SRAM clock
+       pins are not clocked later than the flops that launch their inputs.
+     - sign-off timing in func and shift at slow and fast
+     - open
+   * - R16
+     - medium
+     - About 5,800 scan flops alone take 366,000 um2. An estimate of 570,000
+       um2 of cells leaves 8 um2 for each remaining cell, and a 3,870 by
+       775 um outline would start at 54 to 56%.
+     - The outline is sized from about 650,000 um2 of cells, with room for
+       QUEUE_DEPTH 48, and is recomputed from the first synthesis.
+     - floorplan check at the first placement
+     - open
+   * - S1
+     - high
+     - A full read of a stored event waits in its queue when the service strip
+       reuses the tag for a new trigger. The trigger found the tag valid, so
+       the event was marked skipped, and the waiting read then sent only a
+       skip packet and freed the slot. The stored event was lost, and a later
+       read meant for the new trigger was answered as an unknown tag.
+     - Fixed. A trigger on a valid tag sets skip_pending and leaves the
+       stored event readable. The read after the full read that frees the
+       old slot reports the skip.
+     - test=triggers, make model
+     - open
+   * - S2
+     - high
+     - A link reset stops fwd_clk in the middle of a symbol, so the hub can
+       not decode the abort code, which is not a comma. The rest of the cut
+       packet then followed from the queue without a start code, and the hub
+       could join it to the header it already held.
+     - Fixed. After a link reset the link sends four idle words and then the
+       abort word. The core side discards the rest of a packet that was partly
+       moved into link_fifo.
+     - test=link_reset
+     - open
+   * - S3
+     - high
+     - A core reset shorter than a ring_clk period lowered the core ready flag
+       for about 45 ns, which ring_clk can miss. The ring side then waited
+       for an acknowledge that never came, or took the reset for the
+       acknowledge of a lost write.
+     - Fixed. core_ready is held low for 64 core cycles after a core reset,
+       more than five ring_clk periods.
+     - test=core_reset
+     - open
+   * - S4
+     - medium
+     - A full read of a dense event stalled the builder when the low queue
+       was full, for over 4 us at 125 ns a word, and a regional read waited
+       behind it although the high queue was empty.
+     - Partly fixed. A full read starts only when the low queue has room for
+       a largest packet of 34 words, so QUEUE_DEPTH is at least 34, and a
+       waiting regional read goes first. One rd_ready still serves both kinds
+       of read, and a regional read is not accepted while the full-read
+       request queue is full. A second ready output would change the port
+       list, which must first be agreed with the service strip, so this part
+       stays open.
+     - test=dense, test=workload
+     - open
+   * - S5
+     - medium
+     - When a regional read left out the neighbouring quarter, the edge copy
+       of that quarter held strips of an earlier event, so the pattern of a
+       cluster at a quarter edge was undefined and could differ from the full
+       read.
+     - Fixed. Each read loads all four slices from the whole event, and only
+       the selected quarters are scanned.
+     - test=edges
+     - open

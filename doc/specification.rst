@@ -1,0 +1,990 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst   rdo_core block specification
+.. ----------------------------------------------------------------------------
+
+======================
+rdo_core Specification
+======================
+
+1 Design
+========
+
+rdo_core is the digital core of a 256-strip binary readout chip on IHP SG13G2.
+Ten such chips sit behind one hub chip on each tracker module. The block
+samples the discriminators of the analog front end once per 40 MHz bunch
+crossing, keeps 512 crossings of all strips in a latency pipeline and copies
+each triggered crossing into a buffer of 128 events. On request it finds the
+clusters of a stored event and sends them to the hub in tagged packets, over
+four 8b/10b lanes with a forwarded clock. Configuration arrives on a serial
+ring that is daisy-chained through the ten chips of the module.
+
+The analog front end lies along the north edge of the block and the service
+strip (clock input, command decoder, pads) along the south edge. Both belong to
+other owners. The block is a long strip between them, with its width set by
+the front end. The link leaves at the east end.
+
+The block is hardened as one flat level of about 31,000 cells and eight SRAM
+macros. A flat database lets the forwarded clock be timed directly against the
+lanes. The RTL is Verilog with one module per file, and each SRAM, clock gate,
+synchronizer and reset synchronizer is instantiated through a wrapper module.
+
+The design follows the FE-I4B Integrated Circuit Guide in three places: the
+triplicated counter whose majority vote reloads each copy on each clock
+(section 4.5), the triplicated configuration memory (section 4.9), and the
+8b/10b code with its K-codes and commas (sections 9.1 and 9.2).
+
+2 Clocks, Modes and Resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has three clock inputs and one generated clock. Their functional
+targets are listed in the table below.
+
+========  ===================  ========  =======  =======  ==========  ========
+Clock     Source               Period    Setup    Hold     Insertion   Skew
+                                         uncert.  uncert.  delay
+========  ===================  ========  =======  =======  ==========  ========
+core_clk  south pin            8.333 ns  0.25 ns  0.05 ns  2.7 ns max  0.6 ns
+                                                                       max
+link_clk  east pin, hub pad    12.5 ns   0.4 ns   0.05 ns  3.5 ns max  0.5 ns
+                                                                       max
+fwd_clk   link_clk, generated  12.5 ns   0        0.05 ns
+          on the fwd_clk pin
+ring_clk  south pin            100 ns    3 ns     0.05 ns
+========  ===================  ========  =======  =======  ==========  ========
+
+core_clk runs at three times the crossing rate. core_clk, link_clk and
+ring_clk are asynchronous to each other. fwd_clk has no setup uncertainty of
+its own, because it and the lanes leave from the same link_clk edge and share
+its jitter. Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
+and hold at the slow and fast corners.
+
+2.2 Modes
+---------
+
+Two modes are signed off. They differ as shown below.
+
+=====  =========  =======  =================================================
+Mode   test_mode  scan_en  Clocks and port budgets
+=====  =========  =======  =================================================
+func   0          0        as in section 2.1, port budgets as in the
+                           rdo_core Interface, section 2
+shift  1          1        core_clk, link_clk and ring_clk at 40 ns (25
+                           MHz) from the tester, same uncertainties, each
+                           port 10 ns in and out against the clock of its
+                           domain
+=====  =========  =======  =================================================
+
+Each clock domain has separate scan chains. No shift path crosses domains, and
+no lockup latch is needed.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset pin. The reset is asserted
+asynchronously and released through a two-flop reset synchronizer in its
+domain. The synchronizer is triplicated behind a two-of-three vote, so that one
+upset cannot reset a domain. After the release, a ready flag of the domain
+rises a fixed number of cycles later, and no port of the domain accepts a
+transfer before it. The resets and their flags are listed below.
+
+==========  ======  ========  ==========  ==============================
+Reset pin   Edge    Domain    Ready flag  Cycles from release to flag
+==========  ======  ========  ==========  ==============================
+core_rst_n  south   core_clk  core_ready  2 (synchronizer) + 64
+link_rst_n  east    link_clk  link_ready  2 (synchronizer) + 4
+ring_rst_n  south   ring_clk  ring_ready  2 (synchronizer) + 2
+==========  ======  ========  ==========  ==============================
+
+core_ready stays low for 64 core cycles after the release, which is more than
+five ring_clk periods, so that the ring side always sees it fall (section 12).
+When test_mode is 1, each synchronizer passes its reset pin straight through.
+Shifting a 0 through the synchronizer flops then cannot reset the domain.
+
+3 Units and Data Flow
+=====================
+
+The units are listed below in data-flow order.
+
+==================  ======  ===================================================
+Unit                Clock   Function
+==================  ======  ===================================================
+crossing_timer      core    crossing phase, crossing number, trigger port
+                            registers and trig_ready
+hit_stage           core    samples hit_in once per crossing, applies the strip
+                            mask and edge detection, forms the crossing word
+latency_pipeline    core    four RM_IHPSG13_1P_512x64 macros, 512 crossings of
+                            all strips, one read and one write per crossing
+event_buffer        core    four RM_IHPSG13_2P_256x32 macros, 128 events, with
+                            the tag table and the slot free list
+read_scheduler      core    regional and full request queues, priority, tag
+                            lookup, slot release after a full read
+cluster_slice (x4)  core    slice q scans quarter q, two clusters a cycle, into
+                            its own 16-entry cluster FIFO
+packet_builder      core    start, cluster and end words, drained from the
+                            slices in strip order
+packet_queue (x2)   core    high (regional) and low (full) priority queues of
+                            QUEUE_DEPTH link words
+link_arbiter        core    moves whole packets from the queues into link_fifo
+link_fifo           core,   eight-entry asynchronous FIFO of link words with
+                    link    Gray pointers
+link_tx             link    four 8b/10b encoders and serializers, lane output
+                            flops, fwd_clk gate
+config_ring         ring    frame receiver and forwarder on ring_in and
+                            ring_out, request side of the handshake
+config_regs         core    configuration and status registers, answer side of
+                            the handshake
+==================  ======  ===================================================
+
+Macro q of each SRAM row holds strips 64q to 64q+63. Data flows south from
+the hit pins into the macros and then east from the cluster slices to the link.
+
+4 Crossing Timebase and Hit Pipeline
+====================================
+
+4.1 Crossing phases
+-------------------
+
+A bunch crossing is three core cycles, phase 0, 1 and 2, counted by a
+triplicated phase counter that runs from the core reset. The core domain
+leaves reset at the second core_clk edge after core_rst_n rises, and the cycle
+after that edge is a phase 2 cycle. The next three cycles are crossing 1, and
+the crossings are numbered on from there, which is also the crossing number
+until the first trig_bcr.
+
+The work of each phase is listed below for a trigger taken in crossing t. Each
+step takes effect at the clock edge that ends its cycle.
+
+========  ===========================  ==========================  ===============
+Cycle     Trigger and tag table        Latency pipeline            Event buffer
+                                                                   port A
+========  ===========================  ==========================  ===============
+t, 0      trig_ready high, trigger     read address formed         low words of
+          taken                                                    the previous
+                                                                   copy
+t, 1      tag entry written, slot      word of crossing t-L read   high words of
+          taken, copy started                                      the previous
+                                                                   copy
+t, 2                                   word of crossing t-1
+                                       written, read data
+                                       registered at the pins
+t+1, 0    next trigger taken                                       low words
+                                                                   written
+t+1, 1    copy finished                                            high words
+                                                                   written
+========  ===========================  ==========================  ===============
+
+Because a trigger is taken only in phase 0, it is read within its own
+crossing, and the read data stays in its pin register over both event buffer
+writes. Only one copy is in flight at a time, because a copy ends in phase 1
+and the next starts in phase 2. The first cycle with trig_ready high after a
+core reset is the phase 0 cycle of crossing 23.
+
+4.2 Hit sampling
+----------------
+
+hit_in is registered at the end of the phase-P cycle of each crossing, where
+P is the sample phase of the HIT_CTRL register (a value of 3 acts as 0). That
+sample is the hits of the crossing. The crossing word of crossing c is formed
+at the end of phase 0 of crossing c+1, whatever P is, and written to the
+pipeline at the end of phase 2 of crossing c+1.
+
+The crossing word is the sample with the strips of the strip mask cleared. In
+edge mode (HIT_CTRL level mode 0) a strip is also cleared when it was set in
+the unmasked sample of the previous crossing, which is zero after a core reset.
+In level mode all sampled hits are kept.
+
+4.3 Latency rule
+----------------
+
+A trigger taken in crossing t returns the crossing word of crossing t-L, where
+L is the LATENCY register. L is valid from 2 to 511, values 0 and 1 act as 2,
+and the reset value is 100.
+
+The write address A is a free-running triplicated 9-bit counter that advances
+once per crossing and is touched only by the core reset. The word of crossing
+c is written at phase 2 of crossing c+1 to address A(c+1). The trigger of
+crossing t reads address A(t) - L + 1 (mod 512) at phase 1, which holds the
+word of crossing t-L. The smallest latency follows from the order of the
+phases. With L = 1 the read would reach address A(t), which is written only at
+phase 2 of the same crossing, and 2 is the smallest latency that reads a
+written word. With L = 511 the word read is overwritten two crossings later,
+and the 9-bit register covers the whole pipeline.
+
+The crossing number that goes into the packet headers is a separate 12-bit
+triplicated counter. It advances once per crossing, wraps at 4096 and is zeroed
+by trig_bcr. Each event keeps its crossing number in its tag table entry. An
+orbit of 3,564 crossings, which is not a multiple of 512, therefore leaves the
+pipeline addresses undisturbed.
+
+4.4 Unwritten crossings
+-----------------------
+
+After a core reset a triplicated fill counter counts the crossing words
+written, up to 512. A trigger in crossing t is marked unwritten when fewer than
+L words have been written, which is the case for t <= L with the crossings
+numbered as in section 4.1. Such a trigger would return a crossing from before
+the reset. The event buffer receives an empty event instead, and the event
+carries the unwritten flag. No stale or unknown word is sent. The first
+word written after the reset is empty and counts as unwritten data. Triggers
+can be taken from crossing 23 on, and a latency of 22 or less gives no
+unwritten event.
+
+4.5 SRAM timing
+---------------
+
+SRAM read data is registered in a flop placed at the macro pins, with no logic
+before it. At the slow corner the 512x64 macro gives data 6.4 to 6.6 ns after
+its clock and the 256x32 macro 5.3 to 5.4 ns. This register is the only way
+to close 8.333 ns with 5% OCV and 0.25 ns of uncertainty. The macro inputs need
+0.85 to 1.0 ns of hold after the macro clock at the slow corner (their setup is
+negative). Hold delay cells are therefore budgeted beside the macro pins, and
+the tree must not clock a macro later than the flops that launch its inputs.
+
+5 Event Buffer, Slots and Tags
+==============================
+
+5.1 Storage
+-----------
+
+Event buffer macro q holds strips 64q to 64q+63 of each slot as two 32-bit
+words, at address {s, 0} (strips 64q to 64q+31) and {s, 1} (strips 64q+32 to
+64q+63) for slot s. Port A writes the copies of triggered crossings and port B
+serves the reads. The free list is a 128-bit map that gives the lowest free
+slot first.
+
+The tag table has one entry for each of the 128 tags. Its fields are listed
+below. A copy-pending bit goes with them. Because only one copy is in flight,
+it is kept once, with the tag of that copy, rather than in each entry.
+
+============  =====  =========================================================
+Field         Bits   Meaning
+============  =====  =========================================================
+valid         1      the entry holds a stored event
+slot          7      event buffer slot of the event
+crossing      12     crossing number of the event
+unwritten     1      the event was copied from an unwritten crossing
+skip_mark     1      the next read of the tag reports a skipped trigger
+skip_pending  1      a trigger hit the valid entry and was skipped
+============  =====  =========================================================
+
+5.2 Triggers
+------------
+
+A trigger with tag t is tested in the order below.
+
+1. When entry t is valid, skip_pending is set and the skipped-trigger counter
+   advances. Nothing is copied, and the stored event stays readable. When a
+   full read frees the slot of the entry in the same cycle, the skip goes
+   straight to skip_mark.
+2. When no slot is free, entry t gets skip_mark set and stays invalid, and
+   the skipped-trigger counter advances. Because there are as many slots as
+   tags, no slot is free only when every tag is valid, which rule 1 catches
+   first. This rule therefore serves only a slot lost through an upset.
+3. Otherwise the lowest free slot is taken. Entry t is written in the cycle
+   after the trigger is taken, with valid, the slot, the crossing number and
+   the unwritten flag set and with skip_mark and skip_pending cleared, and
+   the copy of tag t is marked pending. The crossing word is copied into the
+   slot, low words first, and the copy ends in phase 1 of the next crossing.
+
+A trigger is not refused for lack of space, because a held trigger would be
+copied from the wrong crossing.
+
+5.3 Reads
+---------
+
+Reads are served one at a time. A read of tag t has one of three outcomes.
+
+1. When entry t is valid, the header is built at once and the port B reads
+   wait until no copy of tag t is pending. Words {slot, 0} and {slot, 1} of
+   all four macros are read in consecutive cycles, and the whole event goes to
+   the cluster slices. A full read then frees the slot when its last word is in
+   the pin register, and the entry becomes invalid with skip_mark taken from
+   skip_pending and skip_pending cleared. A regional read leaves the entry as
+   it is. The end word carries the stored unwritten flag.
+2. When entry t is invalid with skip_mark set, the packet has a start word and
+   an end word with the skipped flag. A full read clears skip_mark and a
+   regional read keeps it.
+3. Otherwise the tag is unknown. The packet has a start word with crossing
+   number 0 and an end word with the unknown-tag flag, and the unknown-read
+   counter advances.
+
+A read does not wait for a trigger. A trigger taken in the cycle in which a
+read is accepted, or earlier, is seen by that read. Because a slot returns to
+the free list only after its last read word is registered, a copy cannot write
+a slot that is being read, and ports A and B do not address one word in the
+same cycle. At quiet times the free slots and the valid entries add up to
+128.
+
+5.4 Timing of tag lookups
+-------------------------
+
+A read looks its tag up two or more cycles after it is accepted, and the
+lookup tests the pending copy itself. When no copy of the tag is pending,
+port B addresses the low words in the next cycle and the high words in the
+cycle after. A full read releases its slot at the clock edge that loads its
+high words into the pin registers, two cycles after port B addresses them.
+Answers follow the order of the lookups, in which a waiting regional read
+goes before a waiting full read, and not the order in which the reads were
+accepted.
+
+Triggers and reads that meet on one entry in one cycle are resolved as
+follows.
+
+* A lookup sees the table as it was before a trigger decided in the same
+  cycle. That trigger was taken after the read was accepted, and the read is
+  not required to see it.
+* A trigger decided in the cycle in which a full read releases the slot of the
+  same tag sees the entry valid and is skipped, and the release sets skip_mark
+  at once.
+* A full read that finds skip_mark clears it in its lookup cycle. A trigger
+  of the same tag skipped for lack of a slot in that cycle sets skip_mark
+  again, and its mark wins.
+* A trigger decided in a release cycle does not see the slot being freed.
+  With no other slot free it is skipped for lack of space.
+* A trigger on a tag whose full read has been looked up but whose slot is not
+  yet released finds the entry valid and is skipped, and the next read of the
+  tag answers skipped. A tag can therefore be triggered again as a new event
+  only after the packet of its full read has been built.
+
+The rules for lack of space matter in the block only after an upset has lost
+a slot (section 5.2).
+
+A packet that carries an event does not have the skipped flag set. A skip
+pending on its tag is reported by the read that follows the full read which
+frees the slot.
+
+5.5 Model checking
+------------------
+
+The slot and tag protocol is model-checked in Murphi, with two models at the
+smallest size at which requests collide (two slots and three tags). Both check
+the answers of all reads against a reference tag table. Each stored event
+carries an identity that its copy writes into both words of its slot, and a
+read must find that identity in both words. The two models are listed below,
+with their runs on four threads (make model).
+
+==============  =============================================  ======  ========
+Model           Granularity                                    States  Time
+==============  =============================================  ======  ========
+slot_messages   every copy step, copy end, port B grant, word  17,838  under 1 s
+                read and slot release is a message that can
+                be delayed against all others
+slot_pipeline   one rule is one core cycle, with the phases,   87,898  5 s
+                the trigger and read port registers, the copy
+                register, tag table, free list, one queue
+                entry per kind, scheduler and port B stages
+==============  =============================================  ======  ========
+
+Both models check that a slot is free or owned by exactly one valid entry,
+that the free slots and valid entries add up to the slot count in all states,
+that a copy is in flight only for an entry with a pending copy, that no copy
+writes a slot that port B is reading, that answers and data match the
+reference, and that each accepted read and each copy completes. The message
+model also fails on any message that its receiver does not expect. The
+pipeline model also checks that ports A and B never address one word in a
+cycle and that a read accepted in the cycle of a trigger on its tag sees that
+trigger.
+
+The models settled the rules of section 5.4 and the lookup timing. Each rule
+was found as a counterexample to a simpler design, and each counterexample is
+a directed case of test=triggers where the block can reach it, as listed
+below. Tags A, B and C are any three distinct tags.
+
+=====  ==========================================  ============================
+Case   Sequence                                    Expected answers
+=====  ==========================================  ============================
+C1     trigger A stored, full read of A, then      full read: the event.
+       trigger A and a regional read of A in the   Regional read: skipped.
+       cycle in which the full read releases the   SKIPPED is 1.
+       slot
+C2     buffer full, trigger C skipped, full read   both reads: skipped.
+       of C, then trigger C skipped again in the   SKIPPED is 2.
+       lookup cycle of the full read, with a       Not reachable in the block
+       regional read of C                          without forcing state
+                                                   (section 5.2).
+C3,    trigger A and a read of A in the same       the event of that trigger,
+C4     cycle, or one to three cycles later, with   both words of each quarter
+       the scheduler idle, for both kinds of read
+C5     trigger A stored, then trigger A again      regional read and first
+       with a regional read of A in the same       full read: the event.
+       cycle, then two full reads of A and one     Second full read: skipped.
+       more read                                   Last read: unknown tag.
+                                                   SKIPPED is 1.
+=====  ==========================================  ============================
+
+Without the merge at the release, C1 lost its skip, and without the winning
+mark C2 lost the second skip. A lookup straight from the request register, or
+port B reads that do not wait for the copy, gave an unknown tag or stale words
+in C3 and C4. The plain skip rule, in which a trigger on a valid tag marks the
+entry skipped, lost the stored event in C5, and a third trigger of the tag
+leaked its slot. Because the RTL scheduler may look up later than the model's
+earliest cycle, C1 sweeps the second trigger over the phase 0 cycles from the
+acceptance of the full read to six crossings later, and the answer must then
+be skipped or the new event, and not an unknown tag. Clearing the
+pending copy with the low words instead of the high words also passes, which
+shows one cycle of margin in the high-word clear.
+
+The models leave out crossing numbers, trig_bcr, the unwritten flag and the
+fill counter, the header and end-word contents and the error counters (only
+the kind of answer is checked), the latency pipeline, SRAM timing beyond one
+address cycle and one read-data cycle, the cluster slices, the packet builder
+and queues (the builder may take any number of cycles), the room flags,
+rd_quarter, request queues deeper than one entry per kind, and the resets of
+all domains. A run at three slots and four tags also passed, with 2.3
+million states of the pipeline model in about four minutes, and is kept out of
+make model to keep that run short.
+
+6 Read Scheduling
+=================
+
+A read is accepted when rd_valid and rd_ready are both high in a cycle. The
+read scheduler keeps two request queues of four entries, one for regional and
+one for full reads. rd_ready is high when both queues can take one more request
+after those in flight, outside reset and once core_ready is high. A full read
+ignores rd_quarter and scans all four quarters. A regional read with rd_quarter
+equal to 0 reads the event as usual and sends a start word and an end word
+with no clusters.
+
+One packet is built at a time. A waiting regional read is started first when
+the high queue has room, and otherwise a waiting full read is started when the
+low queue has room. Room means at least 34 free entries, the size of the
+largest packet (section 8.4). The packet builder therefore does not stall
+inside a packet, and a regional read waits at most for the packet in
+progress.
+
+One rd_ready serves both kinds of read. It cannot depend on rd_regional,
+because the 4.2 ns input budget and the 4.2 ns output budget together exceed
+the core_clk period. When the full-read request queue is full, a regional read
+is therefore not accepted either.
+
+7 Cluster Finding
+=================
+
+7.1 Clusters
+------------
+
+A cluster is 11 bits: an 8-bit first strip s and a 3-bit pattern. Pattern bit
+0 is the hit of strip s+1, bit 1 of s+2 and bit 2 of s+3, and strips beyond
+255 read as 0. Patterns are taken from the event as stored.
+
+7.2 Slice scan
+--------------
+
+Each of the four slices loads the 64 strips of its quarter from the whole
+stored event. A slice whose quarter is selected scans its low half, then its
+high half, 32 strips a cycle. In each cycle it finds the first remaining hit
+s, emits the cluster of s, removes strips s to s+3 from its search and finds
+the next, which gives at most two clusters a cycle. A half with more than two
+clusters takes further cycles. The removal of strips can reach into the high
+half while the low half is scanned, and clusters are exact inside a
+quarter. The find-first-and-mask loop for two clusters is one cycle and is the
+deepest logic of the block.
+
+Each slice writes its clusters into a 16-entry FIFO, which holds the most one
+quarter can give (64 strips, four strips per cluster). The packet builder
+empties the four FIFOs before it takes the next packet. A FIFO cannot fill, a
+slice does not stall, and no stall signal travels from the east end into the
+find-first loop. The builder drains the FIFOs in the order 0, 1, 2, 3, one
+cluster a cycle, which keeps the clusters of a packet in strip order.
+
+A slice scans a half in one cycle for up to two clusters and in one more cycle
+for each further two. For a clusters in its low half and b in its high half,
+slice q therefore needs max(1, ceil(a/2)) + max(1, ceil(b/2)) cycles.
+
+7.3 Quarter edges
+-----------------
+
+A cluster that starts in the last three strips of quarter q (q = 0, 1, 2)
+takes its pattern bits beyond the quarter from a copy of the first three
+strips of quarter q+1, as stored. Those strips stay in the search of slice
+q+1. At the three quarter edges (strips 63 and 64, 127 and 128, 191 and 192) a
+strip can therefore appear both in the pattern of a cluster and as a cluster
+of its own. For example, hits on strips 127 and 128 give the clusters (127,
+001) and (128, 000).
+
+A read loads all four slices from the whole event and scans only the selected
+quarters. A cluster therefore has the same pattern in a regional read as in a
+full read, whichever neighbouring quarter the regional read selects.
+
+8 Packets
+=========
+
+8.1 Words
+---------
+
+A queue word and a link_fifo word is 34 bits, {type[1:0], data[31:0]}. A
+link word is sent in one symbol period, with byte k of the data on lane k
+(data[8k+7:8k]). The word types are listed below.
+
+======  ============  ==================  =======================================
+Type    Word          Lane 0              Lanes 1 to 3
+======  ============  ==================  =======================================
+00      cluster word  data[7:0], D code   data[31:8], D codes
+01      start word    K27.7               header bytes data[31:8], D codes
+10      end word      K29.7               trailer bytes data[31:8], D codes
+======  ============  ==================  =======================================
+
+Type 11 is not used. The idle word and the abort word are formed by link_tx
+alone and never pass through a queue.
+
+8.2 Fields
+----------
+
+The start word carries the header. Its fields are shown below.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+31:20    crossing    crossing number of the event, 0 in a header-only packet
+19:13    tag         tag of the read
+12:9     quarters    quarter mask, 1111 for a full read
+8        regional    1 for a regional read, 0 for a full read
+7:0      (K27.7)     zero in the queue, sent as K27.7 on lane 0
+=======  ==========  ==========================================================
+
+A cluster word carries one or two clusters. Its fields are shown below.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+31:23    0
+22       second      the second cluster is present
+21:11    cluster 2   second cluster {strip[7:0], pattern[2:0]}, 0 when absent
+10:0     cluster 1   first cluster {strip[7:0], pattern[2:0]}
+=======  ==========  ==========================================================
+
+The end word carries the flags and the cluster count. Its fields are shown
+below.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+31:23    0
+22:16    count       number of clusters in the packet, 0 to 64
+15:11    0
+10       unknown     the tag was never triggered, or a full read freed it
+9        unwritten   the event was copied from an unwritten crossing
+8        skipped     a trigger of this tag was skipped
+7:0      (K29.7)     zero in the queue, sent as K29.7 on lane 0
+=======  ==========  ==========================================================
+
+8.3 Control symbols
+-------------------
+
+The four control symbols are listed below. The idle symbol K28.5 is the only
+comma on the lanes. The start, end and abort codes are not commas, and no comma
+can appear off a symbol boundary inside a packet. The commas of the FE-I4B
+Integrated Circuit Guide (section 9.1) are K28.1, K28.5 and K28.7, and K28.1
+and K28.7 are not used.
+
+======  ======  =========  ====================================================
+Symbol  Code    Lanes      Use
+======  ======  =========  ====================================================
+idle    K28.5   all four   a symbol period with no packet word to send
+start   K27.7   lane 0     first word of a packet, with the header on lanes 1
+                           to 3
+end     K29.7   lane 0     last word of a packet, with the trailer on lanes 1
+                           to 3
+abort   K30.7   all four   ends a packet cut by a reset, and follows the idle
+                           words sent after a link reset
+======  ======  =========  ====================================================
+
+8.4 Packet size and queue depth
+-------------------------------
+
+A packet is a start word, one cluster word for each two clusters, and an end
+word. A packet of n clusters has 2 + ceil(n/2) words, and a header-only packet
+has two. A cluster takes four strips out of the search of its slice, which
+limits an event to 16 clusters in each quarter and 64 in all. The largest
+packet is therefore 2 + 32 = 34 words.
+
+QUEUE_DEPTH sets both packet queues. It is 48, and 34 to 48 is allowed. The
+lower bound holds one largest packet, because a packet is started only with
+34 free entries in its queue. Above that bound, the queue keeps QUEUE_DEPTH -
+34 words for the link while the next full read is looked up, read and scanned.
+At 48 these are 14 words, or 1.75 us of link time, against a few tens of core
+cycles to bring the first word of the next packet. The link therefore stays
+busy between packets.
+
+9 Link
+======
+
+9.1 Symbols and lanes
+---------------------
+
+link_tx keeps a triplicated symbol phase counter from 0 to 9. In phase 8 it
+takes one word from link_fifo, or forms an idle word when the FIFO is empty,
+also inside a packet. In phase 9 it encodes each lane byte in 8b/10b with the
+running disparity of that lane, which starts at RD- after a link reset, and
+loads the serializers. Bit a of the symbol is on the lanes in phase 0, and the
+ten bits follow least significant first, one per link_clk cycle, from flops on
+the rising edge of link_clk. The hub samples the lanes on the falling edge of
+fwd_clk.
+
+link_tx keeps track of whether a packet is open on the lanes. It sends a
+start word only when no packet is open, and a cluster or end word only when
+one is open. A word that does not fit is taken from the FIFO and an idle word
+is sent instead, which covers the entries that a core reset clears while the
+link is reading them. When the core ready flag falls while a packet is open,
+the next word is the abort word, and at most one all-zero cluster word can
+come before it.
+
+link_arbiter moves words from the queues into link_fifo, one a core cycle while
+the FIFO is not full. Between packets it takes the high queue first, and once
+a start word is moved it stays on that queue through the end word. The link
+starts a packet as soon as its start word is in link_fifo. The packet builder
+writes a cluster word about every two core cycles once the slices run, about
+seven times faster than the link sends words (one every 15 core cycles), and
+the largest packet is complete in its queue 73 core cycles after the event is
+loaded. The builder can fall behind only between the start word and the first
+cluster word, while the event is read and scanned. When a read follows its
+trigger closely and waits for the copy, that gap can reach one symbol period,
+and an idle word then follows the start word inside the packet.
+
+9.2 Throughput
+--------------
+
+One symbol period is ten link_clk cycles, or 125 ns. Each lane therefore
+carries 80 Mb/s of line rate, and the four lanes together carry one 32-bit
+word, or 256 Mb/s of packet data. The largest packet takes 34 x 125 ns =
+4.25 us, and a packet of one or two clusters takes 375 ns. Throughput is set by
+the link. In the sustained workload of the testbench, packet symbols must fill
+at least 95% of the symbol periods of its measuring window (FIGURE
+link_busy_pct).
+
+10 Regional Read Latency
+========================
+
+A regional read must complete its first link symbol within 9 core cycles plus
+28 link cycles when the link is idle. The count starts with the cycle in which
+rd_valid is taken and ends with the last bit of the start-word symbol on the
+lanes. The steps are listed below.
+
+=====================================================  =====  ==========
+Step                                                   Clock  Cycles
+=====================================================  =====  ==========
+read taken at the port                                 core   1
+request registered, regional read selected             core   1
+tag looked up, header registered                       core   1
+start word formed                                      core   1
+start word written to the high queue                   core   1
+word moved by link_arbiter                             core   1
+word and write pointer written in link_fifo            core   1
+write pointer through the synchronizer, to the first   link   2 to 4
+cycle in which link_tx sees the word
+wait for the take phase of the symbol                  link   0 to 9
+word taken and encoded                                 link   1
+symbol loaded into the serializers                     link   1
+ten bits on the lanes                                  link   10
+total                                                  core   7
+                                                       link   14 to 25
+=====================================================  =====  ==========
+
+The synchronizer step spans the phase of link_clk against core_clk (up to one
+cycle), two flops and one more stage that keeps the pointer behind core_up,
+and one further cycle when the first flop resolves late. The margin is 2 core
+cycles and 3 link cycles. A copy still in flight for the same tag delays only
+the port B reads, not the start word. The testbench measures the count
+(test=latency).
+
+11 Configuration Ring
+=====================
+
+11.1 Frame
+----------
+
+The ring is a daisy chain through the ten chips of a module on ring_clk.
+ring_in idles at 0 and carries frames most significant bit first, one bit per
+ring_clk cycle. The fields of a frame are listed below in the order sent.
+
+===========  ====  ===========================================================
+Field        Bits  Meaning
+===========  ====  ===========================================================
+start        1     always 1
+chip id      4     chip that executes the frame, compared with chip_id[3:0]
+write        1     1 for a write, 0 for a read
+address      8     register address
+write data   16    data of a write
+read data    16    replaced with the register value by the addressed chip
+status       1     set by the addressed chip when the access was executed
+===========  ====  ===========================================================
+
+A frame is 47 bits long, and frames are separated by at least one idle bit. An
+access therefore takes at least 48 ring cycles, or 4.8 us. ring_out is ring_in
+delayed by one ring_clk cycle through one flop. The chip whose chip_id matches
+replaces the read data field (for a read) and the status bit with its own
+values as the frame passes. A frame leaves the tenth chip of a module ten ring
+cycles after it enters the first.
+
+11.2 Answer time
+----------------
+
+A read is requested after the last bit of the address field, and a write after
+the last bit of the write data field. In both cases 16 ring cycles (the write
+data or the read data field) pass before the chip must send the first bit that
+depends on the answer, which gives the core 1.6 us to answer. The request
+toggle reaches the core through a two-flop synchronizer and one more stage, and
+the access then waits three core cycles so that a ring reset just before it can
+still cancel it. The core executes the access 50 to 67 ns after the request,
+and the acknowledge returns through three ring_clk stages. The answer is taken
+four ring cycles after the request, or five when a synchronizer resolves late,
+which leaves a margin of at least 11 ring cycles.
+
+The status bit is 1 when the request was sent, the answer came back, and the
+core ready flag did not fall between the request and the status bit. It is 0
+when the access was not executed, because core_rst_n or ring_rst_n was
+asserted or the core was not ready, and also when a core reset followed the
+access before the status bit. Read data is meaningful only with status 1.
+
+12 Reset of One Domain
+======================
+
+Each reset can be asserted alone. What it does is listed below. No port
+accepts a transfer while the logic behind it is in reset.
+
+==========  ===================================================================
+Reset       Effect
+==========  ===================================================================
+core_rst_n  Every core unit is cleared: queues, tag table, free list, slices,
+            pipeline pointers, fill counter and the configuration registers,
+            which return to their reset values. trig_ready and rd_ready are low
+            until core_ready rises. The link side sees the core ready flag fall
+            and ends an open packet with the abort word. The ring side answers
+            frames with status 0 until core_ready rises. Stored events and
+            accepted reads are lost.
+link_rst_n  link_tx and the link half of link_fifo are cleared and fwd_clk
+            stops. The core side discards the rest of a packet that was partly
+            moved into link_fifo and moves nothing while the link is down.
+            Triggers and reads go on. After the reset the link sends four idle
+            words, one abort word and then the next whole packet.
+ring_rst_n  config_ring alone is cleared. The configuration is unchanged, and
+            the core side reloads its view of the request toggle when the ring
+            ready flag rises, and the reset does not look like a request. The
+            receiver may be left inside a frame. It therefore takes a frame
+            only after a run of zero bits longer than any frame holds.
+==========  ===================================================================
+
+Both crossings, link_fifo and the ring handshake, carry ready flags in both
+directions. Either reset clears both sides of its crossing. Each side holds
+off until it sees the ready flag of the other side, synchronized, and then
+reloads its view of the pointer or toggle of the other side from the
+synchronized value. A reset then cannot look like a new request.
+
+The four idle words after a link reset let the hub find the symbol boundary on
+the K28.5 comma before the abort word arrives, because fwd_clk can stop in the
+middle of a symbol and the abort code is not a comma.
+
+13 Clock-Domain Crossings
+=========================
+
+The crossings of the block are listed below. No other signal crosses a
+domain.
+
+========  ========  ==============================================  ============
+From      To        Signals                                         Scheme
+========  ========  ==============================================  ============
+core_clk  link_clk  link_fifo words                                 qualified by
+                                                                    the write
+                                                                    pointer
+core_clk  link_clk  link_fifo write pointer (Gray), core_ready      two-flop
+                                                                    synchronizer
+link_clk  core_clk  link_fifo read pointer (Gray), link_ready       two-flop
+                                                                    synchronizer
+ring_clk  core_clk  request toggle, ring_ready                      two-flop
+                                                                    synchronizer
+ring_clk  core_clk  write flag, address and write data, held        qualified
+                    during the request
+core_clk  ring_clk  acknowledge toggle, core_ready                  two-flop
+                                                                    synchronizer
+core_clk  ring_clk  read data, held during the acknowledge          qualified
+pins      each      core_rst_n, link_rst_n, ring_rst_n              reset
+          domain                                                    synchronizer
+pins      core_clk  chip_id[3:0]                                    static
+pins      all       test_mode                                       static
+========  ========  ==============================================  ============
+
+14 Upset Tolerance
+==================
+
+The block sits in a radiation field. Counters that run by themselves (crossing
+phase, write address, crossing number, fill counter, link symbol phase and
+ring bit counter), the error counters, the configuration registers and the
+reset synchronizers are triplicated. Each copy reloads from the two-of-three
+vote on each cycle, and a single upset is corrected at the next clock edge.
+Synthesis keeps the three copies, and a project script counts them in the
+netlist (make tmr-count).
+
+15 Floorplan
+============
+
+15.1 Outline
+------------
+
+The outline is about 5:1, east to west, at a starting utilization of 52% of
+cells and macros over the core. It is derived from the areas below, which are
+estimates until the first synthesis. The floorplan script computes the outline
+with the same rule from the synthesized area.
+
+=============================================  ================  ============
+Item                                           Size              Area
+=============================================  ================  ============
+4 x RM_IHPSG13_1P_512x64                       784.48 x 191.34   600,400 um2
+                                               um
+4 x RM_IHPSG13_2P_256x32                       702.83 x 136.97   385,100 um2
+                                               um
+standard cells after scan insertion                              650,000 um2
+(estimate)
+total                                                            1,635,500
+                                                                 um2
+=============================================  ================  ============
+
+At 52% the core needs 3,145,000 um2, which at 5:1 is 3,966 by 793 um. The
+outline is 3,960 by 790 um, or 52.3%. The cell estimate includes about 5,800
+scan flops (366,000 um2), the hold delay cells at the macro inputs and packet
+queues of 48 entries.
+
+The heights of the bands follow from the outline and the macros. The macro
+rows take 191.3 + 137.0 = 328.3 um of the 790 um. With 80 um for the hit band
+and 60 um for the south band, the central band keeps 321.7 um, against the
+200 um that the floorplan script requires for the pin registers, the slices
+and the read logic. Along the width, 120 um at the east end is kept for the
+link, and the remaining 3,840 um is divided into four quarters of 960 um, one
+under each group of 64 hit pins. Each macro is centred in its quarter, which
+leaves channels of 175.5 um between the latency pipeline macros and 257.2 um
+between the event buffer macros for the hit buses and the clock trunk. The
+macros keep a halo of 12 um.
+
+15.2 Bands
+----------
+
+From north to south the floorplan has five bands.
+
+1. The hit band holds the hit_in pins in strip order, strip 0 at the west end,
+   with the hit_stage registers and the strip mask below them.
+2. The latency pipeline row holds the four 512x64 macros with their pins
+   facing south, macro q under the hit pins of quarter q. The hits of quarter
+   q reach its pins through the channels beside it.
+3. The central band holds the pin registers of both macro rows, the four
+   cluster slices under their macros, and the read scheduler, tag table and
+   free list near the middle. The packet builder, the queues, link_fifo and
+   link_tx run towards the east end, where the lanes and fwd_clk leave.
+4. The event buffer row holds the four 256x32 macros, flipped so that their
+   pins face north into the central band.
+5. The south band holds the trigger, read, ring, reset and scan pins, their
+   port registers, config_ring and the core_clk entry near the middle of the
+   south edge.
+
+The core_clk pins and the trigger and read ports sit at the boundary of
+quarters 1 and 2, under the channel that carries the clock trunk, and the ring
+pins at the boundary of quarters 0 and 1.
+
+16 Clocking
+===========
+
+16.1 Trees
+----------
+
+core_clk enters near the middle of the south edge. Its trunk runs north through
+the channel between event buffer macros 1 and 2 and then east and west along
+the central band, with branches to the hit band and the south band. The twelve
+SRAM clock pins join the same tree. link_clk enters at the east edge and serves
+only the east end. ring_clk serves the south band.
+
+The insertion delay and skew limits of section 2.1 are measured by a project
+script at the slow and fast corners (make clock-report). The registers on the
+port paths of each clock must also lie within 500 ps of their mean arrival at
+every corner. The hit band and the south band are both port bands of core_clk,
+so they are balanced against each other, not only within themselves.
+
+16.2 Forwarded clock
+--------------------
+
+fwd_clk is link_clk passed through a clock gate cell (sg13g2_slgcp_1, enabled
+by the registered link ready flag) and then through one buffer of the same
+type as the lane output buffers. Each lane leaves from an output flop clocked
+by link_clk. The clock-to-output delay of the gate tracks that of the lane
+flops over the corners, which a plain buffer does not. The gate, the four lane
+flops and the five output buffers lie together at the east pins on one branch
+of the link_clk tree.
+
+The lanes are compared with fwd_clk on the same rising edge (multicycle 0 for
+setup and -1 for hold), which gives an output window of [+0.35, -0.35] ns at
+the pins. Lane-to-lane skew must stay within 0.5 ns.
+
+16.3 Lane window
+----------------
+
+The offset of a lane is its arrival at the pin minus that of fwd_clk. It is
+derived below from the kit's Liberty tables, for the worse of the two scan
+flops that a lane flop can become (sg13g2_sdfrbp_1 and sg13g2_sdfrbpq_1) and
+for sg13g2_buf_8 driving 50 fF, with 0.15 ns of clock slew, 5% OCV and equal
+clock arrival at the gate and the flops. The late offset
+takes a late lane against an early fwd_clk, and the early offset the reverse.
+Wires are left out, and the figures are estimates.
+
+==========================================  ======  ========  ========  ========
+fwd_clk path                                Corner  Late      Early     Margin
+                                                    offset    offset
+==========================================  ======  ========  ========  ========
+plain buffer, flop drives the pin directly  slow    +0.40 ns            -0.05 ns
+plain buffer, lanes buffered                slow    +0.31 ns  +0.21 ns  0.04 ns
+clock gate and output buffer                slow    +0.16 ns  +0.03 ns  0.19 ns
+clock gate and output buffer                fast    +0.05 ns  +0.00 ns  0.30 ns
+==========================================  ======  ========  ========  ========
+
+The first row is 0.54 x 1.05 - 0.17 x 0.95 = +0.40 ns, with the flop loaded by
+the pin and a plain buffer on fwd_clk, and it misses the window. With the
+clock gate, the late offset is 0.484 - 0.326 = +0.158 ns at the slow corner and
+0.206 - 0.152 = +0.054 ns at the fast corner. The margin, the smaller distance
+to either edge of the window, is left for the wires and for the clock skew
+between the gate and the lane flops. The lane skew table from extracted
+parasitics at both corners (make skew-table) is the measurement.
+
+17 Power Grid
+=============
+
+The supply grid uses Metal1 rails under the cell rows, Metal5 straps over the
+macros, whose supply pins run on Metal4, and TopMetal1 straps that carry the
+supply pins of the block. Signals use Metal1 to Metal5, and TopMetal2 belongs
+to the chip. The chip's TopMetal2 straps feed the block where they cross its
+TopMetal1 straps.
+
+Static IR drop must stay within 3% on each rail. The drops of the block and of
+the chip add, and the limit is shared between the two levels as shown below.
+
+==========================================================  =====  ==========
+Level                                                       Share  At 1.2 V
+==========================================================  =====  ==========
+block, from the TopMetal1 feeds to the cell and macro pins  1.5%   18 mV
+chip, from the pads to the TopMetal2 straps over the block  1.5%   18 mV
+total on each rail                                          3%     36 mV
+==========================================================  =====  ==========
+
+The strap widths and pitches of the block, and the TopMetal2 strap pitch that
+its share assumes, are given in the rdo_core Integration Notes, section 2.
+
+18 Scan
+=======
+
+Scan flops replace all flops of the netlist after the floorplan, and the
+chains are stitched by location after the first global placement. Each clock
+domain has chains of its own, as listed below, and no chain ends on the first
+stage of a synchronizer.
+
+======  ========  ===================================
+Chain   Clock     Content
+======  ========  ===================================
+0 to 5  core_clk  all core_clk flops
+6       link_clk  link_tx and the link half of
+                  link_fifo
+7       ring_clk  config_ring and its synchronizers
+======  ========  ===================================
+
+In test mode the SRAM enables are held off, so that shifting writes nothing
+into the macros, and the reset synchronizers are bypassed (section 2.3).
+The SRAM BIST pins are tied inactive, A_DLY and B_DLY are tied to 1, and the
+bit masks are tied on. The scan shift simulation (make scan-sim) shifts
+patterns of 0s and 1s through all chains.
