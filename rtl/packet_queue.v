@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module packet_queue #(
-  parameter DEPTH = 48
+  parameter DEPTH = 34
 ) (
   input         clk,
   input         rst_n,
@@ -28,7 +28,10 @@ module packet_queue #(
   reg  [5:0]             count;
   reg                    room_reg;
 
+  reg  [WIDTH-1:0]       head_word;
+
   integer slot;
+  integer index;
 
   // --------------------------------------------------------------------------
   // Storage
@@ -68,8 +71,21 @@ module packet_queue #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Head of the queue
+  // --------------------------------------------------------------------------
+
+  // An AND-OR select keeps pointer codes beyond the last slot from reading X
+  // when DEPTH is not a power of two.
+  always @(*) begin
+    head_word = {WIDTH{1'b0}};
+    for (index = 0; index < DEPTH; index = index + 1)
+      if (rd_ptr == index[5:0])
+        head_word = entries[index*WIDTH +: WIDTH];
+  end
+
   assign rd_valid = count != 6'd0;
-  assign rd_word  = entries[rd_ptr*WIDTH +: WIDTH];
+  assign rd_word  = head_word;
   assign room     = room_reg;
 
 endmodule

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rdo_core #(
-  parameter QUEUE_DEPTH = 48
+  parameter QUEUE_DEPTH = 34
 ) (
   input          core_clk,
   input          core_rst_n,
