@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# checks.mk   Simulator runs of the project checks
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-sim scan-sim
+
+# ============================================================================
+# Netlist simulation
+# ============================================================================
+
+# Poppy runs the netlists in four states, every flop starting unknown. The
+# cells run without their specify blocks, and the SRAM wrappers need
+# FUNCTIONAL to select their behavioural core.
+CHECK_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SIM       := $(or $(SIM),poppy sim) $(or $(SIM_FLAGS),--timescale 1ns/1ps --threads 4)
+CHECK_SIM_FLAGS := -nospecify -DFUNCTIONAL
+CHECK_SIM_MODELS := \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# ============================================================================
+# Reset simulation
+# ============================================================================
+
+reset-sim:
+	$(call check_inputs,$(RESET_NETLIST),make synth writes it)
+	@mkdir -p $(CHECKS_DIR)/reset
+	@echo "reset-sim on $(RESET_NETLIST)"
+	@$(call check_log,$(CHECK_SIM) $(CHECK_SIM_FLAGS) $(CHECK_SIM_MODELS) $(RESET_NETLIST) \
+	    tb/reset_state_tb.sv --top reset_state_tb,$(CHECKS_DIR)/reset/sim.log,25,RESET-SIM)
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+scan-sim:
+	$(call check_inputs,$(STITCHED_NETLIST),make place writes it)
+	$(call check_inputs,$(SCAN_CHAINS),make place writes one chain file per chain)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@echo "scan-sim on $(STITCHED_NETLIST)"
+	@python3 scripts/scan_chains.py --netlist $(STITCHED_NETLIST) \
+	    --plusargs $(CHECKS_DIR)/scan/chains.f $(SCAN_CHAINS)
+	@$(call check_log,$(CHECK_SIM) $(CHECK_SIM_FLAGS) $(CHECK_SIM_MODELS) $(STITCHED_NETLIST) \
+	    tb/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f --top scan_shift_tb,$(CHECKS_DIR)/scan/sim.log,20,SCAN-SIM)
