@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# checks.mk   Project checks beside the sign-off command
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+CHECKS_DIR    := $(or $(BUILD),build)/checks
+CHECK_RESULTS ?= $(or $(FLOW_RESULTS),$(or $(BUILD),build)/flow)
+CHECK_RTL     ?= $(sort $(wildcard rtl/*.v))
+CHECK_SDC     ?= constraints/rdo_core_func.sdc
+CHECK_SYNTH   ?= $(or $(SYNTH_NETLIST),build/synth/rdo_core.v)
+
+FINAL_NETLIST    ?= $(CHECK_RESULTS)/6_final.v
+PLACED_DEF       ?= $(CHECK_RESULTS)/3_place.def
+STITCHED_NETLIST ?= $(CHECK_RESULTS)/3_place.v
+SCAN_CHAINS      ?= $(sort $(wildcard $(CHECK_RESULTS)/scan_chain_*.txt))
+
+TMR_NETLIST   ?= $(FINAL_NETLIST)
+RESET_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECK_SYNTH))
+
+# The kit's extraction rules hold one process corner. Each timing corner
+# scales that nominal extraction to the sign-off RC corners, maximum RC at
+# slow and minimum RC at fast, which lie about 11% off nominal.
+FINAL_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
+SPEF_SLOW     ?= $(CHECKS_DIR)/spef/rdo_core_slow.spef
+SPEF_FAST     ?= $(CHECKS_DIR)/spef/rdo_core_fast.spef
+RC_SCALE_slow := 1.11
+RC_SCALE_fast := 0.89
+
+# The layout tool runs the timing and DEF scripts. Yosys elaborates the RTL
+# for the register count, because synthesis writes out no RTL hierarchy.
+CHECK_PNR   := $(or $(PNR),openroad) -no_init -no_splash -threads 4 -exit
+CHECK_YOSYS := yosys -q
+
+.PHONY: project-checks tmr-count clock-report skew-table utilization
+
+# ============================================================================
+# Recipe parts
+# ============================================================================
+
+# Stops a recipe on a missing input, naming it and what makes it
+check_inputs = @$(if $(strip $(1)),for file in $(1); do test -f $$file || \
+    { echo "FAIL: $$file is missing ($(2))"; exit 1; }; done,echo "FAIL: no input ($(2))"; exit 1)
+
+# Runs a command into a log, shows the end of it without tool warnings and
+# passes only on the check's own PASS line
+check_log = $(1) > $(2) 2>&1; grep -v -e '^Warning' -e '^\[INFO' -e '^\[WARNING' $(2) | tail -n $(3); grep -q '^$(4) PASS' $(2)
+
+corner_env = CHECK_CORNER=$(1) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SDC=$(CHECK_SDC) \
+    CHECK_SPEF=$(if $(filter slow,$(1)),$(SPEF_SLOW),$(SPEF_FAST))
+
+lane_offsets = $(call corner_env,$(1)) CHECK_OUTPUT=$(CHECKS_DIR)/skew/lanes_$(1).txt \
+    $(CHECK_PNR) scripts/lane_skew.tcl > $(CHECKS_DIR)/skew/lanes_$(1).log 2>&1 \
+    || { grep -v '^Warning' $(CHECKS_DIR)/skew/lanes_$(1).log | tail -20; exit 1; }
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# Every check runs, and the target fails if any of them does
+project-checks:
+	@failed=""; \
+	for check in tmr-count reset-sim scan-sim clock-report skew-table utilization; do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Project checks failed:$$failed"; exit 1; fi; \
+	echo "Project checks passed"
+
+# ============================================================================
+# Triplicated registers
+# ============================================================================
+
+# Point TMR_NETLIST at the synthesized netlist to count before the layout.
+$(CHECKS_DIR)/tmr/rtl.json: $(CHECK_RTL)
+	@mkdir -p $(@D)
+	@$(CHECK_YOSYS) -p "read_verilog $(CHECK_RTL); hierarchy -top rdo_core; proc; write_json $@" \
+	    > $(@D)/elaborate.log 2>&1 || { tail -20 $(@D)/elaborate.log; rm -f $@; exit 1; }
+
+tmr-count: $(CHECKS_DIR)/tmr/rtl.json
+	$(call check_inputs,$(TMR_NETLIST),make flow writes it; TMR_NETLIST=$(CHECK_SYNTH) counts before the layout)
+	@$(call check_log,python3 scripts/tmr_count.py --rtl $< --netlist $(TMR_NETLIST),$(CHECKS_DIR)/tmr/report.txt,40,TMR-COUNT)
+
+# ============================================================================
+# Clock trees and lane skew
+# ============================================================================
+
+$(CHECKS_DIR)/spef/rdo_core_%.spef: $(wildcard $(FINAL_SPEF)) scripts/spef_corner.py
+	$(call check_inputs,$(FINAL_SPEF),make flow writes it)
+	@mkdir -p $(@D)
+	@python3 scripts/spef_corner.py $(FINAL_SPEF) $(RC_SCALE_$*) $@ || { rm -f $@; exit 1; }
+
+clock-report: $(SPEF_SLOW) $(SPEF_FAST)
+	$(call check_inputs,$(FINAL_NETLIST) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist and SPEF)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@$(call check_log,$(call corner_env,slow) $(CHECK_PNR) scripts/clock_report.tcl,$(CHECKS_DIR)/clocks/slow.txt,20,CLOCK-REPORT); \
+	slow=$$?; \
+	$(call check_log,$(call corner_env,fast) $(CHECK_PNR) scripts/clock_report.tcl,$(CHECKS_DIR)/clocks/fast.txt,20,CLOCK-REPORT); \
+	fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+skew-table: $(SPEF_SLOW) $(SPEF_FAST)
+	$(call check_inputs,$(FINAL_NETLIST) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist and SPEF)
+	@mkdir -p $(CHECKS_DIR)/skew
+	@$(call lane_offsets,slow)
+	@$(call lane_offsets,fast)
+	@python3 scripts/skew_table.py --output $(CHECKS_DIR)/skew_table.rst \
+	    $(CHECKS_DIR)/skew/lanes_slow.txt $(CHECKS_DIR)/skew/lanes_fast.txt
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+utilization:
+	$(call check_inputs,$(PLACED_DEF),make place writes it)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_log,CHECK_DEF=$(PLACED_DEF) $(CHECK_PNR) scripts/utilization.tcl,$(CHECKS_DIR)/utilization.txt,14,UTILIZATION)
