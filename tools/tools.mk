@@ -12,6 +12,9 @@ SIM       := poppy sim
 SIM_FLAGS := --timescale 1ns/1ps --threads 4
 EQCHECK   := eqcheck
 
+# One simulator run: file list, top module, seed, plusargs
+SIM_RUN = $(SIM) $(SIM_FLAGS) -f $(1) --top $(2) --seed $(3) $(4)
+
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACROS  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
