@@ -1,0 +1,2463 @@
+// ----------------------------------------------------------------------------
+// rdo_core_tb.sv   Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rdo_core_tb;
+
+  import rdo_model_pkg::*;
+  import line_code_pkg::*;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         core_clk   = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         link_clk   = 1'b0;
+  logic         link_rst_n = 1'b1;
+  logic         ring_clk   = 1'b0;
+  logic         ring_rst_n = 1'b1;
+  logic [255:0] hit_in;
+  logic         trig_valid;
+  logic [6:0]   trig_tag;
+  logic         trig_bcr;
+  wire          trig_ready;
+  logic         rd_valid;
+  logic         rd_regional;
+  logic [6:0]   rd_tag;
+  logic [3:0]   rd_quarter;
+  wire          rd_ready;
+  logic         ring_in;
+  wire          ring_out;
+  wire  [3:0]   lane_out;
+  wire          fwd_clk;
+  logic [3:0]   chip_id;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  rdo_core dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .link_clk    (link_clk),
+    .link_rst_n  (link_rst_n),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .hit_in      (hit_in),
+    .trig_valid  (trig_valid),
+    .trig_tag    (trig_tag),
+    .trig_bcr    (trig_bcr),
+    .trig_ready  (trig_ready),
+    .rd_valid    (rd_valid),
+    .rd_regional (rd_regional),
+    .rd_tag      (rd_tag),
+    .rd_quarter  (rd_quarter),
+    .rd_ready    (rd_ready),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .lane_out    (lane_out),
+    .fwd_clk     (fwd_clk),
+    .chip_id     (chip_id),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Port timing of the design
+  // ==========================================================================
+
+  // Counted in falling core_clk edges after core_rst_n rises just after a
+  // falling edge: two synchronizer stages, 64 cycles of ready hold, then the
+  // port registers of rd_ready and trig_ready.
+  localparam int READ_READY_EDGE    = 67;
+  localparam int TRIGGER_READY_EDGE = 69;
+
+  // The phase counter starts at phase 2 in the first cycle out of reset, so
+  // the first whole crossing is number 1 and the first ready one number 23.
+  // The pipeline writes from crossing 1 on.
+  localparam int WRITTEN_LEAD       = 22;
+  localparam int FIRST_NUMBER       = 23;
+
+  localparam int LINK_IDLE_WORDS    = 4;
+  localparam int RING_SYNC_ZEROS    = 46;
+  localparam int LATENCY_CORE       = 9;
+  localparam int LATENCY_LINK       = 28;
+
+  localparam real LINK_PERIOD       = 12.5;
+  localparam real RING_PERIOD       = 100.0;
+
+  // ==========================================================================
+  // Run settings and log
+  // ==========================================================================
+
+  string   test_name;
+  int      seed;
+  real     core_period;
+  int      errors;
+  int      cases_passed;
+  bit      run_started = 1'b0;
+  bit      verbose;
+
+  rdo_model  model;
+  code_table codes;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("summary: %0d cases passed, 0 errors", cases_passed);
+      $display("BENCH PASS");
+    end else begin
+      $display("summary: %0d cases passed, %0d errors", cases_passed, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  always @(errors)
+    if (errors >= 20) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+
+  function automatic void case_done(input string name, input int errors_before);
+    if (errors == errors_before) begin
+      cases_passed++;
+      $display("case %s: ok", name);
+    end else begin
+      $display("case %s: FAILED", name);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The three clocks start at unrelated phases and never share an edge.
+  initial begin
+    real high;
+    real low;
+
+    core_clk = 1'b0;
+    #1.7;
+    high = $floor(core_period * 500.0) / 1000.0;
+    low  = core_period - high;
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(low);
+    end
+  end
+
+  initial begin
+    link_clk = 1'b0;
+    #4.31;
+    forever begin
+      link_clk = 1'b1;
+      #(LINK_PERIOD / 2.0);
+      link_clk = 1'b0;
+      #(LINK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #23.9;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Core port state
+  // ==========================================================================
+
+  typedef struct {
+    bit         regional;
+    logic [6:0] tag;
+    logic [3:0] quarters;
+    longint     earliest;
+    string      label;
+  } read_request_t;
+
+  typedef struct {
+    bit         regional;
+    logic [6:0] tag;
+    logic [3:0] quarters;
+    realtime    accepted_at;
+    longint     accepted_cycle;
+    bit         optional;
+    string      label;
+  } read_record_t;
+
+  typedef struct {
+    bit         valid;
+    logic [6:0] tag;
+    bit         bcr;
+    longint     crossing;
+    int         from_phase;
+    bit         pulse;
+  } trigger_request_t;
+
+  longint            core_cycle;
+  int                since_release;
+  bit                release_clean;
+  int                core_phase;
+  bit                core_tracking;
+  longint            crossing_count;
+  longint            first_ready_crossing;
+  longint            last_read_accept;
+
+  read_request_t     read_requests[$];
+  bit                read_active;
+  read_record_t      pending[2][$];
+  int                tag_busy[128];
+  longint            read_accept_cycle[128];
+  int                refused_reads;
+
+  trigger_request_t  trigger_requests[$];
+  bit                trigger_active;
+  int                trigger_pending[128];
+  longint            triggers_taken;
+  longint            trigger_cycle[128];
+  longint            trigger_crossing_of[128];
+  bit                trigger_noise;
+  bit                read_noise;
+
+  logic [255:0]      hit_plan[longint];
+  logic [255:0]      hit_phase_plan[longint];
+  logic [255:0]      crossing_hits;
+  logic [255:0]      early_samples[1:WRITTEN_LEAD];
+  int                hit_mode;
+  int                hit_density;
+
+  // Packet state
+  bit           packet_open;
+  link_word_t   packet_words[$];
+  int           packet_index;
+  read_record_t packet_read;
+  bit           abort_allowed;
+  int           zero_words_allowed;
+  realtime      core_reset_time;
+  bit           core_reset_window;
+  bit           link_restart;
+  int           restart_idles;
+  int           idles_in_packets;
+  longint       packets_done;
+  longint       packets_aborted;
+  longint       packets_lost;
+  longint       aborts_seen;
+
+  // Busy figure and latency
+  bit           busy_window;
+  longint       window_symbols;
+  longint       window_busy;
+  real          latency_ns;
+  real          latency_max_ns;
+
+  // ==========================================================================
+  // Core port monitor
+  // ==========================================================================
+
+  function automatic int sampling_phase();
+    return (model.sample_phase == 2'd3) ? 0 : int'(model.sample_phase);
+  endfunction
+
+  function automatic void monitor_core();
+    read_record_t record;
+
+    core_cycle++;
+
+    // Reset
+    if (core_rst_n !== 1'b1) begin
+      if (trig_ready !== 1'b0)
+        fail("trig_ready high during core reset");
+      if (rd_ready !== 1'b0)
+        fail("rd_ready high during core reset");
+      since_release = 0;
+      core_phase    = -1;
+      core_tracking = 1'b0;
+      foreach (early_samples[crossing])
+        early_samples[crossing] = '0;
+      return;
+    end
+    since_release++;
+
+    // Samples of the crossings before the core is ready, sample phase 0
+    if (!core_tracking && release_clean && since_release >= 3 && (since_release - 3) % 3 == 0 &&
+        (since_release - 3) / 3 + 1 <= WRITTEN_LEAD)
+      early_samples[(since_release - 3) / 3 + 1] = hit_in;
+
+    // Ready flags after a release
+    if (!core_tracking) begin
+      if (release_clean && since_release < READ_READY_EDGE && rd_ready !== 1'b0)
+        fail($sformatf("rd_ready high %0d cycles after core reset release", since_release));
+      if (release_clean && since_release == READ_READY_EDGE && rd_ready !== 1'b1)
+        fail("rd_ready not high when the core becomes ready");
+      if (release_clean && since_release < TRIGGER_READY_EDGE && trig_ready !== 1'b0)
+        fail($sformatf("trig_ready high %0d cycles after core reset release", since_release));
+      if (release_clean && since_release == TRIGGER_READY_EDGE && trig_ready !== 1'b1)
+        fail("trig_ready not high when the core becomes ready");
+      if (trig_ready === 1'b1) begin
+        core_reset_window = 1'b0;
+        core_tracking = 1'b1;
+        core_phase    = 0;
+        crossing_count++;
+        first_ready_crossing = crossing_count;
+        model.crossing_index = crossing_count - 1;
+        model.first_crossing(WRITTEN_LEAD, FIRST_NUMBER);
+        for (int crossing = 1; crossing <= WRITTEN_LEAD; crossing++)
+          model.sample_at(crossing_count - FIRST_NUMBER + crossing, early_samples[crossing]);
+      end
+    end else begin
+      core_phase = (core_phase + 1) % 3;
+      if (trig_ready !== (core_phase == 0))
+        fail($sformatf("trig_ready is %b in phase %0d", trig_ready, core_phase));
+      if (core_phase == 0) begin
+        crossing_count++;
+        model.next_crossing();
+      end
+    end
+
+    // Trigger port
+    if (core_tracking && core_phase == 0) begin
+      if (trig_bcr === 1'b1)
+        model.bunch_reset_now();
+      if (trig_valid === 1'b1) begin
+        model.trigger(trig_tag);
+        triggers_taken++;
+        trigger_cycle[trig_tag]       = core_cycle;
+        trigger_crossing_of[trig_tag] = crossing_count;
+      end
+      if (trigger_active) begin
+        if (trigger_requests[0].valid)
+          trigger_pending[trigger_requests[0].tag]--;
+        void'(trigger_requests.pop_front());
+        trigger_active = 1'b0;
+      end
+    end
+
+    // Hit sample of the crossing
+    if (core_tracking && core_phase == sampling_phase())
+      model.sample(hit_in);
+
+    // Read port
+    if (rd_valid === 1'b1 && rd_ready === 1'b1) begin
+      if (!read_active) begin
+        fail("read accepted that was not requested");
+      end else begin
+        record.regional       = rd_regional;
+        record.tag            = rd_tag;
+        record.quarters       = rd_quarter;
+        record.accepted_at    = $realtime + core_period / 2.0;
+        record.accepted_cycle = core_cycle;
+        record.optional       = 1'b0;
+        record.label          = read_requests[0].label;
+        pending[rd_regional].push_back(record);
+        void'(read_requests.pop_front());
+        read_active      = 1'b0;
+        last_read_accept = core_cycle;
+        read_accept_cycle[rd_tag] = core_cycle;
+      end
+    end
+
+    if (core_tracking && rd_valid === 1'b1 && rd_ready !== 1'b1)
+      refused_reads++;
+
+    // rd_ready must come back once every accepted read has left the port
+    if (core_tracking && rd_ready !== 1'b1 && core_cycle - last_read_accept > 8 &&
+        pending[0].size() == 0 && pending[1].size() == 0)
+      fail("rd_ready low with no read outstanding");
+  endfunction
+
+  always @(negedge core_clk)
+    if (run_started)
+      monitor_core();
+
+  // ==========================================================================
+  // Core port drivers
+  // ==========================================================================
+
+  // Phase and crossing of the cycle that starts at this rising edge. Before
+  // trig_ready rises they follow from a clean release: the first cycle out
+  // of reset is phase 2, two falling edges after the release.
+  function automatic int next_phase();
+    if (core_tracking)
+      return (core_phase + 1) % 3;
+    if (release_clean && core_rst_n === 1'b1 && since_release >= 2)
+      return (since_release + 1) % 3;
+    return -1;
+  endfunction
+
+  function automatic longint next_crossing();
+    if (core_tracking)
+      return crossing_count + ((core_phase == 2) ? 1 : 0);
+    return crossing_count + 1 - FIRST_NUMBER + (since_release - 2) / 3 + 1;
+  endfunction
+
+  function automatic logic [255:0] random_hits(input int percent);
+    logic [255:0] hits;
+
+    for (int strip = 0; strip < 256; strip++)
+      hits[strip] = ($urandom_range(99) < percent);
+    return hits;
+  endfunction
+
+  function automatic logic [255:0] random_clusters(input int count);
+    logic [255:0] hits;
+    int           strip;
+    int           width;
+
+    hits = '0;
+    for (int index = 0; index < count; index++) begin
+      strip = $urandom_range(255);
+      width = $urandom_range(3);
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset <= width; offset++)
+        if (strip + offset < 256)
+          hits[strip+offset] = 1'b1;
+    end
+    return hits;
+  endfunction
+
+  function automatic logic [255:0] generated_hits();
+    case (hit_mode)
+      1:       return random_hits(hit_density);
+      2:       return random_clusters(hit_density);
+      default: return '0;
+    endcase
+  endfunction
+
+  // Hits
+  always @(posedge core_clk) begin
+    int     phase;
+    longint crossing;
+
+    phase    = next_phase();
+    crossing = next_crossing();
+    if (!run_started || phase < 0) begin
+      hit_in <= '0;
+    end else begin
+      if (phase == 0) begin
+        if (hit_plan.exists(crossing)) begin
+          crossing_hits = hit_plan[crossing];
+          hit_plan.delete(crossing);
+        end else begin
+          crossing_hits = generated_hits();
+        end
+      end
+      // Generated hits change in the phases that are not sampled
+      if (hit_phase_plan.exists(crossing * 4 + phase)) begin
+        hit_in <= hit_phase_plan[crossing * 4 + phase];
+        hit_phase_plan.delete(crossing * 4 + phase);
+      end else if (hit_mode != 0 && phase != sampling_phase()) begin
+        hit_in <= crossing_hits ^ ({8{32'($urandom)}} & {8{32'($urandom)}});
+      end else begin
+        hit_in <= crossing_hits;
+      end
+    end
+  end
+
+  // Triggers
+  always @(posedge core_clk) begin
+    int               phase;
+    longint           crossing;
+    trigger_request_t request;
+
+    phase    = next_phase();
+    crossing = next_crossing();
+
+    if (trigger_active && trigger_requests[0].pulse) begin
+      trigger_pending[trigger_requests[0].tag]--;
+      void'(trigger_requests.pop_front());
+      trigger_active = 1'b0;
+    end
+
+    if (run_started && !trigger_active && trigger_requests.size() > 0 && phase >= 0) begin
+      request = trigger_requests[0];
+      if (request.crossing >= 0 && request.crossing < crossing) begin
+        fail($sformatf("trigger for crossing %0d came too late", request.crossing));
+        if (request.valid)
+          trigger_pending[request.tag]--;
+        void'(trigger_requests.pop_front());
+      end else if ((request.crossing < 0 || request.crossing == crossing) &&
+                   (request.from_phase < 0 ? phase == 0 : phase == request.from_phase)) begin
+        trigger_active = 1'b1;
+      end
+    end
+
+    if (trigger_active) begin
+      trig_valid <= trigger_requests[0].valid;
+      trig_tag   <= trigger_requests[0].tag;
+      trig_bcr   <= trigger_requests[0].bcr;
+    end else begin
+      trig_valid <= 1'b0;
+      trig_tag   <= trigger_noise ? 7'($urandom) : 7'd0;
+      trig_bcr   <= trigger_noise && phase != 0 ? 1'($urandom) : 1'b0;
+    end
+  end
+
+  // Reads
+  always @(posedge core_clk) begin
+    if (run_started && !read_active && read_requests.size() > 0 &&
+        read_requests[0].earliest <= core_cycle + 1)
+      read_active = 1'b1;
+
+    if (read_active) begin
+      rd_valid    <= 1'b1;
+      rd_regional <= read_requests[0].regional;
+      rd_tag      <= read_requests[0].tag;
+      rd_quarter  <= read_requests[0].quarters;
+    end else begin
+      rd_valid    <= 1'b0;
+      rd_regional <= read_noise ? 1'($urandom) : 1'b0;
+      rd_tag      <= read_noise ? 7'($urandom) : 7'd0;
+      rd_quarter  <= read_noise ? 4'($urandom) : 4'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Core port requests
+  // ==========================================================================
+
+  function automatic void trigger_at(input logic [6:0] tag, input longint crossing = -1,
+                                     input bit bcr = 1'b0);
+    trigger_request_t request;
+
+    request = '{valid: 1'b1, tag: tag, bcr: bcr, crossing: crossing, from_phase: -1, pulse: 1'b0};
+    trigger_requests.push_back(request);
+    trigger_pending[tag]++;
+  endfunction
+
+  function automatic void bunch_reset_at(input longint crossing = -1);
+    trigger_request_t request;
+
+    request = '{valid: 1'b0, tag: 7'd0, bcr: 1'b1, crossing: crossing, from_phase: -1, pulse: 1'b0};
+    trigger_requests.push_back(request);
+  endfunction
+
+  function automatic void read_event(input bit regional, input logic [6:0] tag,
+                                     input logic [3:0] quarters = 4'hf, input string label = "",
+                                     input longint earliest = 0);
+    read_request_t request;
+
+    request = '{regional: regional, tag: tag, quarters: quarters, earliest: earliest, label: label};
+    read_requests.push_back(request);
+    tag_busy[tag]++;
+  endfunction
+
+  function automatic bit tag_free(input int tag);
+    return !model.valid[tag] && !model.skip_mark[tag] && tag_busy[tag] == 0 &&
+           trigger_pending[tag] == 0;
+  endfunction
+
+  function automatic bit reads_idle();
+    return read_requests.size() == 0 && pending[0].size() == 0 && pending[1].size() == 0 &&
+           !packet_open;
+  endfunction
+
+  // Test code runs just after the monitors of each falling edge
+  task automatic core_step();
+    @(negedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles)
+      core_step();
+  endtask
+
+  task automatic wait_crossing(input longint crossing);
+    while (!core_tracking || crossing_count < crossing)
+      core_step();
+  endtask
+
+  task automatic wait_phase(input int phase);
+    core_step();
+    while (!core_tracking || core_phase != phase)
+      core_step();
+  endtask
+
+  task automatic wait_core_ready();
+    while (!core_tracking)
+      core_step();
+  endtask
+
+  task automatic wait_triggers();
+    while (trigger_requests.size() > 0)
+      core_step();
+  endtask
+
+  // Falling edge of the phase 0 cycle of a coming crossing
+  function automatic longint phase0_cycle(input longint crossing);
+    return core_cycle + 3 * (crossing - crossing_count) - core_phase;
+  endfunction
+
+  task automatic wait_reads(input realtime limit = 200000.0);
+    realtime start;
+
+    start = $realtime;
+    while (!reads_idle()) begin
+      core_step();
+      if ($realtime - start > limit) begin
+        fail($sformatf("reads not answered: %0d queued, %0d full and %0d regional outstanding",
+                       read_requests.size(), pending[0].size(), pending[1].size()));
+        return;
+      end
+    end
+  endtask
+
+  // Hits for one crossing, with an empty crossing before it so that edge
+  // detection keeps every strip.
+  function automatic void plan_event(input longint crossing, input logic [255:0] hits);
+    hit_plan[crossing - 1] = '0;
+    hit_plan[crossing]     = hits;
+    hit_plan[crossing + 1] = '0;
+  endfunction
+
+  // Stores each pattern under its tag, two crossings apart, and returns
+  // when the last trigger is taken.
+  task automatic store_events(input logic [6:0] tags[$], input logic [255:0] patterns[$]);
+    longint base;
+
+    base = crossing_count + 4;
+    foreach (tags[index]) begin
+      plan_event(base + 2 * index, patterns[index]);
+      trigger_at(tags[index], base + 2 * index + model.effective_latency());
+    end
+    wait_triggers();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // The release falls just after a falling core_clk edge, so the ready
+  // flags rise at a known edge.
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    #0.5;
+    release_clean = 1'b1;
+    core_rst_n    = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input realtime width);
+    core_rst_n = 1'b0;
+    #(width);
+    if (width < core_period) begin
+      release_clean = 1'b0;
+      core_rst_n    = 1'b1;
+    end else begin
+      release_core_reset();
+    end
+  endtask
+
+  always @(negedge core_rst_n) begin
+    if (run_started) begin
+      model.core_reset();
+      core_reset_time   = $realtime;
+      core_reset_window = 1'b1;
+      foreach (pending[stream])
+        while (pending[stream].size() > 0) begin
+          tag_busy[pending[stream][0].tag]--;
+          void'(pending[stream].pop_front());
+        end
+      if (packet_open) begin
+        abort_allowed      = 1'b1;
+        zero_words_allowed = 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Hub receiver
+  // ==========================================================================
+
+  typedef enum {WORD_IDLE, WORD_ABORT, WORD_START, WORD_CLUSTER, WORD_END, WORD_BAD} word_kind_t;
+
+  logic [15:0]  lane_history[4];
+  bit           lane_aligned[4];
+  int           lane_position[4];
+  bit           lane_disparity[4];
+  bit           receiver_enabled = 1'b0;
+  longint       symbols_received;
+
+  function automatic void receiver_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_history[lane]   = '0;
+      lane_aligned[lane]   = 1'b0;
+      lane_position[lane]  = 0;
+      lane_disparity[lane] = 1'b0;
+    end
+  endfunction
+
+  function automatic void receive_bits(input logic [3:0] bits);
+    symbol_t    symbol[4];
+    int         completed;
+    logic [9:0] code;
+
+    completed = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_history[lane] = {lane_history[lane][14:0], bits[lane]};
+      if (lane_aligned[lane])
+        lane_position[lane] = (lane_position[lane] + 1) % 10;
+
+      // Commas only on symbol boundaries
+      if (is_comma(lane_history[lane][6:0])) begin
+        if (!lane_aligned[lane]) begin
+          lane_aligned[lane]  = 1'b1;
+          lane_position[lane] = 6;
+        end else if (lane_position[lane] != 6) begin
+          fail($sformatf("R11 comma off the symbol boundary on lane %0d", lane));
+        end
+      end
+
+      if (lane_aligned[lane] && lane_position[lane] == 9) begin
+        code         = lane_history[lane][9:0];
+        symbol[lane] = codes.decode(code, lane_disparity[lane]);
+        if (!symbol[lane].valid)
+          fail($sformatf("lane %0d symbol %b is no code of running disparity %s", lane, code,
+                         lane_disparity[lane] ? "+" : "-"));
+        else
+          lane_disparity[lane] = symbol[lane].disparity_out;
+        completed++;
+      end
+    end
+
+    if (completed == 4)
+      word_received(symbol);
+    else if (completed != 0)
+      fail("lanes out of step");
+  endfunction
+
+  always @(negedge fwd_clk)
+    if (receiver_enabled)
+      receive_bits(lane_out);
+
+  function automatic word_kind_t classify(input symbol_t symbol[4], output logic [31:0] data);
+    bit any_control;
+
+    data = {symbol[3].value, symbol[2].value, symbol[1].value, symbol[0].value};
+    if (!symbol[0].valid || !symbol[1].valid || !symbol[2].valid || !symbol[3].valid)
+      return WORD_BAD;
+    any_control = symbol[1].control || symbol[2].control || symbol[3].control;
+    if (symbol[0].control && data == {4{K28_5}} &&
+        symbol[1].control && symbol[2].control && symbol[3].control)
+      return WORD_IDLE;
+    if (symbol[0].control && data == {4{K30_7}} &&
+        symbol[1].control && symbol[2].control && symbol[3].control)
+      return WORD_ABORT;
+    if (any_control)
+      return WORD_BAD;
+    if (!symbol[0].control)
+      return WORD_CLUSTER;
+    data[7:0] = 8'd0;
+    if (symbol[0].value == K27_7)
+      return WORD_START;
+    if (symbol[0].value == K29_7)
+      return WORD_END;
+    return WORD_BAD;
+  endfunction
+
+  function automatic void word_received(input symbol_t symbol[4]);
+    logic [31:0] data;
+    word_kind_t  kind;
+    link_word_t  word;
+    real         abort_delay;
+
+    symbols_received++;
+    kind = classify(symbol, data);
+
+    if (busy_window) begin
+      window_symbols++;
+      if (kind == WORD_START || kind == WORD_CLUSTER || kind == WORD_END)
+        window_busy++;
+    end
+
+    // Restart after a link reset
+    if (link_restart) begin
+      if (kind == WORD_IDLE) begin
+        restart_idles++;
+      end else if (kind == WORD_ABORT) begin
+        aborts_seen++;
+        if (restart_idles != LINK_IDLE_WORDS)
+          fail($sformatf("S2 %0d idle words before the abort word after a link reset, %0d expected",
+                         restart_idles, LINK_IDLE_WORDS));
+        link_restart = 1'b0;
+      end else begin
+        fail("S2 packet word before the abort word after a link reset");
+        link_restart = 1'b0;
+      end
+      return;
+    end
+
+    case (kind)
+      WORD_IDLE: begin
+        if (packet_open)
+          idles_in_packets++;
+      end
+
+      WORD_ABORT: begin
+        aborts_seen++;
+        if (!packet_open)
+          fail("abort word outside a packet");
+        else if (!abort_allowed)
+          fail($sformatf("packet of tag %0d aborted without a reset", packet_read.tag));
+        else begin
+          packets_aborted++;
+          tag_busy[packet_read.tag]--;
+          abort_delay = $realtime - 9.5 * LINK_PERIOD - core_reset_time;
+          if (abort_delay < 3.0 * LINK_PERIOD || abort_delay > 15.0 * LINK_PERIOD)
+            fail($sformatf("abort word starts %0.1f ns after the core reset, %s", abort_delay,
+                           "4 to 14 link cycles expected"));
+          if (verbose)
+            note($sformatf("packet of tag %0d aborted after %0d words", packet_read.tag,
+                           packet_index));
+        end
+        packet_open   = 1'b0;
+        abort_allowed = 1'b0;
+      end
+
+      WORD_START: begin
+        word = {TYPE_START, data};
+        if (packet_open)
+          fail($sformatf("start word inside the packet of tag %0d", packet_read.tag));
+        if (core_reset_window)
+          fail("start word while the core is in reset");
+        begin_packet(word);
+      end
+
+      WORD_CLUSTER, WORD_END: begin
+        word = {(kind == WORD_END) ? TYPE_END : TYPE_CLUSTER, data};
+
+        // The cleared link_fifo of a core reset can give one zero word
+        if (abort_allowed && kind == WORD_CLUSTER && data == 32'd0 && zero_words_allowed > 0) begin
+          zero_words_allowed--;
+          return;
+        end
+
+        if (!packet_open)
+          fail($sformatf("%s word outside a packet: %h", kind == WORD_END ? "end" : "cluster",
+                         data));
+        else
+          continue_packet(word);
+      end
+
+      default:
+        fail($sformatf("word of unknown form %h", data));
+    endcase
+  endfunction
+
+  function automatic void begin_packet(input link_word_t word);
+    bit           regional;
+    read_record_t record;
+
+    regional = word[8];
+
+    // Packets cut by a link reset may be missing
+    while (pending[regional].size() > 0 && pending[regional][0].optional &&
+           model.peek_start(pending[regional][0].regional, pending[regional][0].tag,
+                            pending[regional][0].quarters) != word) begin
+      record = pending[regional].pop_front();
+      model.read(record.regional, record.tag, record.quarters, packet_words);
+      tag_busy[record.tag]--;
+      packets_lost++;
+      if (verbose)
+        note($sformatf("packet of tag %0d lost in the link reset", record.tag));
+    end
+
+    if (pending[regional].size() == 0) begin
+      fail($sformatf("%s packet with no read outstanding: %h", regional ? "regional" : "full",
+                     word));
+      return;
+    end
+
+    record = pending[regional].pop_front();
+    for (int index = 0; index < pending[regional].size(); index++)
+      pending[regional][index].optional = 1'b0;
+    model.read(record.regional, record.tag, record.quarters, packet_words);
+    packet_read  = record;
+    packet_index = 0;
+    packet_open  = 1'b1;
+
+    if (regional) begin
+      latency_ns = $realtime + LINK_PERIOD / 2.0 - record.accepted_at;
+      if (latency_ns > latency_max_ns)
+        latency_max_ns = latency_ns;
+    end
+
+    continue_packet(word);
+  endfunction
+
+  function automatic void continue_packet(input link_word_t word);
+    if (packet_index >= packet_words.size()) begin
+      fail($sformatf("tag %0d (%s): word %h beyond the end of the packet", packet_read.tag,
+                     packet_read.label, word));
+      return;
+    end
+    if (word !== packet_words[packet_index])
+      fail($sformatf("tag %0d (%s): word %0d is %h, %h expected", packet_read.tag,
+                     packet_read.label, packet_index, word, packet_words[packet_index]));
+    packet_index++;
+    if (word[33:32] == TYPE_END) begin
+      if (packet_index != packet_words.size())
+        fail($sformatf("tag %0d (%s): packet ended after %0d of %0d words", packet_read.tag,
+                       packet_read.label, packet_index, packet_words.size()));
+      packet_open = 1'b0;
+      packets_done++;
+      tag_busy[packet_read.tag]--;
+      if (verbose)
+        note($sformatf("packet of tag %0d (%s) complete, %0d words", packet_read.tag,
+                       packet_read.label, packet_index));
+    end
+  endfunction
+
+  always @(negedge link_rst_n) begin
+    if (run_started) begin
+      model.link_reset();
+      receiver_reset();
+      link_restart  = 1'b1;
+      restart_idles = 0;
+      if (packet_open) begin
+        packet_open = 1'b0;
+        packets_lost++;
+        tag_busy[packet_read.tag]--;
+        if (verbose)
+          note($sformatf("packet of tag %0d cut by the link reset", packet_read.tag));
+      end
+      foreach (pending[stream, index])
+        pending[stream][index].optional = 1'b1;
+    end
+  end
+
+  // fwd_clk stops low and the lanes are 0 during a link reset
+  int fwd_edges_in_reset;
+
+  always @(posedge fwd_clk)
+    if (run_started && link_rst_n === 1'b0)
+      fwd_edges_in_reset++;
+
+  always @(negedge link_clk)
+    if (run_started && link_rst_n === 1'b0 && (fwd_clk !== 1'b0 || lane_out !== 4'd0))
+      fail($sformatf("fwd_clk %b and lane_out %b during a link reset", fwd_clk, lane_out));
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [3:0]  chip;
+    bit          write;
+    logic [7:0]  address;
+    logic [15:0] write_data;
+    logic [15:0] sent_read_data;
+    bit          sent_status;
+    int          expect_status;
+    logic [15:0] read_value;
+    bit          status_seen;
+    logic [15:0] read_seen;
+    bit          done;
+  } ring_frame_t;
+
+  ring_frame_t    ring_frames[int];
+  logic [33:0]    ring_orders[$];
+  int             ring_order_count;
+  int             ring_current;
+  int             ring_current_index;
+  bit             ring_resync;
+  bit             ring_sent_value;
+  int             ring_sent_frame;
+  int             ring_sent_index;
+  bit             ring_last_value;
+  int             ring_last_frame;
+  int             ring_last_index;
+  int             ring_zeros;
+  int             ring_since_release;
+  int             ring_accesses;
+  int             ring_frame_count;
+  int             ring_done_count;
+  int             ring_last_order;
+
+  function automatic logic [46:0] frame_bits(input ring_frame_t frame);
+    return {1'b1, frame.chip, frame.write, frame.address, frame.write_data,
+            frame.sent_read_data, frame.sent_status};
+  endfunction
+
+  // An order is {send at once, expected status + 1, chip, write, address, data}
+  function automatic bit frame_may_start(input logic [33:0] order);
+    if (order[33])
+      return 1'b1;
+    if (ring_rst_n !== 1'b1)
+      return 1'b0;
+    if (ring_resync)
+      return ring_since_release >= RING_SYNC_ZEROS + 6 && ring_zeros >= RING_SYNC_ZEROS + 2;
+    return ring_zeros >= 1;
+  endfunction
+
+  // Sender, frames most significant bit first
+  always @(posedge ring_clk) begin
+    logic [46:0] bits;
+    logic [33:0] order;
+    ring_frame_t frame;
+
+    if (ring_current < 0 && ring_orders.size() > 0 && frame_may_start(ring_orders[0])) begin
+      order                = ring_orders.pop_front();
+      frame                = '0;
+      frame.expect_status  = int'(order[32:31]) - 1;
+      frame.chip           = order[30:27];
+      frame.write          = order[26];
+      frame.address        = order[23:16];
+      frame.write_data     = order[15:0];
+      frame.sent_read_data = 16'($urandom);
+      frame.sent_status    = order[33] ? 1'b0 : 1'($urandom);
+      ring_current         = ring_frame_count++;
+      ring_current_index   = 0;
+      ring_frames[ring_current] = frame;
+      if (!order[33])
+        ring_resync = 1'b0;
+    end
+    if (ring_current >= 0) begin
+      bits            = frame_bits(ring_frames[ring_current]);
+      ring_sent_value = bits[46 - ring_current_index];
+      ring_sent_frame = ring_current;
+      ring_sent_index = ring_current_index;
+      ring_current_index++;
+      if (ring_current_index == 47)
+        ring_current = -1;
+    end else begin
+      ring_sent_value = 1'b0;
+      ring_sent_frame = -1;
+      ring_sent_index = 0;
+    end
+    ring_in <= ring_sent_value;
+
+    // The register is read when the address has passed
+    if (ring_sent_frame >= 0 && ring_sent_index == 13 && !ring_frames[ring_sent_frame].write)
+      ring_frames[ring_sent_frame].read_value =
+        model.register_read(ring_frames[ring_sent_frame].address);
+  end
+
+  always @(posedge ring_rst_n)
+    ring_resync = 1'b1;
+
+  always @(negedge ring_rst_n)
+    if (run_started)
+      model.ring_reset();
+
+  // Forwarding check, one ring cycle of delay
+  function automatic void monitor_ring();
+    bit          expected;
+    int          index;
+    ring_frame_t frame;
+
+    if (ring_rst_n !== 1'b1) begin
+      ring_since_release = 0;
+      if (ring_out !== 1'b0)
+        fail("ring_out not 0 during ring reset");
+    end else begin
+      ring_since_release++;
+      if (ring_since_release <= 2 && ring_out !== 1'b0)
+        fail("ring_out not 0 in the release cycles of a ring reset");
+    end
+
+    ring_zeros = ring_sent_value ? 0 : ring_zeros + 1;
+
+    if (ring_since_release > 2) begin
+      expected = ring_last_value;
+      if (ring_last_frame >= 0) begin
+        frame = ring_frames[ring_last_frame];
+        index = ring_last_index;
+        if (frame.chip == chip_id && frame.expect_status >= 0) begin
+          if (!frame.write && index >= 30 && index <= 45)
+            expected = frame.expect_status ? frame.read_value[45-index] : 1'b0;
+          if (index == 46)
+            expected = frame.expect_status[0];
+        end
+        if (index >= 30 && index <= 45)
+          frame.read_seen[45-index] = ring_out;
+        if (index == 46) begin
+          frame.status_seen = ring_out;
+          frame.done        = 1'b1;
+          ring_done_count++;
+          if (frame.chip == chip_id && frame.write && ring_out === 1'b1)
+            model.register_write(frame.address, frame.write_data);
+          if (frame.chip == chip_id && ring_out === 1'b1)
+            ring_accesses++;
+        end
+        ring_frames[ring_last_frame] = frame;
+      end
+      if (ring_out !== expected)
+        fail($sformatf("ring_out is %b, %b expected (frame %0d bit %0d)", ring_out, expected,
+                       ring_last_frame, ring_last_index));
+    end else if (ring_last_frame >= 0 && ring_last_index == 46) begin
+      frame             = ring_frames[ring_last_frame];
+      frame.status_seen = ring_out;
+      frame.done        = 1'b1;
+      ring_done_count++;
+      ring_frames[ring_last_frame] = frame;
+    end
+
+    ring_last_value = ring_sent_value;
+    ring_last_frame = ring_sent_frame;
+    ring_last_index = ring_sent_index;
+  endfunction
+
+  always @(negedge ring_clk)
+    if (run_started)
+      monitor_ring();
+
+  function automatic int ring_order(input bit write, input logic [7:0] address,
+                                    input logic [15:0] data, input int expect_status,
+                                    input logic [3:0] chip, input bit at_once);
+    ring_orders.push_back({at_once, 2'(expect_status + 1), chip, write, 2'b00, address, data});
+    return ring_order_count++;
+  endfunction
+
+  task automatic wait_frame(input int id);
+    realtime start;
+
+    start = $realtime;
+    while (ring_done_count <= id && $realtime - start < 20000.0) begin
+      @(negedge ring_clk);
+      #0.1;
+    end
+    if (ring_done_count <= id)
+      fail("ring frame never returned");
+  endtask
+
+  // Sends one frame and waits for its status bit on ring_out. After a ring
+  // reset the receiver needs 46 zeros in a row before it takes a frame.
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             input int expect_status, input logic [3:0] chip = chip_id);
+    ring_last_order = ring_order(write, address, data, expect_status, chip, 1'b0);
+    wait_frame(ring_last_order);
+  endtask
+
+  // Sends a frame right away, for frames that a reset will cut
+  function automatic int ring_send_now(input bit write, input logic [7:0] address,
+                                       input logic [15:0] data, input int expect_status);
+    return ring_order(write, address, data, expect_status, chip_id, 1'b1);
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data,
+                            input string name = "");
+    ring_access(1'b1, address, data, 1);
+    if (ring_frames[ring_last_order].status_seen !== 1'b1)
+      fail($sformatf("ring write of register %h not executed %s", address, name));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value,
+                           input string name = "");
+    ring_access(1'b0, address, 16'd0, 1);
+    value = ring_frames[ring_last_order].read_seen;
+    if (ring_frames[ring_last_order].status_seen !== 1'b1)
+      fail($sformatf("ring read of register %h not executed %s", address, name));
+  endtask
+
+  // Slot count and error counters at a quiet time
+  task automatic check_counters(input string name, input bit counters = 1'b1);
+    logic [15:0] value;
+    int          errors_before;
+
+    errors_before = errors;
+    wait_reads();
+    wait_core(20);
+    ring_read(ADDR_STATUS, value, name);
+    if (value[7:0] != model.free_slots())
+      fail($sformatf("%s: %0d free slots, %0d expected", name, value[7:0], model.free_slots()));
+    if (counters) begin
+      ring_read(ADDR_SKIPPED, value, name);
+      ring_read(ADDR_UNKNOWN, value, name);
+    end
+    case_done(name, errors_before);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Triggers come faster than the link can send their events, up to a
+  // backlog of twelve stored events, and the figure is measured while six or
+  // more wait to be read.
+  task automatic test_workload();
+    int      errors_before;
+    longint  stop_crossing;
+    realtime window_start;
+    realtime window_end;
+    int      next_tag;
+    bit      stop;
+    bit      regional_done[128];
+    int      regional_reads;
+    int      full_reads;
+
+    errors_before  = errors;
+    hit_mode       = 1;
+    hit_density    = 12;
+    next_tag       = 0;
+    stop           = 1'b0;
+    regional_reads = 0;
+    full_reads     = 0;
+    foreach (regional_done[tag])
+      regional_done[tag] = 1'b0;
+    wait_core_ready();
+    stop_crossing = crossing_count + 60 + 1600;
+
+    fork
+      // Triggers, one in about 25 crossings
+      begin
+        wait_crossing(crossing_count + 60);
+        while (crossing_count < stop_crossing) begin
+          core_step();
+          if (core_phase == 1 && model.used_slots < 12 && $urandom_range(24) == 0) begin
+            for (int step = 0; step < 128; step++) begin
+              next_tag = (next_tag + 1) % 128;
+              if (tag_free(next_tag))
+                break;
+            end
+            if (tag_free(next_tag))
+              trigger_at(next_tag);
+          end
+        end
+        stop = 1'b1;
+      end
+
+      // Reads of every stored event, a quarter of them regional first
+      begin
+        while (!stop || model.used_slots > 0 || !reads_idle()) begin
+          core_step();
+          if (read_requests.size() < 2) begin
+            for (int tag = 0; tag < 128; tag++) begin
+              if (model.valid[tag] && tag_busy[tag] == 0 && trigger_pending[tag] == 0) begin
+                if (!regional_done[tag] && $urandom_range(3) == 0) begin
+                  read_event(1'b1, tag, 4'($urandom_range(15)), "workload regional");
+                  regional_reads++;
+                end else begin
+                  read_event(1'b0, tag, 4'hf, "workload full");
+                  full_reads++;
+                end
+                regional_done[tag] = 1'b1;
+                break;
+              end
+            end
+          end
+          for (int tag = 0; tag < 128; tag++)
+            if (!model.valid[tag])
+              regional_done[tag] = 1'b0;
+        end
+      end
+
+      // Measuring window
+      begin
+        while (model.used_slots < 6)
+          core_step();
+        window_start = $realtime;
+        busy_window  = 1'b1;
+        wait_crossing(stop_crossing);
+        busy_window  = 1'b0;
+        window_end   = $realtime;
+      end
+    join
+
+    wait_reads();
+    note($sformatf("workload: %0d full and %0d regional reads, %0d packets, window %0.0f ns",
+                   full_reads, regional_reads, packets_done, window_end - window_start));
+    if (window_symbols < 100)
+      fail("workload measuring window too short");
+    $display("FIGURE link_busy_pct %0.2f", 100.0 * window_busy / window_symbols);
+    $display("FIGURE busy_window_start_ns %0.0f", window_start);
+    $display("FIGURE busy_window_end_ns %0.0f", window_end);
+    if (100.0 * window_busy / window_symbols < 95.0)
+      fail("link busy share below 95%");
+    case_done("workload link saturated", errors_before);
+    check_counters("workload slot conservation");
+  endtask
+
+  // ==========================================================================
+  // Event patterns
+  // ==========================================================================
+
+  function automatic logic [255:0] strip_set(input int strips[$]);
+    logic [255:0] hits;
+
+    hits = '0;
+    foreach (strips[index])
+      hits[strips[index]] = 1'b1;
+    return hits;
+  endfunction
+
+  function automatic logic [255:0] strip_range(input int first, input int last);
+    logic [255:0] hits;
+
+    hits = '0;
+    for (int strip = first; strip <= last; strip++)
+      hits[strip] = 1'b1;
+    return hits;
+  endfunction
+
+  // Random hits on the strips next to each quarter edge and chip end
+  function automatic logic [255:0] edge_noise();
+    logic [255:0] hits;
+    int           edges[$];
+
+    hits  = '0;
+    edges = '{0, 64, 128, 192, 256};
+    foreach (edges[index])
+      for (int strip = edges[index] - 5; strip < edges[index] + 5; strip++)
+        if (strip >= 0 && strip < 256)
+          hits[strip] = 1'($urandom);
+    return hits;
+  endfunction
+
+  function automatic void check_latency(input string name);
+    real limit;
+
+    limit = LATENCY_CORE * core_period + LATENCY_LINK * LINK_PERIOD;
+    if (latency_ns > limit)
+      fail($sformatf("R7 %s: regional latency %0.1f ns over %0.1f ns", name, latency_ns, limit));
+    else
+      note($sformatf("%s: regional latency %0.1f ns (%0.1f core cycles)", name, latency_ns,
+                     latency_ns / core_period));
+  endfunction
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int           errors_before;
+    longint       source;
+    longint       target;
+    logic [6:0]   tag;
+
+    wait_core_ready();
+
+    // Stored events, read with the link idle at varying symbol phases
+    errors_before = errors;
+    store_events('{7'd1, 7'd2}, '{random_clusters(6), random_clusters(12)});
+    for (int index = 0; index < 10; index++) begin
+      wait_core($urandom_range(1, 17));
+      read_event(1'b1, 7'(1 + index % 2), 4'($urandom_range(1, 15)), "stored event");
+      wait_reads();
+      check_latency("stored event");
+    end
+    read_event(1'b1, 7'd40, 4'hf, "unknown tag");
+    wait_reads();
+    check_latency("unknown tag");
+    case_done("R7 regional latency with the link idle", errors_before);
+
+    // Read in the cycle of its own trigger and the three after
+    for (int offset = 0; offset < 4; offset++) begin
+      errors_before = errors;
+      tag    = 7'(10 + offset);
+      source = crossing_count + 4;
+      target = source + model.effective_latency();
+      plan_event(source, random_clusters(8));
+      trigger_at(tag, target);
+      read_event(1'b1, tag, 4'hf, $sformatf("read %0d cycles after its trigger", offset),
+                 phase0_cycle(target) + offset);
+      wait_triggers();
+      wait_reads();
+      if (read_accept_cycle[tag] != trigger_cycle[tag] + offset)
+        fail($sformatf("R7 read taken %0d cycles after its trigger, %0d planned",
+                       read_accept_cycle[tag] - trigger_cycle[tag], offset));
+      check_latency($sformatf("trigger plus %0d cycles", offset));
+      read_event(1'b0, tag, 4'hf, "full read after the regional read");
+      wait_reads();
+      case_done($sformatf("R7 regional read %0d cycles after the trigger sees its event", offset),
+                errors_before);
+    end
+
+    $display("FIGURE regional_latency_ns %0.1f", latency_max_ns);
+    check_counters("latency slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: quarter edges
+  // ==========================================================================
+
+  task automatic test_edges();
+    int           errors_before;
+    cluster_t     clusters[$];
+    logic [6:0]   tags[$];
+    logic [255:0] patterns[$];
+    string        names[$];
+    logic [3:0]   masks[$];
+
+    hit_mode = 0;
+    wait_core_ready();
+
+    // Model on the quarter edge example, strips 127 and 128
+    errors_before = errors;
+    find_clusters(strip_set('{127, 128}), 4'b1111, clusters);
+    if (clusters.size() != 2 || clusters[0] != {8'd127, 3'b001} || clusters[1] != {8'd128, 3'b000})
+      fail("model: strips 127 and 128 do not give the clusters (127, 001) and (128, 000)");
+    case_done("model follows the quarter edge example", errors_before);
+
+    names.push_back("strips 29-34, 61-67, 125-131, 189-195, 253-255");
+    patterns.push_back(strip_range(29, 34) | strip_range(61, 67) | strip_range(125, 131) |
+                       strip_range(189, 195) | strip_range(253, 255));
+    names.push_back("strips 127 and 128");
+    patterns.push_back(strip_set('{127, 128}));
+    names.push_back("strips 62 to 66");
+    patterns.push_back(strip_range(62, 66));
+    names.push_back("single strips at the edges");
+    patterns.push_back(strip_set('{0, 61, 64, 190, 192, 193, 255}));
+    names.push_back("runs across every edge");
+    patterns.push_back(strip_set('{63, 64, 127, 191, 192, 193, 194, 252, 253, 254, 255}));
+    for (int index = 0; index < 4; index++) begin
+      names.push_back($sformatf("random hits near the edges %0d", index));
+      patterns.push_back(edge_noise());
+    end
+    foreach (patterns[index])
+      tags.push_back(7'(20 + index));
+    store_events(tags, patterns);
+
+    masks = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0110, 4'b1001, 4'b0101, 4'b1010,
+              4'b1111, 4'b0000, 4'b0011, 4'b1100};
+    foreach (patterns[index]) begin
+      errors_before = errors;
+      foreach (masks[mask])
+        read_event(1'b1, tags[index], masks[mask], $sformatf("regional %b", masks[mask]));
+      wait_reads();
+      read_event(1'b0, tags[index], 4'hf, "full");
+      wait_reads();
+      case_done({"R2 ", names[index], ", full and regional reads"}, errors_before);
+    end
+
+    // Quarter 1 alone keeps the pattern that the full read shows
+    errors_before = errors;
+    store_events('{7'd5}, '{strip_set('{127, 128})});
+    read_event(1'b1, 7'd5, 4'b0010, "S5 quarter 1 alone");
+    wait_reads();
+    read_event(1'b1, 7'd5, 4'b0100, "S5 quarter 2 alone");
+    wait_reads();
+    read_event(1'b0, 7'd5, 4'hf, "S5 full");
+    wait_reads();
+    case_done("S5 quarter 1 alone with strips 127 and 128", errors_before);
+
+    check_counters("edges slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: triggers
+  // ==========================================================================
+
+  function automatic void trigger_held(input logic [6:0] tag, input int phase, input bit pulse);
+    trigger_request_t request;
+
+    request = '{valid: 1'b1, tag: tag, bcr: 1'b0, crossing: -1, from_phase: phase, pulse: pulse};
+    trigger_requests.push_back(request);
+    trigger_pending[tag]++;
+  endfunction
+
+  task automatic test_triggers();
+    int           errors_before;
+    longint       base;
+    logic [255:0] ones;
+
+    ones        = '1;
+    hit_mode    = 1;
+    hit_density = 20;
+    wait_core_ready();
+    wait_crossing(crossing_count + model.effective_latency());
+
+    // trig_valid raised in each phase
+    errors_before = errors;
+    trigger_held(7'd30, 1, 1'b0);
+    trigger_held(7'd31, 2, 1'b0);
+    trigger_held(7'd32, 0, 1'b0);
+    trigger_held(7'd33, 1, 1'b1);
+    trigger_held(7'd34, 2, 1'b1);
+    trigger_held(7'd35, 1, 1'b0);
+    wait_triggers();
+    if (model.valid[33] || model.valid[34])
+      fail("R3 a trigger outside phase 0 was taken");
+    for (int index = 30; index <= 35; index++)
+      read_event(1'b0, 7'(index), 4'hf, "trigger phase");
+    wait_reads();
+    case_done("R3 trig_valid in each phase, taken in phase 0 only", errors_before);
+
+    // Back-to-back triggers, each read from its own crossing
+    errors_before = errors;
+    base = crossing_count + 3;
+    for (int index = 0; index < 12; index++)
+      trigger_at(7'(40 + index), base + index);
+    wait_triggers();
+    for (int index = 0; index < 12; index++)
+      if (trigger_crossing_of[40 + index] != base + index)
+        fail($sformatf("R3 trigger %0d taken in crossing %0d, %0d planned", 40 + index,
+                       trigger_crossing_of[40 + index], base + index));
+    for (int index = 0; index < 12; index++)
+      read_event(index % 3 == 0, 7'(40 + index), 4'hf, "back to back");
+    wait_reads();
+    for (int index = 0; index < 12; index += 3)
+      read_event(1'b0, 7'(40 + index), 4'hf, "back to back, full after regional");
+    wait_reads();
+    case_done("R3 back-to-back triggers in every crossing", errors_before);
+
+    // A read that waits keeps the stored event when its tag is triggered again
+    errors_before = errors;
+    hit_mode = 0;
+    store_events('{7'd0, 7'd1, 7'd5}, '{ones, ones, random_clusters(10)});
+    read_event(1'b0, 7'd0, 4'hf, "S1 long packet");
+    read_event(1'b0, 7'd1, 4'hf, "S1 long packet");
+    read_event(1'b0, 7'd5, 4'hf, "S1 waiting read of event A");
+    while (read_requests.size() > 0)
+      core_step();
+    trigger_at(7'd5);
+    wait_triggers();
+    if (!model.valid[5] || !model.skip_pending[5])
+      fail("S1 trigger of a valid tag did not leave a pending skip");
+    wait_reads();
+    read_event(1'b0, 7'd5, 4'hf, "S1 read after the freeing read");
+    wait_reads();
+    read_event(1'b0, 7'd5, 4'hf, "S1 third read");
+    wait_reads();
+    case_done("R4 S1 tag triggered again while its read waits: event A, then the skip",
+              errors_before);
+
+    // Trigger 0 to 4 cycles after the full read of its tag is taken, before
+    // the packet is built, so it finds the tag valid and is skipped
+    errors_before = errors;
+    store_events('{7'd60, 7'd61, 7'd62, 7'd63, 7'd64}, '{random_clusters(5), random_clusters(5),
+                 random_clusters(5), random_clusters(5), random_clusters(5)});
+    for (int offset = 0; offset <= 4; offset++) begin
+      base = crossing_count + 3;
+      read_event(1'b0, 7'(60 + offset), 4'hf, "full read just before a trigger",
+                 phase0_cycle(base) - offset);
+      trigger_at(7'(60 + offset), base);
+      wait_triggers();
+      wait_reads();
+      if (read_accept_cycle[60 + offset] != trigger_cycle[60 + offset] - offset)
+        fail($sformatf("read taken %0d cycles before its trigger, %0d planned",
+                       trigger_cycle[60 + offset] - read_accept_cycle[60 + offset], offset));
+      read_event(1'b0, 7'(60 + offset), 4'hf, "read after the freeing read");
+      wait_reads();
+    end
+    case_done("trigger 0 to 4 cycles after the full read of its tag is skipped", errors_before);
+
+    // 200 triggers at the crossing rate with the link saturated
+    errors_before = errors;
+    store_events('{7'd0, 7'd1, 7'd2, 7'd3}, '{ones, ones, ones, ones});
+    for (int index = 0; index < 4; index++)
+      read_event(1'b0, 7'(index), 4'hf, "R4 saturating packet");
+    while (!packet_open)
+      core_step();
+    hit_mode    = 1;
+    hit_density = 3;
+    base = crossing_count + 3;
+    for (int index = 0; index < 200; index++)
+      trigger_at(7'(4 + index % 124), base + index);
+    wait_triggers();
+    if (pending[0].size() == 0)
+      fail("R4 link no longer saturated at the end of the trigger burst");
+    for (int index = 4; index < 128; index++)
+      if (!model.valid[index] || model.skip_pending[index] != (index < 80))
+        fail($sformatf("R4 tag %0d in an unexpected state after the burst", index));
+    case_done("R4 200 triggers at the crossing rate with the link saturated", errors_before);
+    hit_mode = 0;
+    check_counters("R4 slot count after the burst");
+
+    // Reads after the burst: event, then skip, then unknown
+    errors_before = errors;
+    for (int index = 4; index < 14; index++) begin
+      read_event(1'b0, 7'(index), 4'hf, "R4 stored event");
+      read_event(1'b0, 7'(index), 4'hf, "R4 skipped trigger");
+      read_event(1'b1, 7'(index), 4'($urandom), "R4 freed tag");
+    end
+    wait_reads();
+    for (int index = 14; index < 16; index++) begin
+      read_event(1'b0, 7'(index), 4'hf, "R4 stored event");
+      wait_reads();
+      read_event(1'b1, 7'(index), 4'hf, "R4 regional read keeps the skip mark");
+      read_event(1'b1, 7'(index), 4'h3, "R4 regional read keeps the skip mark");
+      wait_reads();
+      read_event(1'b0, 7'(index), 4'hf, "R4 full read clears the skip mark");
+      read_event(1'b0, 7'(index), 4'hf, "R4 freed tag");
+      wait_reads();
+    end
+    for (int index = 100; index < 110; index++) begin
+      read_event(1'b0, 7'(index), 4'hf, "R4 stored event");
+      read_event(1'b0, 7'(index), 4'hf, "R4 freed tag");
+    end
+    wait_reads();
+    case_done("R4 skip reported by the read after the freeing read", errors_before);
+
+    // Every slot back
+    for (int index = 16; index < 128; index++)
+      if (index < 100 || index >= 110)
+        read_event(1'b0, 7'(index), 4'hf, "R4 drain");
+    wait_reads();
+    check_counters("R4 slot conservation at the end");
+    if (model.free_slots() != 128)
+      fail("R4 model does not hold 128 free slots at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: bunch counter reset
+  // ==========================================================================
+
+  task automatic test_bcr();
+    int     errors_before;
+    longint wrap;
+    longint orbit;
+    int     latency;
+
+    hit_mode    = 1;
+    hit_density = 4;
+    wait_core_ready();
+    latency = model.effective_latency();
+
+    // Crossing number wraps at 4096 without a reset
+    errors_before = errors;
+    wrap = first_ready_crossing + (4096 - FIRST_NUMBER);
+    trigger_at(7'd0, wrap - 2);
+    trigger_at(7'd1, wrap - 1);
+    trigger_at(7'd2, wrap);
+    trigger_at(7'd3, wrap + 1);
+    wait_triggers();
+    for (int index = 0; index < 4; index++)
+      read_event(1'b0, 7'(index), 4'hf, "crossing number wrap");
+    wait_reads();
+    case_done("crossing number wraps at 4096", errors_before);
+
+    // Orbit with a trigger in the reset crossing itself
+    errors_before = errors;
+    orbit = crossing_count + 20;
+    trigger_at(7'd10, orbit, 1'b1);
+    trigger_at(7'd11, orbit + 1);
+    trigger_at(7'd12, orbit + 2);
+    trigger_at(7'd13, orbit + latency / 2);
+    trigger_at(7'd14, orbit + latency - 1);
+    trigger_at(7'd15, orbit + latency);
+    wait_triggers();
+    for (int index = 10; index < 16; index++)
+      read_event(index % 2, 7'(index), 4'hf, "first orbit");
+    wait_reads();
+    case_done("R8 trig_bcr with a trigger in its crossing", errors_before);
+
+    // Next orbit, reset alone, triggers within L crossings after it
+    errors_before = errors;
+    orbit = orbit + ORBIT;
+    bunch_reset_at(orbit);
+    trigger_at(7'd20, orbit + 1);
+    trigger_at(7'd21, orbit + 3);
+    trigger_at(7'd22, orbit + 40);
+    trigger_at(7'd23, orbit + latency - 1);
+    trigger_at(7'd24, orbit + latency);
+    wait_triggers();
+    for (int index = 20; index < 25; index++)
+      read_event(1'b0, 7'(index), 4'hf, "second orbit");
+    wait_reads();
+    case_done("R8 trig_bcr alone after 3564 crossings", errors_before);
+
+    errors_before = errors;
+    orbit = orbit + ORBIT;
+    trigger_at(7'd30, orbit, 1'b1);
+    trigger_at(7'd31, orbit + 2);
+    trigger_at(7'd32, orbit + latency - 2);
+    wait_triggers();
+    for (int index = 30; index < 33; index++)
+      read_event(1'b0, 7'(index), 4'hf, "third orbit");
+    wait_reads();
+    case_done("R8 third orbit, header crossing numbers", errors_before);
+
+    check_counters("bcr slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    int           errors_before;
+    longint       aborted_before;
+    longint       release_cycle;
+    longint       ready;
+    logic [15:0]  value;
+    logic [255:0] ones;
+    int           accesses_before;
+
+    ones = '1;
+    hit_mode = 0;
+    wait_core_ready();
+
+    // Core reset while a long packet is on the lanes
+    errors_before = errors;
+    store_events('{7'd0, 7'd1, 7'd2, 7'd3}, '{ones, ones, random_clusters(5), random_clusters(5)});
+    for (int index = 0; index < 4; index++)
+      read_event(1'b0, 7'(index), 4'hf, "cut by core reset");
+    while (!(packet_open && packet_read.tag == 0 && packet_index >= 6))
+      core_step();
+    #($urandom_range(0, 8000) / 1000.0);
+    aborted_before = packets_aborted;
+    core_rst_n = 1'b0;
+
+    // Accesses held on every port through the reset, and hits in the first
+    // whole crossing after it and in the first ready one
+    hit_plan[crossing_count + 2 - FIRST_NUMBER] = random_clusters(9);
+    hit_plan[crossing_count + 1] = random_clusters(9);
+    read_event(1'b1, 7'd60, 4'hf, "first cycle after the core reset");
+    trigger_at(7'd61);
+
+    // Frames during the reset are not executed
+    ring_access(1'b0, ADDR_LATENCY, 16'd0, 0);
+    if (ring_frames[ring_last_order].status_seen !== 1'b0)
+      fail("R5 ring read executed during a core reset");
+    ring_access(1'b1, ADDR_STRIP_MASK, 16'h1234, 0);
+    if (ring_frames[ring_last_order].status_seen !== 1'b0)
+      fail("R5 ring write executed during a core reset");
+    if (trig_ready !== 1'b0 || rd_ready !== 1'b0)
+      fail("ready flags high during a core reset");
+    if (packets_aborted != aborted_before + 1)
+      fail("packet on the lanes not aborted by the core reset");
+    case_done("core reset in mid-packet: abort word, no truncated packet", errors_before);
+    case_done("R5 ring frame during a core reset has status 0", errors_before);
+
+    errors_before = errors;
+    release_core_reset();
+    release_cycle = core_cycle;
+    wait_core_ready();
+    ready = crossing_count;
+    wait_triggers();
+    wait_reads();
+    if (read_accept_cycle[60] != release_cycle + READ_READY_EDGE)
+      fail($sformatf("read accepted %0d cycles after the release, %0d expected",
+                     read_accept_cycle[60] - release_cycle, READ_READY_EDGE));
+    if (trigger_cycle[61] != release_cycle + TRIGGER_READY_EDGE)
+      fail($sformatf("trigger taken %0d cycles after the release, %0d expected",
+                     trigger_cycle[61] - release_cycle, TRIGGER_READY_EDGE));
+
+    // Crossings at the edge of the written range, and the first crossing itself
+    trigger_at(7'd62, ready + model.effective_latency() - WRITTEN_LEAD - 1);
+    trigger_at(7'd63, ready + model.effective_latency() - WRITTEN_LEAD);
+    trigger_at(7'd64, ready + model.effective_latency());
+    wait_triggers();
+    for (int index = 61; index <= 64; index++)
+      read_event(1'b0, 7'(index), 4'hf, "after the core reset");
+    wait_reads();
+    if (!model.unwritten[61] && model.valid[61])
+      fail("model: first trigger after reset not unwritten");
+    case_done("R9 trigger in the first crossing after a core reset is unwritten", errors_before);
+    case_done("access on every port in the first cycle after the core reset", errors_before);
+
+    // Ring frame right after the reset
+    errors_before = errors;
+    accesses_before = ring_accesses;
+    ring_read(ADDR_LATENCY, value, "after the core reset");
+    if ((ring_accesses - accesses_before) % 2 == 0)
+      ring_read(ADDR_CHIP, value, "after the core reset");
+    case_done("ring access after the core reset", errors_before);
+
+    // Short core reset while both ring toggles rest at 1
+    errors_before = errors;
+    store_events('{7'd70}, '{random_clusters(4)});
+    pulse_core_reset(20.0);
+    wait_core_ready();
+    if (model.valid[70])
+      fail("model kept an event over a core reset");
+    ring_write(ADDR_LATENCY, 16'd37, "after a short core reset");
+    ring_read(ADDR_LATENCY, value, "after a short core reset");
+    if (value != 16'd37)
+      fail($sformatf("S3 LATENCY reads %0d after a short core reset, 37 expected", value));
+    read_event(1'b0, 7'd70, 4'hf, "S3 event lost in the reset");
+    wait_reads();
+    store_events('{7'd71}, '{random_clusters(7)});
+    read_event(1'b0, 7'd71, 4'hf, "S3 event after the reset");
+    wait_reads();
+    case_done("S3 short core reset, then a ring write and read", errors_before);
+
+    check_counters("core reset slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: link reset alone
+  // ==========================================================================
+
+  task automatic test_link_reset();
+    int           errors_before;
+    longint       lost_before;
+    longint       aborts_before;
+    logic [255:0] ones;
+
+    ones = '1;
+    hit_mode = 0;
+    wait_core_ready();
+
+    // Link reset in the middle of a long packet
+    errors_before = errors;
+    store_events('{7'd0, 7'd1, 7'd2, 7'd3, 7'd4, 7'd5},
+                 '{ones, ones, ones, random_clusters(5), random_clusters(5), random_clusters(5)});
+    for (int index = 0; index < 6; index++)
+      read_event(1'b0, 7'(index), 4'hf, "link reset traffic");
+    read_event(1'b1, 7'd3, 4'b0110, "link reset regional");
+    while (!(packet_open && packet_read.tag == 0 && packet_index >= 8))
+      core_step();
+    #($urandom_range(0, 12000) / 1000.0);
+    lost_before        = packets_lost;
+    aborts_before      = aborts_seen;
+    fwd_edges_in_reset = 0;
+    link_rst_n = 1'b0;
+    #(300.0 + $urandom_range(0, 12000) / 1000.0);
+    if (fwd_edges_in_reset != 0)
+      fail("fwd_clk did not stop during the link reset");
+    link_rst_n = 1'b1;
+
+    // Accesses in the first core cycle after the link reset
+    trigger_at(7'd20);
+    read_event(1'b1, 7'd4, 4'hf, "first cycle after the link reset", core_cycle + 1);
+    wait_triggers();
+    wait_reads();
+    if (packets_lost != lost_before + 1)
+      fail($sformatf("S2 %0d packets lost in the link reset, only the cut one expected",
+                     packets_lost - lost_before));
+    if (aborts_seen != aborts_before + 1)
+      fail("S2 no abort word after the link reset");
+    case_done("S2 link reset in mid-packet: idles, abort, later packets whole", errors_before);
+
+    errors_before = errors;
+    read_event(1'b0, 7'd20, 4'hf, "trigger after the link reset");
+    wait_reads();
+    case_done("access in the first cycle after the link reset", errors_before);
+
+    // Link reset with the link idle
+    errors_before = errors;
+    aborts_before = aborts_seen;
+    link_rst_n = 1'b0;
+    #(70.0 + $urandom_range(0, 12000) / 1000.0);
+    link_rst_n = 1'b1;
+    #2500;
+    if (aborts_seen != aborts_before + 1 || link_restart)
+      fail("S2 idles and abort missing after a link reset on an idle link");
+    case_done("link reset on an idle link", errors_before);
+
+    // Reads taken while the link is down are sent after it
+    errors_before = errors;
+    lost_before = packets_lost;
+    link_rst_n = 1'b0;
+    store_events('{7'd30, 7'd31}, '{random_clusters(12), ones});
+    read_event(1'b1, 7'd30, 4'b1001, "accepted during the link reset");
+    read_event(1'b0, 7'd31, 4'hf, "accepted during the link reset");
+    while (read_requests.size() > 0)
+      core_step();
+    wait_core(100);
+    link_rst_n = 1'b1;
+    wait_reads();
+    if (packets_lost != lost_before)
+      fail("packets accepted during a link reset were lost");
+    case_done("reads during a link reset are sent after it", errors_before);
+
+    // With the link down one full read is started and four wait
+    errors_before = errors;
+    store_events('{7'd40, 7'd41, 7'd42, 7'd43, 7'd44, 7'd45, 7'd46},
+                 '{ones, ones, ones, ones, ones, ones, ones});
+    link_rst_n = 1'b0;
+    wait_core(40);
+    for (int index = 40; index < 47; index++)
+      read_event(1'b0, 7'(index), 4'hf, "queued behind a stopped link");
+    wait_core(200);
+    note($sformatf("%0d of 7 full reads accepted with the link down, rd_ready %b",
+                   7 - read_requests.size(), rd_ready));
+    if (7 - read_requests.size() != 5 || rd_ready !== 1'b0)
+      fail($sformatf("%0d full reads accepted with the link down, 5 expected",
+                     7 - read_requests.size()));
+    link_rst_n = 1'b1;
+    wait_reads();
+    case_done("rd_ready holds off a fifth waiting full read", errors_before);
+
+    check_counters("link reset slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: ring reset alone
+  // ==========================================================================
+
+  task automatic pulse_ring_reset(input int cycles);
+    @(negedge ring_clk);
+    #($urandom_range(1000, 40000) / 1000.0);
+    ring_rst_n = 1'b0;
+    #(cycles * RING_PERIOD);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_ring_reset();
+    int           errors_before;
+    int           frame;
+    logic [15:0]  value;
+    int           accesses;
+
+    hit_mode    = 1;
+    hit_density = 6;
+    wait_core_ready();
+
+    errors_before = errors;
+    ring_write(ADDR_STRIP_MASK + 8'd3, 16'ha5a5, "before the ring reset");
+    ring_write(ADDR_LATENCY, 16'd80, "before the ring reset");
+    ring_read(ADDR_LATENCY, value, "before the ring reset");
+    case_done("ring access before the ring reset", errors_before);
+
+    // Ring reset in the address field of a write
+    errors_before = errors;
+    frame = ring_send_now(1'b1, ADDR_LATENCY, 16'd33, 0);
+    repeat (10)
+      @(negedge ring_clk);
+    pulse_ring_reset(3);
+    wait_frame(frame);
+    if (ring_frames[frame].status_seen !== 1'b0)
+      fail("R5 frame cut by a ring reset reports status 1");
+    ring_read(ADDR_LATENCY, value, "first frame after the ring reset");
+    ring_read(ADDR_STRIP_MASK + 8'd3, value, "after the ring reset");
+    case_done("R5 ring reset in mid-frame: status 0, configuration unchanged", errors_before);
+    case_done("R5 first frame after the ring reset", errors_before);
+
+    // A frame in the first cycle after the reset is passed on unexecuted
+    errors_before = errors;
+    pulse_ring_reset(2);
+    frame = ring_send_now(1'b1, ADDR_LATENCY, 16'd44, 0);
+    wait_frame(frame);
+    ring_read(ADDR_LATENCY, value, "after an early frame");
+    case_done("frame in the first ring cycle after a ring reset is not executed", errors_before);
+
+    // Ring reset with the toggles idle after an odd and an even number of accesses
+    for (int parity = 1; parity >= 0; parity--) begin
+      errors_before = errors;
+      accesses = 0;
+      pulse_ring_reset(4);
+      repeat (2 + parity) begin
+        ring_read(ADDR_CHIP, value, "toggle count");
+        accesses++;
+      end
+      pulse_ring_reset(1);
+      ring_write(ADDR_LATENCY, 16'(61 + parity), "after the ring reset");
+      ring_read(ADDR_LATENCY, value, "after the ring reset");
+      ring_read(ADDR_STRIP_MASK + 8'd3, value, "after the ring reset");
+      case_done($sformatf("R5 ring reset after %0d accesses, next write and read", accesses),
+                errors_before);
+    end
+
+    // The core runs on through a ring reset
+    errors_before = errors;
+    fork
+      pulse_ring_reset(5);
+      begin
+        store_events('{7'd10, 7'd11, 7'd12}, '{random_clusters(8), random_clusters(9), '1});
+        for (int index = 10; index < 13; index++)
+          read_event(index == 11, 7'(index), 4'hf, "traffic through a ring reset");
+        wait_reads();
+      end
+    join
+    case_done("ring reset alone leaves the core traffic running", errors_before);
+
+    check_counters("ring reset slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: configuration
+  // ==========================================================================
+
+  task automatic test_config();
+    int           errors_before;
+    logic [15:0]  value;
+    logic [15:0]  masks[16];
+    longint       source;
+    logic [255:0] pattern;
+    int           latencies[$];
+
+    hit_mode = 0;
+    wait_core_ready();
+
+    // Reset values, and fill done still clear
+    errors_before = errors;
+    ring_read(ADDR_STATUS, value, "early status");
+    if (value[8] !== 1'b0)
+      fail("fill done before 512 crossings");
+    for (int register = 0; register < 16; register++)
+      ring_read(8'(register), value, "reset value");
+    ring_read(ADDR_LATENCY, value, "reset value");
+    ring_read(ADDR_HIT_CTRL, value, "reset value");
+    ring_read(ADDR_SKIPPED, value, "reset value");
+    ring_read(ADDR_UNKNOWN, value, "reset value");
+    case_done("registers hold their reset values, fill done clear", errors_before);
+
+    // Register file over the ring
+    errors_before = errors;
+    ring_read(ADDR_CHIP, value, "chip id");
+    for (int register = 0; register < 16; register++) begin
+      masks[register] = 16'($urandom) & 16'($urandom);
+      ring_write(8'(register), masks[register], "strip mask");
+    end
+    for (int register = 0; register < 16; register++)
+      ring_read(8'(register), value, "strip mask");
+    ring_write(ADDR_LATENCY, 16'hffff, "latency");
+    ring_read(ADDR_LATENCY, value, "latency");
+    ring_write(ADDR_HIT_CTRL, 16'hfff8, "hit control");
+    ring_read(ADDR_HIT_CTRL, value, "hit control");
+    ring_write(ADDR_HIT_CTRL, 16'h0007, "hit control");
+    ring_read(ADDR_HIT_CTRL, value, "hit control");
+    ring_write(ADDR_HIT_CTRL, 16'h0000, "hit control");
+    ring_write(ADDR_LATENCY, 16'd100, "latency");
+    ring_write(ADDR_STATUS, 16'hffff, "read-only status");
+    ring_write(ADDR_CHIP, 16'hffff, "read-only chip");
+    ring_read(ADDR_CHIP, value, "chip id");
+    ring_read(ADDR_SKIPPED, value, "skipped");
+    ring_read(ADDR_UNKNOWN, value, "unknown");
+    ring_write(8'h16, 16'hffff, "unused address");
+    ring_write(8'h80, 16'hffff, "unused address");
+    ring_read(8'h16, value, "unused address");
+    ring_read(8'h1f, value, "unused address");
+    ring_read(8'hff, value, "unused address");
+    ring_access(1'b1, ADDR_LATENCY, 16'd7, -1, chip_id ^ 4'h1);
+    ring_access(1'b0, ADDR_LATENCY, 16'd0, -1, chip_id ^ 4'h8);
+    ring_read(ADDR_LATENCY, value, "latency after frames to other chips");
+    case_done("every register written and read back over the ring", errors_before);
+
+    // Strip mask on stored events
+    errors_before = errors;
+    store_events('{7'd0, 7'd1}, '{'1, random_hits(40)});
+    read_event(1'b0, 7'd0, 4'hf, "strip mask");
+    read_event(1'b0, 7'd1, 4'hf, "strip mask");
+    wait_reads();
+    case_done("strip mask clears the masked strips", errors_before);
+
+    // Level and edge mode with hits held over three crossings
+    for (int level = 1; level >= 0; level--) begin
+      errors_before = errors;
+      ring_write(ADDR_HIT_CTRL, 16'(level << 2), "level mode");
+      wait_core(6);
+      pattern = random_hits(30);
+      source  = crossing_count + 4;
+      hit_plan[source - 1] = '0;
+      hit_plan[source]     = pattern;
+      hit_plan[source + 1] = pattern;
+      hit_plan[source + 2] = pattern;
+      hit_plan[source + 3] = '0;
+      trigger_at(7'd2, source + model.effective_latency());
+      trigger_at(7'd3, source + 1 + model.effective_latency());
+      trigger_at(7'd4, source + 2 + model.effective_latency());
+      wait_triggers();
+      for (int index = 2; index <= 4; index++)
+        read_event(1'b0, 7'(index), 4'hf, level ? "level mode" : "edge mode");
+      wait_reads();
+      case_done(level ? "level mode keeps held hits" : "edge mode keeps rising hits only",
+                errors_before);
+    end
+
+    // Sample phase 0 to 3, a different hit pattern in each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      errors_before = errors;
+      ring_write(ADDR_HIT_CTRL, 16'(phase), "sample phase");
+      wait_core(6);
+      source = crossing_count + 4;
+      hit_plan[source - 1] = '0;
+      hit_plan[source + 1] = '0;
+      for (int cycle = 0; cycle < 3; cycle++)
+        hit_phase_plan[source * 4 + cycle] = random_clusters(6);
+      trigger_at(7'(8 + phase), source + model.effective_latency());
+      wait_triggers();
+      read_event(1'b0, 7'(8 + phase), 4'hf, $sformatf("sample phase %0d", phase));
+      wait_reads();
+      case_done($sformatf("sample phase %0d", phase), errors_before);
+    end
+    ring_write(ADDR_HIT_CTRL, 16'h0000, "hit control");
+
+    // Latency changed while hits and packets keep running
+    hit_mode    = 1;
+    hit_density = 8;
+    latencies   = '{7, 2, 1, 0, 511, 100};
+    foreach (latencies[index]) begin
+      errors_before = errors;
+      store_events('{7'd20}, '{'1});
+      read_event(1'b0, 7'd20, 4'hf, "traffic during the latency write");
+      ring_write(ADDR_LATENCY, 16'(latencies[index]), "latency");
+      wait_reads();
+      wait_core(6);
+      store_events('{7'(21 + index)}, '{random_clusters(10)});
+      read_event(1'b0, 7'(21 + index), 4'hf, $sformatf("latency %0d", latencies[index]));
+      wait_reads();
+      case_done($sformatf("latency %0d while running", latencies[index]), errors_before);
+    end
+    hit_mode = 0;
+
+    // Error counters count and clear
+    errors_before = errors;
+    store_events('{7'd40, 7'd41}, '{random_clusters(3), random_clusters(3)});
+    trigger_at(7'd40);
+    trigger_at(7'd41);
+    trigger_at(7'd40);
+    read_event(1'b0, 7'd100, 4'hf, "unknown tag");
+    read_event(1'b1, 7'd101, 4'h5, "unknown tag");
+    wait_triggers();
+    wait_reads();
+    wait_core(10);
+    ring_read(ADDR_SKIPPED, value, "skipped count");
+    if (value != 16'd3)
+      fail($sformatf("SKIPPED reads %0d, 3 expected", value));
+    ring_read(ADDR_UNKNOWN, value, "unknown count");
+    if (value != 16'd2)
+      fail($sformatf("UNKNOWN reads %0d, 2 expected", value));
+    ring_write(ADDR_SKIPPED, 16'h0001, "clear");
+    ring_read(ADDR_SKIPPED, value, "skipped after clear");
+    ring_read(ADDR_UNKNOWN, value, "unknown before its clear");
+    ring_write(ADDR_UNKNOWN, 16'h0000, "clear");
+    ring_read(ADDR_UNKNOWN, value, "unknown after clear");
+    ring_read(ADDR_STATUS, value, "late status");
+    if (value[8] !== 1'b1)
+      fail("fill done not set after 512 crossings");
+    case_done("error counters count and clear, fill done", errors_before);
+
+    read_event(1'b0, 7'd40, 4'hf, "drain");
+    read_event(1'b0, 7'd41, 4'hf, "drain");
+    read_event(1'b0, 7'd40, 4'hf, "drain");
+    read_event(1'b0, 7'd41, 4'hf, "drain");
+    check_counters("config slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: dense events
+  // ==========================================================================
+
+  task automatic test_dense();
+    int           errors_before;
+    logic [6:0]   tags[$];
+    logic [255:0] patterns[$];
+    string        names[$];
+    logic [255:0] pattern;
+    int           refused;
+
+    hit_mode = 0;
+    wait_core_ready();
+
+    names.push_back("every strip hit");
+    patterns.push_back('1);
+    pattern = '0;
+    for (int half = 0; half < 8; half++)
+      pattern = pattern | strip_set('{32 * half + 5, 32 * half + 6, 32 * half + 20});
+    names.push_back("two clusters in every half");
+    patterns.push_back(pattern);
+    pattern = '0;
+    for (int half = 0; half < 8; half++)
+      pattern = pattern | strip_set('{32 * half + 1, 32 * half + 10, 32 * half + 25});
+    names.push_back("three clusters in every half");
+    patterns.push_back(pattern);
+    pattern = '0;
+    for (int strip = 0; strip < 256; strip += 4)
+      pattern[strip] = 1'b1;
+    names.push_back("every fourth strip");
+    patterns.push_back(pattern);
+    pattern = '0;
+    for (int strip = 0; strip < 256; strip += 2)
+      pattern[strip] = 1'b1;
+    names.push_back("every second strip");
+    patterns.push_back(pattern);
+    pattern = '0;
+    for (int strip = 0; strip < 256; strip += 5)
+      pattern[strip] = 1'b1;
+    names.push_back("every fifth strip");
+    patterns.push_back(pattern);
+    names.push_back("half the strips at random");
+    patterns.push_back(random_hits(50));
+    names.push_back("most strips at random");
+    patterns.push_back(random_hits(75));
+    names.push_back("one full quarter");
+    patterns.push_back(strip_range(64, 127));
+    foreach (patterns[index])
+      tags.push_back(7'(index));
+    store_events(tags, patterns);
+
+    foreach (patterns[index]) begin
+      errors_before = errors;
+      read_event(1'b1, tags[index], 4'b0001, "dense regional");
+      read_event(1'b1, tags[index], 4'b1010, "dense regional");
+      read_event(1'b1, tags[index], 4'b1111, "dense regional");
+      wait_reads();
+      read_event(1'b0, tags[index], 4'hf, "dense full");
+      wait_reads();
+      case_done({"R12 ", names[index]}, errors_before);
+    end
+
+    // Back-to-back dense reads fill the queues and hold rd_ready off
+    errors_before = errors;
+    tags.delete();
+    patterns.delete();
+    for (int index = 0; index < 18; index++) begin
+      tags.push_back(7'(40 + index));
+      patterns.push_back(index % 2 ? random_hits(60) : '1);
+    end
+    store_events(tags, patterns);
+    refused_reads = 0;
+    for (int index = 0; index < 12; index++)
+      read_event(1'b0, tags[index], 4'hf, "dense backlog");
+    for (int index = 12; index < 18; index++)
+      read_event(1'b1, tags[index], 4'($urandom_range(1, 15)), "regional behind a backlog");
+    wait_reads();
+    for (int index = 12; index < 18; index++)
+      read_event(1'b0, tags[index], 4'hf, "dense backlog");
+    wait_reads();
+    if (refused_reads == 0)
+      fail("rd_ready never held a read off behind a backlog");
+    note($sformatf("rd_ready held reads off for %0d cycles", refused_reads));
+    case_done("R12 dense backlog, regional reads in their own order", errors_before);
+
+    check_counters("dense slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    int     errors_before;
+    longint stop_crossing;
+    int     tag;
+    int     choice;
+
+    trigger_noise = 1'b1;
+    read_noise    = 1'b1;
+    hit_mode      = 2;
+    hit_density   = 8;
+    wait_core_ready();
+    errors_before = errors;
+    stop_crossing = crossing_count + 6000;
+
+    while (crossing_count < stop_crossing) begin
+      wait_phase(1);
+
+      // Hits change their character now and then
+      if ($urandom_range(99) == 0) begin
+        hit_mode    = $urandom_range(0, 2);
+        hit_density = (hit_mode == 1) ? $urandom_range(1, 40) : $urandom_range(1, 25);
+      end
+
+      // Triggers, sometimes on a stored tag, sometimes with trig_bcr
+      if ($urandom_range(24) == 0 && trigger_requests.size() < 2) begin
+        tag    = $urandom_range(127);
+        choice = $urandom_range(9);
+        if (choice == 0 && model.valid[tag] && tag_busy[tag] == 0)
+          trigger_at(7'(tag));
+        else if (tag_free(tag))
+          trigger_at(7'(tag), -1, $urandom_range(199) == 0);
+      end
+      if ($urandom_range(999) == 0)
+        bunch_reset_at();
+
+      // Reads of stored, skipped and unknown tags
+      if ($urandom_range(9) < 4 && read_requests.size() < 3) begin
+        tag = $urandom_range(127);
+        if (tag_busy[tag] == 0 && trigger_pending[tag] == 0) begin
+          if (model.valid[tag] || model.skip_mark[tag] || $urandom_range(19) == 0)
+            read_event($urandom_range(2) == 0, 7'(tag), 4'($urandom), "random");
+        end
+      end
+    end
+
+    wait_triggers();
+    wait_reads();
+    case_done($sformatf("random traffic, seed %0d", seed), errors_before);
+    for (int index = 0; index < 128; index++)
+      if (model.valid[index])
+        read_event(1'b0, 7'(index), 4'hf, "random drain");
+    check_counters("random slot conservation");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Each run has a process of its own, which keeps the compiled bench small.
+  localparam string TESTS[11] = '{"workload", "latency", "edges", "triggers", "bcr", "core_reset",
+                                  "link_reset", "ring_reset", "config", "dense", "random"};
+
+  event start_test;
+  bit   test_done = 1'b0;
+  bit   known_test;
+
+  `define RUN(NAME)                                                         \
+    initial begin                                                           \
+      @(start_test);                                                        \
+      if (test_name == `"NAME`") begin                                      \
+        test_``NAME();                                                      \
+        test_done = 1'b1;                                                   \
+      end                                                                   \
+    end
+
+  `RUN(workload)
+  `RUN(latency)
+  `RUN(edges)
+  `RUN(triggers)
+  `RUN(bcr)
+  `RUN(core_reset)
+  `RUN(link_reset)
+  `RUN(ring_reset)
+  `RUN(config)
+  `RUN(dense)
+  `RUN(random)
+
+  `undef RUN
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+
+    errors            = 0;
+    cases_passed      = 0;
+    run_started       = 1'b0;
+    core_cycle        = 0;
+    since_release     = 0;
+    release_clean     = 1'b0;
+    core_phase        = -1;
+    core_tracking     = 1'b0;
+    crossing_count    = 0;
+    last_read_accept  = 0;
+    read_active       = 1'b0;
+    trigger_active    = 1'b0;
+    triggers_taken    = 0;
+    trigger_noise     = 1'b1;
+    read_noise        = 1'b1;
+    refused_reads     = 0;
+    foreach (tag_busy[tag]) begin
+      tag_busy[tag]        = 0;
+      trigger_pending[tag] = 0;
+    end
+    crossing_hits     = '0;
+    foreach (early_samples[crossing])
+      early_samples[crossing] = '0;
+    hit_mode          = 0;
+    hit_density       = 0;
+    packet_open       = 1'b0;
+    packet_index      = 0;
+    abort_allowed     = 1'b0;
+    zero_words_allowed = 0;
+    core_reset_time   = 0.0;
+    core_reset_window = 1'b1;
+    link_restart      = 1'b0;
+    restart_idles     = 0;
+    idles_in_packets  = 0;
+    packets_done      = 0;
+    packets_aborted   = 0;
+    packets_lost      = 0;
+    aborts_seen       = 0;
+    busy_window       = 1'b0;
+    window_symbols    = 0;
+    window_busy       = 0;
+    latency_ns        = 0.0;
+    latency_max_ns    = 0.0;
+    symbols_received  = 0;
+    fwd_edges_in_reset  = 0;
+    receiver_enabled  = 1'b0;
+    ring_frame_count  = 0;
+    ring_done_count   = 0;
+    ring_last_order   = 0;
+    ring_order_count  = 0;
+    ring_resync       = 1'b1;
+    ring_current      = -1;
+    ring_current_index = 0;
+    ring_sent_value   = 1'b0;
+    ring_sent_frame   = -1;
+    ring_sent_index   = 0;
+    ring_last_value   = 1'b0;
+    ring_last_frame   = -1;
+    ring_last_index   = 0;
+    ring_zeros        = 0;
+    ring_since_release = 0;
+    ring_accesses     = 0;
+    receiver_reset();
+
+    chip_id     = 4'(5 + seed);
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    hit_in      = '0;
+    trig_valid  = 1'b0;
+    trig_tag    = '0;
+    trig_bcr    = 1'b0;
+    rd_valid    = 1'b0;
+    rd_regional = 1'b0;
+    rd_tag      = '0;
+    rd_quarter  = '0;
+    ring_in     = 1'b0;
+
+    codes = new();
+    model = new(chip_id);
+
+    // Every reset falls at 1 ns, so that it acts from any start state
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #60;
+    run_started = 1'b1;
+    #140;
+    ring_rst_n = 1'b1;
+    #37;
+    receiver_enabled = 1'b1;
+    link_restart     = 1'b1;
+    link_rst_n = 1'b1;
+    #50;
+    release_core_reset();
+
+    known_test = 0;
+    foreach (TESTS[index])
+      if (test_name == TESTS[index])
+        known_test = 1;
+    if (!known_test)
+      fail({"no run named ", test_name});
+    -> start_test;
+    wait (test_done || !known_test);
+
+    final_checks();
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #2000000;
+    fail("watchdog: run did not finish in time");
+    finish_run();
+  end
+
+  task automatic final_checks();
+    foreach (pending[stream, index])
+      if (!pending[stream][index].optional)
+        fail($sformatf("no packet for the read of tag %0d (%s)", pending[stream][index].tag,
+                       pending[stream][index].label));
+    if (read_requests.size() > 0)
+      fail($sformatf("%0d reads never accepted", read_requests.size()));
+    if (trigger_requests.size() > 0)
+      fail($sformatf("%0d triggers never taken", trigger_requests.size()));
+    if (packet_open)
+      fail("a packet is still open at the end");
+    note($sformatf("%0d packets, %0d aborted, %0d lost, %0d triggers, %0d symbols",
+                   packets_done, packets_aborted, packets_lost, triggers_taken, symbols_received));
+    note($sformatf("%0d idle words inside packets", idles_in_packets));
+  endtask
+
+endmodule
