@@ -215,11 +215,11 @@ package rdo_model_pkg;
     // Crossings
     // ------------------------------------------------------------------------
 
-    // Called in the first ready crossing after a core reset. The lead
+    // Called in the first ready crossing after a core reset. The earlier
     // crossings before it were written with empty words.
-    function void first_crossing(input int lead, input logic [11:0] number);
+    function void first_crossing(input int earlier, input logic [11:0] number);
       crossing_index  = crossing_index + 1;
-      first_written   = crossing_index - lead;
+      first_written   = crossing_index - earlier;
       crossing_number = number;
     endfunction
 
