@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# pnr_hooks.tcl   laypnr's own settings for the layout stages
+# ----------------------------------------------------------------------------
+
+# The stage scripts call hook_NAME where it exists; a hook may return options
+# for the command that follows its call.
+
+# ==== After the constraints =================================================
+
+# Timing, repairs and reports read slack as sign-off does
+proc hook_constraints {} {
+    set_signoff_aim
+}
+
+# ==== Clock trees ===========================================================
+
+# Without a bound the tree builder spends skew on timing
+proc hook_cts_options {} {
+    list -max_skew $::flow(cts_max_skew)
+}
+
+# The builder balances each core_clk tap on its own, so the taps are evened
+# out against each other afterwards.
+proc hook_tree_built {} {
+    repair_clock_tree -max_skew $::flow(cts_max_skew) -no_timing
+}
+
+# ==== After detailed routing ================================================
+
+# Rounds of repair on extracted wires, routed again in place
+proc hook_routed {} {
+    repair_routed_timing \
+        -hold_margin $::flow(hold_margin) \
+        -extract_args [list -ext_model_file $::platform/IHP_rcx_patterns.rules]
+}
