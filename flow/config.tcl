@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# config.tcl   Layout flow settings by stage
+# ----------------------------------------------------------------------------
+
+set design_top                rdo_core
+
+# ==== Session ===============================================================
+
+set flow(threads)             8
+
+set flow(dont_use)            {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ==== Floorplan =============================================================
+
+set flow(utilization)         0.52
+set flow(aspect)              5.0
+set flow(core_margin)         10.08
+set flow(hit_band)            100.0
+set flow(south_band)          60.0
+set flow(east_reserve)        120.0
+set flow(macro_halo)          12.0
+set flow(min_central_band)    200.0
+
+set flow(pin_layer_vertical)  Metal4
+set flow(pin_layer_east)      Metal3
+set flow(pin_spacing)         3.84
+set flow(east_pin_spacing)    7.56
+
+set flow(lp_master)           RM_IHPSG13_1P_512x64_c2_bm_bist
+set flow(eb_master)           RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ==== Tracks and layers =====================================================
+
+set flow(track_x_pitch)       0.48
+set flow(track_y_pitch)       0.42
+set flow(min_signal_layer)    Metal2
+set flow(max_signal_layer)    Metal5
+
+# ==== Power grid ============================================================
+
+set flow(rail_width)          0.44
+set flow(top_strap_width)     2.2
+set flow(top_strap_pitch)     50.4
+set flow(top_strap_offset)    10.0
+set flow(macro_strap_width)   1.8
+set flow(macro_strap_pitch)   20.16
+set flow(macro_strap_offset)  6.0
+
+# ==== Scan ==================================================================
+
+set flow(scan_twins) {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set flow(scan_chains) {
+    core_clk  {0 1 2 3 4 5}
+    link_clk  {6}
+    ring_clk  {7}
+}
+set flow(scan_column)         60.0
+set flow(sync_first_stage)    {(^|\.)stage1(\[[0-9]+\])?(\$|$)}
+
+# ==== Placement =============================================================
+
+set flow(lane_buffer)         sg13g2_buf_4
+
+set flow(place_density)       0.62
+set flow(place_seed)          1
+set flow(timing_driven)       1
+
+# ==== Clock tree ============================================================
+
+set flow(trunk_buffer)        sg13g2_buf_16
+set flow(spine_levels)        3
+set flow(cts_buffers)         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set flow(cts_root_buffer)     sg13g2_buf_16
+set flow(cts_cluster_size)    8
+set flow(cts_cluster_diameter) 60
+set flow(cts_max_skew)        0.4
+set flow(fwd_delay_cell)      sg13g2_buf_1
+set flow(fwd_delay_steps)     8
+
+# ==== Timing repair =========================================================
+
+set flow(setup_margin)        0.0
+set flow(hold_margin)         0.1
+
+# ==== Routing ===============================================================
+
+set flow(layer_adjustment)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set flow(antenna_margin)      30
+set flow(fill_cells)          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set flow(diode_cell)          sg13g2_antennanp

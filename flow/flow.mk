@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# flow.mk   Layout stages from the synthesized netlist to GDS
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+FLOW_RESULTS ?= $(or $(BUILD),build)/flow
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/rdo_core.v)
+FLOW_SDC     ?= constraints/rdo_core_func.sdc
+PNR_HOOKS    ?= $(wildcard tools/pnr_hooks.tcl)
+
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_ECO_EDITS PNR_HOOKS
+
+FLOW_RUN    := flow/stage.sh
+FLOW_PNR     = $(PNR) -exit -no_init
+FLOW_COMMON := flow/setup.tcl flow/config.tcl $(PNR_HOOKS) $(FLOW_SDC)
+FLOW_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+R := $(FLOW_RESULTS)
+
+FLOW_VIEW_CORNERS := slow typ fast
+
+.PHONY: floorplan pdn place cts route final flow eco picture check-floorplan flow-clean flow-always
+
+flow-always:
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Every stage reads the database of the one before and writes its own. Each
+# rule runs always, and stage.sh starts the tool only when the content of the
+# stage's inputs differs from its last successful run.
+
+floorplan: $(R)/2_floorplan.odb
+pdn:       $(R)/2_pdn.odb
+place:     $(R)/3_place.odb
+cts:       $(R)/4_cts.odb
+route:     $(R)/5_route.odb
+final:     $(R)/6_final.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(R)/6_final_$(corner).lib)
+eco:       $(R)/7_eco.gds
+flow:      final $(R)/place.png $(R)/final.png
+
+$(R)/2_floorplan.odb: $(FLOW_NETLIST) flow-always
+	@$(FLOW_RUN) $@ $(R)/2_floorplan.log $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl -- \
+	    $(FLOW_PNR) flow/floorplan.tcl
+
+$(R)/2_pdn.odb: $(R)/2_floorplan.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/2_pdn.log $< $(FLOW_COMMON) flow/pdn.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/pdn.tcl
+
+# Stops the CI flow on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin.
+$(R)/3_place.odb: $(R)/2_pdn.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/3_place.log $< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/place.tcl
+
+$(R)/4_cts.odb: $(R)/3_place.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/4_cts.log $< $(FLOW_COMMON) flow/cts.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/cts.tcl
+
+$(R)/5_route.odb: $(R)/4_cts.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/5_route.log $< $(FLOW_COMMON) flow/route.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/route.tcl
+
+$(R)/6_final.odb: $(R)/5_route.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/6_final.log $< $(FLOW_COMMON) flow/finish.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/finish.tcl
+
+# FLOW_ECO_EDITS names the ECO's edit script, if any
+$(R)/7_eco.odb: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/7_eco.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/eco.tcl $(FLOW_ECO_EDITS) -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/eco.tcl
+
+# Each timing view is written in a session of its own corner
+$(R)/6_final_%.lib: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/6_views_$*.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/views.tcl -- \
+	    env FLOW_CORNERS=$* $(FLOW_PNR) flow/views.tcl
+
+# ============================================================================
+# GDS and pictures
+# ============================================================================
+
+$(R)/%.gds: $(R)/%.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/$*_gds.log $(R)/$*.def flow/merge_gds.py -- \
+	    klayout -zz -r flow/merge_gds.py -rd def_file=$(R)/$*.def -rd gds_file=$@
+
+picture: $(R)/place.png
+
+$(R)/place.png: $(R)/3_place.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/place_png.log $(R)/3_place.def flow/picture.tcl -- \
+	    env PICTURE_DEF=$(R)/3_place.def PICTURE_PNG=$@ $(FLOW_VIEWER) flow/picture.tcl
+
+$(R)/final.png: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/final_png.log $(R)/6_final.def flow/picture.tcl -- \
+	    env PICTURE_DEF=$(R)/6_final.def PICTURE_PNG=$@ $(FLOW_VIEWER) flow/picture.tcl
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(R)/3_place.odb
+	CHECK_DEF=$(R)/3_place.def $(FLOW_VIEWER) scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(R)

@@ -1,0 +1,306 @@
+# ----------------------------------------------------------------------------
+# place.tcl   Global placement, scan chains, repair, legalization
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
+
+open_stage $::env(FLOW_INPUT) 0
+
+set block [ord::get_db_block]
+
+# ==== Macro legality ========================================================
+
+set core       [$block getCoreArea]
+set grid       [[ord::get_db_tech] getManufacturingGrid]
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set macros     {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro $name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+        error "macro $name is off the placement grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+            && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "macro $name overlaps [$other getName]"
+        }
+    }
+}
+
+# ==== Link outputs ==========================================================
+
+# The four lanes and fwd_clk each leave through one output buffer of the same
+# type, beside their pins, so that the lane flops and the fwd_clk gate drive
+# equal loads. Buffers that synthesis put in front of these pins go first.
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "nothing drives [$net getName]"
+}
+
+proc link_output {port} {
+    set block  [ord::get_db_block]
+    set bterm  [$block findBTerm $port]
+    set net    [$bterm getNet]
+    set driver [output_driver $net]
+    while {[regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        foreach iterm [$input getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach other [$input getBTerms] {
+            $other disconnect
+            $other connect $net
+        }
+        odb::dbNet_destroy $input
+        set driver [output_driver $net]
+    }
+
+    # The port keeps its net, and the driver with any other loads moves to a
+    # new one in front of the buffer.
+    set name   [regsub -all {[][]} $port _]
+    set source [odb::dbNet_create $block ${name}source]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::flow(lane_buffer)] ${name}buffer]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    list [$driver getInst] $buffer
+}
+
+proc place_beside_pin {port cells} {
+    set block [ord::get_db_block]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$pin_y >= [$box yMin] && $pin_y < [$box yMax]} {
+            break
+        }
+    }
+    set x [$box xMax]
+    foreach inst [lreverse $cells] {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x - [[$row getSite] getWidth]}]
+    }
+}
+
+# The lane flops take their stronger size, so that their clock-to-output
+# stays near the gate's. The buffers are kept from repair. The flops and the
+# gate stay free until the tree is built, since stitching and the tree
+# builder must still reach them.
+foreach port {lane_out[0] lane_out[1] lane_out[2] lane_out[3] fwd_clk} {
+    set cells [link_output $port]
+    set driver [lindex $cells 0]
+    set stronger [[ord::get_db] findMaster [regsub {_1$} [[$driver getMaster] getName] _2]]
+    if {$stronger ne "NULL" && [[$driver getMaster] getName] ne [$stronger getName]} {
+        $driver swapMaster $stronger
+    }
+    place_beside_pin $port $cells
+    [lindex $cells end] setDoNotTouch 1
+}
+global_connect
+
+# ==== Bands =================================================================
+
+# The hit and strip mask registers stay in the band under the hit pins, and
+# the trigger, read and ring port registers in the band along the south
+# pins. Both are inclusive regions, so other cells may share them.
+proc band_region {name bottom top insts} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "band $name: [llength $insts] cells"
+}
+
+proc port_registers {ports} {
+    set found {}
+    foreach port $ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D Q}} {
+                lappend found $inst
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Logic that serves only band cells joins the band too, or the placer leaves
+# it in the central band and the hit wires run down a channel and back.
+proc with_fanin_cone {registers} {
+    set members {}
+    foreach inst $registers {
+        dict set members $inst 1
+    }
+    set queue $registers
+    while {[llength $queue]} {
+        set inst  [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set cell [$driver getInst]
+                if {[dict exists $members $cell] || [regexp {^sg13g2_s?df} [[$cell getMaster] getName]]
+                    || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                set exclusive 1
+                foreach out [$cell getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [[$out getNet] getBTerms]]} {
+                        set exclusive 0
+                    }
+                    foreach load [[$out getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                            set exclusive 0
+                        }
+                    }
+                }
+                if {$exclusive} {
+                    dict set members $cell 1
+                    lappend queue $cell
+                }
+            }
+        }
+    }
+    dict keys $members
+}
+
+set halo [ord::microns_to_dbu $flow(macro_halo)]
+set lp_top    0
+set eb_bottom [$core yMax]
+foreach inst $macros {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] \
+        $flow(lp_master) { set lp_top    [expr {max($lp_top, [$box yMax])}] } \
+        $flow(eb_master) { set eb_bottom [expr {min($eb_bottom, [$box yMin])}] }
+}
+
+set hit_registers [lmap inst [$block getInsts] {
+    if {![regexp {^u_(hit_stage|config_regs\.g_mask)} [$inst getName]]} continue
+    set inst
+}]
+band_region hit_band [expr {$lp_top + $halo}] [$core yMax] [with_fanin_cone $hit_registers]
+
+set south_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(trig_|rd_|ring_(in|out)$)} [$bterm getName]]} {
+        lappend south_ports [$bterm getName]
+    }
+}
+set south_registers [port_registers $south_ports]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(config_ring|core_reset|ring_reset)\.} [$inst getName]]} {
+        lappend south_registers $inst
+    }
+}
+band_region south_band [$core yMin] [expr {$eb_bottom - $halo}] [lsort -unique $south_registers]
+
+# ==== First placement and chains ============================================
+
+global_placement -density $flow(place_density) -random_seed $flow(place_seed)
+
+scan_stitch_chains
+
+# ==== Timing-driven placement ===============================================
+
+set timing_option [expr {$flow(timing_driven) ? "-timing_driven" : ""}]
+global_placement {*}$timing_option -density $flow(place_density) -random_seed $flow(place_seed)
+
+# The global placer lets some band registers stray, and legalization then
+# moves them back by up to a few hundred microns. Repairs therefore start
+# from a legal placement. Setup is repaired here already, because the hit
+# band spreads the sampling enable over the width of the block.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+
+detailed_placement
+improve_placement
+global_connect
+check_placement -verbose
+
+# ==== Checks ================================================================
+
+check_setup -unconstrained_endpoints -verbose > $result_dir/3_place_unconstrained.rpt
+set file [open $result_dir/3_place_unconstrained.rpt]
+set unconstrained [read $file]
+close $file
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unpowered
+        }
+    }
+}
+
+# ==== Reports ===============================================================
+
+estimate_parasitics -placement
+report_design_area
+report_clock_slack "after placement"
+
+# ==== Results ===============================================================
+
+save_stage 3_place
+write_def     $result_dir/3_place.def
+write_verilog $result_dir/3_place.v
+write_sdc     $result_dir/3_place.sdc
+
+if {[regexp {unconstrained endpoint} $unconstrained]} {
+    error "unconstrained endpoints after placement"
+}
+if {$unpowered} {
+    error "$unpowered supply pins are on no net"
+}

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# setup.tcl   Libraries, corners, parasitics and stage procedures
+# ----------------------------------------------------------------------------
+
+set flow_dir   [file dirname [file normalize [info script]]]
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set result_dir $::env(FLOW_RESULTS)
+
+source $flow_dir/config.tcl
+
+# ==== Tool hooks ============================================================
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+# A hook may return options for the command that follows it
+proc flow_hook {point} {
+    if {[llength [info procs ::hook_$point]]} {
+        return [::hook_$point]
+    }
+    return {}
+}
+
+set_thread_count $flow(threads)
+
+# ==== Views =================================================================
+
+# Macro LEFs come from the platform, as sign-off reads them. Liberty comes
+# from the kit, because the platform copy of the 512x64 view gives its read
+# data a capacitance limit of 6.4e-14 pF.
+proc macro_view {master suffix} {
+    if {[string match *.lib $suffix]} {
+        set folders [list $::kit/sg13g2_sram/lib $::platform/lib]
+    } else {
+        set folders [list $::platform/lef $::kit/sg13g2_sram/lef]
+    }
+    foreach folder $folders {
+        if {[file exists $folder/$master$suffix]} {
+            return $folder/$master$suffix
+        }
+    }
+    error "no view $master$suffix"
+}
+
+set macro_masters [list $flow(lp_master) $flow(eb_master)]
+
+# ==== Corners ===============================================================
+
+# A session loads the corners in FLOW_CORNERS, slow and fast unless given.
+# Timing views are written one corner to a session.
+set corner_libraries {
+    slow  {sg13g2_stdcell_slow_1p08V_125C.lib  _slow_1p08V_125C.lib}
+    typ   {sg13g2_stdcell_typ_1p20V_25C.lib    _typ_1p20V_25C.lib}
+    fast  {sg13g2_stdcell_fast_1p32V_m40C.lib  _fast_1p32V_m55C.lib}
+}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set corners $::env(FLOW_CORNERS)
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cells suffix
+    read_liberty -corner $corner $platform/lib/$cells
+    foreach master $macro_masters {
+        read_liberty -corner $corner [macro_view $master $suffix]
+    }
+}
+
+set_dont_use $flow(dont_use)
+
+# ==== Stage procedures =========================================================
+
+proc read_physical_views {} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    foreach master $::macro_masters {
+        read_lef [macro_view $master .lef]
+    }
+}
+
+# A constraint that matches nothing stops the stage.
+proc read_constraints {tree_built} {
+    set ::clock_tree_built $tree_built
+    utl::teeStringBegin
+    read_sdc $::env(FLOW_SDC)
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {not found} $messages]
+    if {$unmatched} {
+        error "$unmatched constraints in $::env(FLOW_SDC) match nothing"
+    }
+    flow_hook constraints
+}
+
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
+}
+
+proc open_stage {database tree_built} {
+    read_db $database
+    read_constraints $tree_built
+    set_parasitics
+}
+
+proc save_stage {name} {
+    write_db $::result_dir/$name.odb
+}
+
+# Worst setup slack at the slow corner and hold slack at both, per clock
+proc report_clock_slack {title} {
+    puts "==== $title"
+    puts [format "%-10s %12s %12s %12s" clock "setup slow" "hold slow" "hold fast"]
+    foreach clock [get_clocks *] {
+        set name [get_full_name $clock]
+        set row [list $name]
+        foreach {delay corner} {max slow min slow min fast} {
+            set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $name -group_path_count 1]
+            lappend row [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "-"}]
+        }
+        puts [format "%-10s %12s %12s %12s" {*}$row]
+    }
+}

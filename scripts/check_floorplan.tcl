@@ -1,0 +1,454 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl   Placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+set root     [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$root/build/flow/3_place.def"}]
+
+source $root/flow/config.tcl
+
+# ==== Targets ===============================================================
+
+set utilization_range {0.50 0.60}
+set aspect_range      {4.5 5.5}
+set least_halo        10.0
+set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer  TopMetal1
+set chains_per_clock  {core_clk 6 link_clk 1 ring_clk 1}
+set east_ports        {lane_out[0] lane_out[1] lane_out[2] lane_out[3] fwd_clk link_clk link_rst_n}
+
+# ==== Design ================================================================
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master [list $flow(lp_master) $flow(eb_master)] {
+    set views [concat [glob -nocomplain $platform/lef/$master.lef] [glob -nocomplain $kit/sg13g2_sram/lef/$master.lef]]
+    read_lef [lindex $views 0]
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL  $message"
+    incr ::failures
+}
+
+proc pass {message} {
+    puts "ok    $message"
+}
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+proc plain_name {object} {
+    string map {\\ {}} [$object getName]
+}
+
+# ==== Utilization and outline ===============================================
+
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match *fill* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$used / $core_area}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+set message [format "utilization %.3f, core %.1f x %.1f um (aspect %.2f)" $utilization [um [$core dx]] [um [$core dy]] $aspect]
+if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+    fail "$message: utilization outside $utilization_range"
+} elseif {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+    fail "$message: aspect outside $aspect_range"
+} else {
+    pass $message
+}
+
+# ==== Pins ==================================================================
+
+set die [$block getDieArea]
+
+proc pin_side {bterm} {
+    set box [$bterm getBBox]
+    set die $::die
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    return inside
+}
+
+proc pin_x {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set sig  [$bterm getSigType]
+    if {$sig in {POWER GROUND}} {
+        continue
+    }
+    if {[string match {hit_in\[*} $name]} {
+        set expected north
+    } elseif {$name in $east_ports} {
+        set expected east
+    } else {
+        set expected south
+    }
+    if {[pin_side $bterm] ne $expected} {
+        lappend misplaced "$name ([pin_side $bterm], not $expected)"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ni $signal_layers} {
+                lappend misplaced "$name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {[llength $misplaced]} {
+    fail "pins off their side or layer: [join [lrange $misplaced 0 9] {, }]"
+} else {
+    pass "every pin on its edge: hits north, link east, the rest south"
+}
+
+set out_of_order 0
+for {set strip 1} {$strip < 256} {incr strip} {
+    if {[pin_x "hit_in\[$strip\]"] <= [pin_x "hit_in\[[expr {$strip - 1}]\]"]} {
+        incr out_of_order
+    }
+}
+if {$out_of_order} {
+    fail "hit_in pins out of strip order at $out_of_order places"
+} else {
+    pass "hit_in pins in strip order from the west end"
+}
+
+# ==== Macros ================================================================
+
+proc quarter_of {inst} {
+    regsub -all {[0-9]+x[0-9]+} [plain_name $inst] {} name
+    lindex [regexp -all -inline {[0-9]+} $name] end
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+foreach {master orientation row} [list $flow(lp_master) R0 latency $flow(eb_master) MX event] {
+    set found [lsort -integer -index 0 [lmap inst $macros {
+        if {[[$inst getMaster] getName] ne $master} continue
+        list [quarter_of $inst] $inst
+    }]]
+    if {[llength $found] != 4} {
+        fail "$row row: [llength $found] macros of $master, not 4"
+        continue
+    }
+    set previous -1
+    set before $failures
+    foreach entry $found {
+        lassign $entry quarter inst
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$inst getOrient] ne $orientation} {
+            fail "[plain_name $inst] is [$inst getOrient], not $orientation"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "[plain_name $inst] is not fixed"
+        }
+        if {$centre <= $previous} {
+            fail "[plain_name $inst] is not east of quarter [expr {$quarter - 1}]"
+        }
+        set west [pin_x "hit_in\[[expr {64 * $quarter}]\]"]
+        set east [pin_x "hit_in\[[expr {64 * $quarter + 63}]\]"]
+        if {$centre < $west || $centre > $east} {
+            fail "[plain_name $inst] is not under the hit pins of quarter $quarter"
+        }
+        set previous $centre
+    }
+    if {$failures == $before} {
+        pass "$row row: four $master, $orientation, in quarter order under the hit pins"
+    }
+}
+
+set lp_bottom [tcl::mathfunc::min {*}[lmap inst $macros {
+    if {[[$inst getMaster] getName] ne $flow(lp_master)} continue
+    [$inst getBBox] yMin
+}]]
+set eb_top [tcl::mathfunc::max {*}[lmap inst $macros {
+    if {[[$inst getMaster] getName] ne $flow(eb_master)} continue
+    [$inst getBBox] yMax
+}]]
+if {$lp_bottom <= $eb_top} {
+    fail "latency pipeline row is not north of the event buffer row"
+} else {
+    pass [format "central band of %.1f um between the macro rows" [um [expr {$lp_bottom - $eb_top}]]]
+}
+
+# ==== Keep-outs =============================================================
+
+set halo [ord::microns_to_dbu $flow(macro_halo)]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+            && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders [plain_name $inst]
+        }
+    }
+}
+if {$flow(macro_halo) < $least_halo} {
+    fail "macro halo of $flow(macro_halo) um is under $least_halo um"
+} elseif {[llength $intruders]} {
+    fail "[llength $intruders] cells inside a macro halo, such as [lindex $intruders 0]"
+} else {
+    pass "no cell within $flow(macro_halo) um of a macro"
+}
+
+# ==== Layers ================================================================
+
+set layer_faults {}
+foreach side {min_signal_layer max_signal_layer} {
+    if {$flow($side) ni $signal_layers} {
+        lappend layer_faults "flow setting $side is $flow($side)"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                    lappend layer_faults "[$net getName] on TopMetal2"
+                    break
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+            lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend layer_faults "no supply pin $name"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+                lappend layer_faults "$name pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {[llength $layer_faults]} {
+    fail "layers: [join [lrange $layer_faults 0 9] {, }]"
+} else {
+    pass "signals on Metal1 to Metal5, supply pins on $supply_pin_layer, nothing on TopMetal2"
+}
+
+# ==== Scan chains ===========================================================
+
+set twins [dict values $flow(scan_twins)]
+
+proc net_of_port {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return NULL
+    }
+    $bterm getNet
+}
+
+# Clock domain of every scan flop, through buffers, inverters and gates
+set domain {}
+foreach clock [dict keys $chains_per_clock] {
+    set queue [list [net_of_port $clock]]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_sdf} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set domain $inst $clock
+            } elseif {[regexp {_(buf|inv|slgcp|lgcp)_} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Walk each chain from scan_in through SCD and Q, and through the buffers
+# and inverter pairs that placement and repair put between them.
+proc next_flop {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_sdf} $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return $inst
+            }
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc reaches_port {net port} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set chained {}
+set chain 0
+dict for {clock count} $chains_per_clock {
+    if {[llength [dict get $flow(scan_chains) $clock]] != $count} {
+        fail "flow setting gives $clock [llength [dict get $flow(scan_chains) $clock]] chains, not $count"
+    }
+    set lengths {}
+    for {set index 0} {$index < $count} {incr index; incr chain} {
+        set length 0
+        set foreign 0
+        set flop [next_flop [net_of_port "scan_in\[$chain\]"]]
+        set last NULL
+        while {$flop ne "NULL" && ![dict exists $chained $flop]} {
+            dict set chained $flop $chain
+            incr length
+            if {![dict exists $domain $flop] || [dict get $domain $flop] ne $clock} {
+                incr foreign
+            }
+            set last $flop
+            set flop [next_flop [[$flop findITerm Q] getNet]]
+        }
+        if {$length == 0} {
+            fail "chain $chain: scan_in\[$chain\] reaches no scan flop"
+        } elseif {![reaches_port [[$last findITerm Q] getNet] "scan_out\[$chain\]"]} {
+            fail "chain $chain: ends at [plain_name $last], not at scan_out\[$chain\]"
+        } elseif {$foreign} {
+            fail "chain $chain: $foreign of $length flops are not on $clock"
+        } else {
+            foreach end [list [next_flop [net_of_port "scan_in\[$chain\]"]] $last] {
+                if {[regexp $flow(sync_first_stage) [plain_name $end]]} {
+                    fail "chain $chain ends on synchronizer stage [plain_name $end]"
+                }
+            }
+        }
+        lappend lengths $length
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 1} {
+        fail "$clock chains unbalanced: $lengths flops"
+    } else {
+        pass "$clock: $count chains of $lengths flops"
+    }
+}
+
+set flops 0
+set loose {}
+set enable_free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr flops
+    if {![dict exists $chained $inst]} {
+        lappend loose [plain_name $inst]
+    }
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+        lappend enable_free [plain_name $inst]
+    }
+}
+set plain_flops [llength [lmap inst [$block getInsts] {
+    if {![regexp {^sg13g2_df} [[$inst getMaster] getName]]} continue
+    set inst
+}]]
+if {[llength $loose] || $plain_flops || [llength $enable_free]} {
+    fail "scan: [llength $loose] flops outside every chain, $plain_flops without scan, [llength $enable_free] with a free enable"
+} else {
+    pass "scan: all $flops flops in a chain, each enable connected"
+}
+
+# ==== Verdict ===============================================================
+
+if {$failures} {
+    puts "check_floorplan: $failures failures in $def_file"
+    exit 1
+}
+puts "check_floorplan: passed on $def_file"
+exit 0
