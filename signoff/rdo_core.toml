@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# rdo_core.toml   Sign-off configuration of the rdo_core block
+# ----------------------------------------------------------------------------
+
+include  = "signoff/rdo_core.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/rdo_core.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# The kit's own views: the flow platform's copy of this Liberty limits the
+# read data pins to 0.064 pF, which no pin register's wire meets
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdo_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdo_core_shift.sdc"]
+
+# The block's share of the 3% drop budget; the chip's own grid takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+[vars]
+layout = "build/flow/6_final"
+
+# Drivers and loads of the plan's port table
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "lane_out*"
+load_ff = 50
+
+[[timing.port]]
+name    = "fwd_clk"
+load_ff = 50
+
+# Scan ports: the south band's budget in func, 10 ns in shift like every port
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are replaced by scan flops and stitched into chains after the floorplan"
+
+# Coverage
+[[coverage.exclude]]
+module = "tag_table"
+text   = ["trigger_here & ~any_free"]
+reason = "a trigger finds no free slot only if every tag is valid, which the valid-tag test takes first, since slots and tags are both 128"
+
+# Power from the sustained workload's measuring window
+[power]
+workload = "test=workload"
+from_ns  = "busy_window_start_ns"
+to_ns    = "busy_window_end_ns"
+
+[decks]
+extra_rules = false
