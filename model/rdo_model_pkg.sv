@@ -303,6 +303,14 @@ package rdo_model_pkg;
       end
     endfunction
 
+    // A copy whose writes were held off in test mode leaves the strips given
+    // as the slot held them before.
+    function void copy_held(input logic [6:0]        tag,
+                            input logic [STRIPS-1:0] slot_before,
+                            input logic [STRIPS-1:0] strips);
+      stored[tag] = (stored[tag] & ~strips) | (slot_before & strips);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Reads
     // ------------------------------------------------------------------------

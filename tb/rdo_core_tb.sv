@@ -222,7 +222,7 @@ module rdo_core_tb;
   bit                core_tracking;
   longint            crossing_count;
   longint            first_ready_crossing;
-  longint            last_read_accept;
+  bit                reads_answered;
 
   read_request_t     read_requests[$];
   bit                read_active;
@@ -371,8 +371,7 @@ module rdo_core_tb;
         record.label          = read_requests[0].label;
         pending[rd_regional].push_back(record);
         void'(read_requests.pop_front());
-        read_active      = 1'b0;
-        last_read_accept = core_cycle;
+        read_active = 1'b0;
         read_accept_cycle[rd_tag] = core_cycle;
       end
     end
@@ -380,10 +379,11 @@ module rdo_core_tb;
     if (core_tracking && rd_valid === 1'b1 && rd_ready !== 1'b1)
       refused_reads++;
 
-    // rd_ready must come back once every accepted read has left the port
-    if (core_tracking && rd_ready !== 1'b1 && core_cycle - last_read_accept > 8 &&
-        pending[0].size() == 0 && pending[1].size() == 0)
-      fail("rd_ready low with no read outstanding");
+    // A read is answered only after it has left its request queue. With every
+    // read answered in the previous cycle, both queues were empty in it.
+    if (core_tracking && reads_answered && rd_ready !== 1'b1)
+      fail("rd_ready low with every accepted read answered");
+    reads_answered = pending[0].size() == 0 && pending[1].size() == 0;
   endfunction
 
   always @(negedge core_clk)
@@ -999,6 +999,10 @@ module rdo_core_tb;
             frame.sent_read_data, frame.sent_status};
   endfunction
 
+  // Expected status of a frame whose access a core reset cuts after the
+  // answer may have come. Its read data is then the answer or zeros.
+  localparam int STATUS_CUT = 2;
+
   // An order is {send at once, expected status + 1, chip, write, address, data}
   function automatic bit frame_may_start(input logic [33:0] order);
     if (order[33])
@@ -1084,10 +1088,14 @@ module rdo_core_tb;
         frame = ring_frames[ring_last_frame];
         index = ring_last_index;
         if (frame.chip == chip_id && frame.expect_status >= 0) begin
-          if (!frame.write && index >= 30 && index <= 45)
-            expected = frame.expect_status ? frame.read_value[45-index] : 1'b0;
+          if (!frame.write && index >= 30 && index <= 45) begin
+            if (frame.expect_status == STATUS_CUT)
+              expected = ring_out;
+            else
+              expected = frame.expect_status ? frame.read_value[45-index] : 1'b0;
+          end
           if (index == 46)
-            expected = frame.expect_status[0];
+            expected = (frame.expect_status == 1);
         end
         if (index >= 30 && index <= 45)
           frame.read_seen[45-index] = ring_out;
@@ -1095,6 +1103,10 @@ module rdo_core_tb;
           frame.status_seen = ring_out;
           frame.done        = 1'b1;
           ring_done_count++;
+          if (frame.chip == chip_id && frame.expect_status == STATUS_CUT && !frame.write &&
+              frame.read_seen !== 16'd0 && frame.read_seen !== frame.read_value)
+            fail($sformatf("read data %h of a cut frame is neither the answer %h nor zeros",
+                           frame.read_seen, frame.read_value));
           if (frame.chip == chip_id && frame.write && ring_out === 1'b1)
             model.register_write(frame.address, frame.write_data);
           if (frame.chip == chip_id && ring_out === 1'b1)
@@ -1139,6 +1151,17 @@ module rdo_core_tb;
     end
     if (ring_done_count <= id)
       fail("ring frame never returned");
+  endtask
+
+  // Returns in the ring cycle in which bit index of the frame is on ring_in
+  task automatic wait_frame_bit(input int id, input int index);
+    realtime start;
+
+    start = $realtime;
+    while (!(ring_sent_frame == id && ring_sent_index == index) && $realtime - start < 20000.0)
+      @(negedge ring_clk);
+    if (ring_sent_frame != id)
+      fail("ring frame never sent");
   endtask
 
   // Sends one frame and waits for its status bit on ring_out. After a ring
@@ -1466,10 +1489,28 @@ module rdo_core_tb;
     trigger_pending[tag]++;
   endfunction
 
+  // Stores one event with test_mode held over its copy writes, the low words
+  // only or both. The trigger is taken in phase 0 of crossing t, and the
+  // copy writes at the ends of phases 0 and 1 of crossing t+1.
+  task automatic store_in_test_mode(input logic [6:0] tag, input logic [255:0] pattern,
+                                    input bit both_words);
+    store_events('{tag}, '{pattern});
+    wait_phase(0);
+    test_mode = 1'b1;
+    wait_phase(both_words ? 2 : 1);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_triggers();
     int           errors_before;
     longint       base;
     logic [255:0] ones;
+    logic [6:0]   tags[$];
+    logic [6:0]   tags_again[$];
+    logic [255:0] patterns[$];
+    int           freed_slots[$];
+    logic [255:0] slot_before;
+    logic [255:0] low_words;
 
     ones        = '1;
     hit_mode    = 1;
@@ -1607,6 +1648,74 @@ module rdo_core_tb;
     check_counters("R4 slot conservation at the end");
     if (model.free_slots() != 128)
       fail("R4 model does not hold 128 free slots at the end");
+
+    // Every slot taken, slot k by the k-th trigger because all are free
+    errors_before = errors;
+    for (int slot = 0; slot < 128; slot++) begin
+      tags.push_back(7'((37 * slot + 11) % 128));
+      patterns.push_back(random_clusters(3));
+    end
+    store_events(tags, patterns);
+
+    // Slot 59 alone free below slot 80, and free slots above it
+    freed_slots = '{59, 85, 101, 126};
+    foreach (freed_slots[index])
+      read_event(1'b0, tags[freed_slots[index]], 4'hf, "slot freed");
+    wait_reads();
+    foreach (freed_slots[index])
+      read_event(1'b1, tags[freed_slots[index]], 4'hf, "read after the freeing read");
+    wait_reads();
+
+    // Skipped triggers on the stored odd tags while slots are free
+    for (int tag = 1; tag < 128; tag += 2)
+      if (model.valid[tag])
+        trigger_at(7'(tag));
+    wait_triggers();
+
+    // Freed slots taken again, then three reads of every tag
+    patterns.delete();
+    foreach (freed_slots[index]) begin
+      tags_again.push_back(tags[freed_slots[index]]);
+      patterns.push_back(random_clusters(4));
+    end
+    store_events(tags_again, patterns);
+    for (int tag = 0; tag < 128; tag++)
+      read_event(1'b0, 7'(tag), 4'hf, "every slot in use");
+    wait_reads();
+    for (int tag = 0; tag < 128; tag++)
+      read_event(1'b0, 7'(tag), 4'hf, "read after the freeing read");
+    wait_reads();
+    for (int tag = 0; tag < 128; tag++)
+      read_event(tag % 3 == 0, 7'(tag), 4'($urandom_range(15)), "read of a freed tag");
+    wait_reads();
+    case_done("R4 every slot in use, freed slots taken again, every tag read to unknown",
+              errors_before);
+    check_counters("slot count after every slot was used");
+
+    // Copies held off in test mode leave the slot as it was. With every slot
+    // free, the trigger takes slot 0.
+    errors_before = errors;
+    slot_before = '0;
+    for (int strip = 0; strip < 256; strip += 3)
+      slot_before[strip] = 1'b1;
+    store_events('{7'd20}, '{slot_before});
+    slot_before = model.stored[20];
+    read_event(1'b0, 7'd20, 4'hf, "old content of slot 0");
+    wait_reads();
+    store_in_test_mode(7'd21, random_clusters(6), 1'b1);
+    model.copy_held(7'd21, slot_before, '1);
+    read_event(1'b1, 7'd21, 4'b1001, "copy held in test mode");
+    read_event(1'b0, 7'd21, 4'hf, "copy held in test mode");
+    wait_reads();
+    low_words = '0;
+    for (int quarter = 0; quarter < 4; quarter++)
+      low_words = low_words | strip_range(64 * quarter, 64 * quarter + 31);
+    store_in_test_mode(7'd22, random_clusters(6), 1'b0);
+    model.copy_held(7'd22, slot_before, low_words);
+    read_event(1'b0, 7'd22, 4'hf, "low words held in test mode");
+    wait_reads();
+    case_done("copy writes held off in test mode keep the old slot content", errors_before);
+    check_counters("slot count after test mode");
   endtask
 
   // ==========================================================================
@@ -1693,6 +1802,9 @@ module rdo_core_tb;
     logic [15:0]  value;
     logic [255:0] ones;
     int           accesses_before;
+    int           frame;
+    int           cut_bits[$];
+    string        kind;
 
     ones = '1;
     hit_mode = 0;
@@ -1783,6 +1895,31 @@ module rdo_core_tb;
     wait_reads();
     case_done("S3 short core reset, then a ring write and read", errors_before);
 
+    // Core reset inside a frame and held past its status bit, after an odd or
+    // an even number of accesses. The frame ends with status 0 and the next
+    // frames execute as usual.
+    cut_bits = '{4, 12, 17, 24, 31, 38, 42};
+    foreach (cut_bits[index]) begin
+      errors_before = errors;
+      kind = (index % 3 == 2) ? "write" : "read";
+      ring_write(ADDR_LATENCY, 16'(300 + index), "before the cut frame");
+      if (index % 2 == 1)
+        ring_read(ADDR_LATENCY, value, "before the cut frame");
+      frame = ring_order(kind == "write", ADDR_LATENCY, 16'(200 + index), STATUS_CUT, chip_id,
+                         1'b0);
+      wait_frame_bit(frame, cut_bits[index]);
+      #($urandom_range(1000, 40000) / 1000.0);
+      core_rst_n = 1'b0;
+      wait_frame(frame);
+      release_core_reset();
+      wait_core_ready();
+      ring_read(ADDR_LATENCY, value, "after the cut frame");
+      ring_write(ADDR_STRIP_MASK + 8'd2, 16'($urandom), "after the cut frame");
+      ring_read(ADDR_STRIP_MASK + 8'd2, value, "after the cut frame");
+      case_done($sformatf("R5 core reset at bit %0d of a %s frame, then frames as usual",
+                          cut_bits[index], kind), errors_before);
+    end
+
     check_counters("core reset slot count");
   endtask
 
@@ -1795,6 +1932,11 @@ module rdo_core_tb;
     longint       lost_before;
     longint       aborts_before;
     logic [255:0] ones;
+    logic [6:0]   tags[$];
+    logic [255:0] patterns[$];
+    logic [6:0]   first_tag;
+    int           cycles_high;
+    string        kind;
 
     ones = '1;
     hit_mode = 0;
@@ -1863,23 +2005,51 @@ module rdo_core_tb;
       fail("packets accepted during a link reset were lost");
     case_done("reads during a link reset are sent after it", errors_before);
 
-    // With the link down one full read is started and four wait
-    errors_before = errors;
-    store_events('{7'd40, 7'd41, 7'd42, 7'd43, 7'd44, 7'd45, 7'd46},
-                 '{ones, ones, ones, ones, ones, ones, ones});
-    link_rst_n = 1'b0;
-    wait_core(40);
-    for (int index = 40; index < 47; index++)
-      read_event(1'b0, 7'(index), 4'hf, "queued behind a stopped link");
-    wait_core(200);
-    note($sformatf("%0d of 7 full reads accepted with the link down, rd_ready %b",
-                   7 - read_requests.size(), rd_ready));
-    if (7 - read_requests.size() != 5 || rd_ready !== 1'b0)
-      fail($sformatf("%0d full reads accepted with the link down, 5 expected",
-                     7 - read_requests.size()));
-    link_rst_n = 1'b1;
-    wait_reads();
-    case_done("rd_ready holds off a fifth waiting full read", errors_before);
+    // With the link down one read of each kind is started and four wait. The
+    // first starts at once, so five are taken in consecutive cycles.
+    for (int regional = 0; regional < 2; regional++) begin
+      errors_before = errors;
+      kind      = regional ? "regional" : "full";
+      first_tag = 7'(40 + 10 * regional);
+      tags.delete();
+      patterns.delete();
+      for (int index = 0; index < 7; index++) begin
+        tags.push_back(first_tag + 7'(index));
+        patterns.push_back(ones);
+      end
+      store_events(tags, patterns);
+      link_rst_n = 1'b0;
+      wait_core(40);
+      foreach (tags[index])
+        read_event(regional[0], tags[index], 4'hf, "queued behind a stopped link");
+      cycles_high = 0;
+      repeat (200) begin
+        core_step();
+        if (read_requests.size() <= 2 && core_cycle > read_accept_cycle[first_tag + 4] &&
+            rd_ready !== 1'b0)
+          cycles_high++;
+      end
+      note($sformatf("%0d of 7 %s reads accepted with the link down", 7 - read_requests.size(),
+                     kind));
+      if (7 - read_requests.size() != 5)
+        fail($sformatf("%0d reads accepted with the link down, 5 expected",
+                       7 - read_requests.size()));
+      for (int index = 1; index < 5; index++)
+        if (read_accept_cycle[first_tag + index] != read_accept_cycle[first_tag] + index)
+          fail($sformatf("read %0d taken %0d cycles after the first, %0d expected", index + 1,
+                         read_accept_cycle[first_tag + index] - read_accept_cycle[first_tag],
+                         index));
+      if (cycles_high != 0)
+        fail($sformatf("rd_ready high in %0d cycles with four reads waiting", cycles_high));
+      link_rst_n = 1'b1;
+      wait_reads();
+      if (regional)
+        foreach (tags[index])
+          read_event(1'b0, tags[index], 4'hf, "after the stopped link");
+      wait_reads();
+      case_done($sformatf("rd_ready holds off a sixth %s read while four wait", kind),
+                errors_before);
+    end
 
     check_counters("link reset slot count");
   endtask
@@ -2333,7 +2503,7 @@ module rdo_core_tb;
     core_phase        = -1;
     core_tracking     = 1'b0;
     crossing_count    = 0;
-    last_read_accept  = 0;
+    reads_answered    = 1'b0;
     read_active       = 1'b0;
     trigger_active    = 1'b0;
     triggers_taken    = 0;
