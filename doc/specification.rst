@@ -23,7 +23,7 @@ strip (clock input, command decoder, pads) along the south edge. Both belong to
 other owners. The block is a long strip between them, with its width set by
 the front end. The link leaves at the east end.
 
-The block is hardened as one flat level of about 31,000 cells and eight SRAM
+The block is hardened as one flat level of about 44,000 cells and eight SRAM
 macros. A flat database lets the forwarded clock be timed directly against the
 lanes. The RTL is Verilog with one module per file, and each SRAM, clock gate,
 synchronizer and reset synchronizer is instantiated through a wrapper module.
@@ -601,13 +601,14 @@ has two. A cluster takes four strips out of the search of its slice, which
 limits an event to 16 clusters in each quarter and 64 in all. The largest
 packet is therefore 2 + 32 = 34 words.
 
-QUEUE_DEPTH sets both packet queues. It is 48, and 34 to 48 is allowed. The
+QUEUE_DEPTH sets both packet queues. It is 34, and 34 to 48 is allowed. The
 lower bound holds one largest packet, because a packet is started only with
-34 free entries in its queue. Above that bound, the queue keeps QUEUE_DEPTH -
-34 words for the link while the next full read is looked up, read and scanned.
-At 48 these are 14 words, or 1.75 us of link time, against a few tens of core
-cycles to bring the first word of the next packet. The link therefore stays
-busy between packets.
+34 free entries in its queue. At 34 a full read therefore starts only when the
+low queue is empty. The link still stays busy between packets, because the
+eight words of link_fifo cover 1 us of link time, against a few tens of core
+cycles to bring the first word of the next packet. The depth was set to its
+lower bound after the first synthesis, which gave 48,100 cells at 48 and
+43,800 at 34, against the plan's estimate of 31,000.
 
 9 Link
 ======

@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/rdo_core.v"
+synth = "$netlist"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -35,7 +35,8 @@ figure = "ir_drop_pct"
 max    = 1.5
 
 [vars]
-layout = "build/flow/6_final"
+layout  = "build/flow/6_final"
+netlist = "build/synth/rdo_core.v"
 
 # Drivers and loads of the plan's port table
 [[timing.port]]
