@@ -65,6 +65,60 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_fifo.wr_gray", "u_link_fifo.rd_gray", "u_core_ready.ready_reg", "u_link_ready.ready_reg",
+          "u_ring_ready.ready_reg", "u_config_ring.toggle_reg", "u_config_regs.ack_reg"]
+reason = "Gray pointers of link_fifo, the ready flag of each domain, and the ring's request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_fifo.entries"]
+reason = "link_fifo words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.write_reg", "u_config_ring.wdata_reg", "u_config_ring.addr_reg"]
+reason = "ring request fields, held from before the request toggle until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_regs.rdata_reg"]
+reason = "read data, held from before the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "static"
+from   = ["chip_id"]
+reason = "strap pins, fixed on the board before any reset is released"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+reason = "in test mode each reset synchronizer passes its pin through, and the tester holds the resets while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous assertion, release through the triplicated two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["link_rst_n"]
+to     = ["u_link_reset.stage1", "u_link_reset.stage2"]
+reason = "asynchronous assertion, release through the triplicated two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "asynchronous assertion, release through the triplicated two-flop synchronizer"
+
 # Scan added by the layout flow
 [[inserted]]
 hold   = { scan_en = 0 }
