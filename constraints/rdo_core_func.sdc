@@ -90,7 +90,11 @@ set_output_delay -clock fwd_clk -max -0.35 [get_ports {lane_out[*]}]
 set_output_delay -clock fwd_clk -min  0.35 [get_ports {lane_out[*]}]
 
 # The lanes are checked against the fwd_clk edge that leaves together with
-# them, not the next one, so setup moves back by one cycle.
+# them, not the next one, so setup moves back by one cycle. This is the real
+# relation: the hub samples on the falling edge, 6.25 ns from both rising
+# edges, so a lane that changes within 0.35 ns of its own rising edge leaves
+# the hub 5.9 ns of setup and of hold. The lane skew table measures the
+# window on extracted parasitics at both corners.
 set_multicycle_path 0 -setup -from [get_clocks link_clk] -to [get_ports {lane_out[*]}]
 # Hold follows setup onto the same edge
 set_multicycle_path -1 -hold -from [get_clocks link_clk] -to [get_ports {lane_out[*]}]
