@@ -12,6 +12,15 @@ proc hook_constraints {} {
     set_signoff_aim
 }
 
+# ==== Parasitics ============================================================
+
+# Estimates foretell extraction from the kit's rules. With the platform's
+# wire values alone, the long spine wires up to the hit band read up to
+# 0.3 ns slower than extracted, which misled the balance of the taps.
+proc hook_parasitics {} {
+    set_extraction_rules_file $::platform/IHP_rcx_patterns.rules
+}
+
 # ==== Clock trees ===========================================================
 
 # Without a bound the tree builder spends skew on timing
