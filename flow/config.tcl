@@ -61,10 +61,12 @@ set flow(scan_chains) {
 }
 set flow(scan_column)         60.0
 set flow(sync_first_stage)    {(^|\.)stage1(\[[0-9]+\])?(\$|$)}
+set flow(scan_enable_delay)   4.2
 
 # ==== Placement =============================================================
 
 set flow(lane_buffer)         sg13g2_buf_4
+set flow(port_buffer)         sg13g2_buf_2
 
 set flow(place_density)       0.62
 set flow(place_seed)          1
@@ -79,6 +81,12 @@ set flow(cts_root_buffer)     sg13g2_buf_16
 set flow(cts_cluster_size)    8
 set flow(cts_cluster_diameter) 60
 set flow(cts_max_skew)        0.4
+set flow(clock_delay_buffer)  sg13g2_buf_8
+set flow(tap_balance)         0.06
+set flow(tap_pad_rounds)      6
+set flow(macro_clock_lead)    0.45
+set flow(macro_clock_steps)   8
+set flow(macro_read_slack)    0.10
 set flow(fwd_delay_cell)      sg13g2_buf_1
 set flow(fwd_delay_steps)     8
 

@@ -9,6 +9,18 @@ open_stage $::env(FLOW_INPUT) 0
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# ==== Bands =================================================================
+
+# The band regions steer global placement only. The legalizer keeps every
+# cell outside a band's group out of its region, so clock and repair buffers
+# would be pushed below the latency pipeline macros. The regions go here.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # ==== core_clk trunk ========================================================
 
 # core_clk enters at the middle of the south edge. A root buffer beside the
@@ -100,9 +112,9 @@ set trunk_cells [list $root]
 spine $trunk $core_x0 $core_x1 $flow(spine_levels)
 
 # Each register moves to a tap of its slice, in the hit band or below it.
-# The SRAM clock pins join the net above the taps, one buffer and the tap's
-# tree earlier than the registers, because their read data comes 6.4 to
-# 6.6 ns after the clock and their inputs need up to 1 ns of hold.
+# The SRAM clock pins join the net above the taps, ahead of the registers,
+# because their read data comes 6.4 to 6.6 ns after the clock and their
+# inputs need up to 1 ns of hold. How far ahead is set once the tree stands.
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set x [ord::dbu_to_microns $x]
@@ -151,7 +163,7 @@ set link_net [[$block findBTerm link_clk] getNet]
 lassign [[[lindex $lane_cells 0] findITerm CLK] getAvgXY] found lane_x lane_y
 set lane_branch [clock_buffer link_clk_lanes \
     [expr {[ord::dbu_to_microns $lane_x] - 20.0}] [ord::dbu_to_microns $lane_y]]
-set lane_net [clock_net link_clk_lanes]
+set lane_net [clock_net link_clk_lanes_net]
 $lane_net setSigType CLOCK
 [$lane_branch findITerm A] connect $link_net
 [$lane_branch findITerm X] connect $lane_net
@@ -192,8 +204,103 @@ report_clock_slack "after the tree"
 
 flow_hook tree_built
 estimate_parasitics -placement
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+
+# ==== Tap balance ===========================================================
+
+# The builder balances each tap on its own, so a tap with few sinks, such as
+# the one at the east end, comes out a level early. Buffers go in behind the
+# early taps until each lies within flow(tap_balance) of the latest. Arrivals
+# are those of the slow corner.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock]} {
+            lappend pins $pin [$inst findITerm [get_property $pin lib_pin_name]]
+        }
+    }
+    return $pins
+}
+
+proc tap_arrivals {names} {
+    set found {}
+    foreach {pin iterm} [register_clock_pins] {
+        set net [$iterm getNet]
+        while {[$net getName] ni $names} {
+            set driver [driver_iterm $net]
+            if {$driver eq ""} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[$net getName] in $names} {
+            dict lappend found [$net getName] [get_property $pin arrival_max_rise]
+        }
+    }
+    dict map {name times} $found {
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [get_pins [$iterm getName]]
+        }
+    }
+    return $loads
+}
+
+# A later pad goes behind those already in place, which repairs must keep
+proc chain_end {net} {
+    set loads [net_loads $net]
+    if {[llength $loads] == 1} {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]]
+        if {[$inst isDoNotTouch]} {
+            return [chain_end [[$inst findITerm X] getNet]]
+        }
+    }
+    return $net
+}
+
+# The latest tap at the start of a call is the target, so that a pad that
+# comes out longer than the tolerance does not raise the target further.
+proc balance_taps {} {
+    set target [tcl::mathfunc::max {*}[dict values [tap_arrivals $::tap_nets]]]
+    for {set round 1} {$round <= $::flow(tap_pad_rounds)} {incr round} {
+        set padded 0
+        dict for {name mean} [tap_arrivals $::tap_nets] {
+            if {$target - $mean <= $::flow(tap_balance)} {
+                continue
+            }
+            set net [chain_end [$::block findNet $name]]
+            lassign [[[driver_iterm $net] getInst] getLocation] x y
+            set pad [insert_buffer -buffer_cell $::flow(clock_delay_buffer) -load_pins [net_loads $net] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${name}_pad -net_name ${name}_pad_net]
+            [$::block findInst [get_full_name $pad]] setDoNotTouch 1
+            puts [format "tap %s: %.3f ns, %.3f ns before %.3f ns, padded" $name $mean [expr {$target - $mean}] $target]
+            incr padded
+        }
+        if {!$padded} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
+balance_taps
+detailed_placement
 
 # ==== fwd_clk against the lanes ============================================
 
@@ -218,7 +325,7 @@ lassign [lane_window] setup hold
 puts [format "lane window: setup %.3f ns, hold %.3f ns" $setup $hold]
 for {set step 1} {$step <= $flow(fwd_delay_steps) && $setup < $hold} {incr step} {
     set delay [insert_buffer -buffer_cell $flow(fwd_delay_cell) -load_pins $gate_clock \
-        -buffer_name fwd_clk_delay$step -net_name fwd_clk_delay$step]
+        -buffer_name fwd_clk_delay$step -net_name fwd_clk_delay${step}_net]
     estimate_parasitics -placement
     lassign [lane_window] new_setup new_hold
     if {min($new_setup, $new_hold) <= min($setup, $hold)} {
@@ -242,6 +349,83 @@ foreach inst $lane_cells {
         }
     }
 }
+
+# ==== Setup repair ==========================================================
+
+repair_timing -setup -setup_margin $flow(setup_margin)
+estimate_parasitics -placement
+
+# ==== Macro clocks ==========================================================
+
+# Buffers go in front of each macro's clock pins, one at a time, while the
+# macro lies more than flow(macro_clock_lead) ahead of the latest register,
+# so that the skew over all sinks stays in its limit. A buffer that would
+# leave the macro's read data less than flow(macro_read_slack) of setup
+# slack is taken out again. This comes after setup repair, because the
+# buffers on the event buffer's read data are only sized there.
+proc latest_register {} {
+    set latest 0.0
+    foreach {pin iterm} [register_clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc macro_clock_state {macro pins} {
+    set arrival 0.0
+    foreach pin $pins {
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    set path [find_timing_paths -path_delay max -corner slow -from $macro]
+    list $arrival [get_property $path slack]
+}
+
+set latest [latest_register]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [get_cells [$inst getName]]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend pins [get_pins [$iterm getName]]
+            lassign [$iterm getAvgXY] found x y
+            lappend xs [ord::dbu_to_microns $x]
+            lappend ys [ord::dbu_to_microns $y]
+        }
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lassign [macro_clock_state $macro $pins] arrival slack
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    for {set step 1} {$step <= $flow(macro_clock_steps) && $latest - $arrival > $flow(macro_clock_lead)} {incr step} {
+        set buffer [insert_buffer -buffer_cell $flow(clock_delay_buffer) -load_pins $pins -location $location \
+            -buffer_name ${name}_clock$step -net_name ${name}_clock${step}_net]
+        estimate_parasitics -placement
+        lassign [macro_clock_state $macro $pins] new_arrival new_slack
+        if {$new_slack < $flow(macro_read_slack)} {
+            remove_buffers [get_full_name $buffer]
+            estimate_parasitics -placement
+            break
+        }
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        set arrival $new_arrival
+        set slack $new_slack
+    }
+    puts [format "macro %s: clock %.3f ns, %.3f ns before the latest register, read slack %.3f ns" \
+        [$inst getName] $arrival [expr {$latest - $arrival}] $slack]
+}
+
+# The macro buffers change the load on the spine, so the taps are evened
+# out once more.
+balance_taps
+detailed_placement
+
+report_clock_latency -corner slow
+report_clock_latency -corner fast
 
 # ==== Timing repair =========================================================
 

@@ -6,12 +6,13 @@
 # Settings
 # ============================================================================
 
-FLOW_RESULTS ?= $(or $(BUILD),build)/flow
-FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/rdo_core.v)
-FLOW_SDC     ?= constraints/rdo_core_func.sdc
-PNR_HOOKS    ?= $(wildcard tools/pnr_hooks.tcl)
+FLOW_RESULTS   ?= $(or $(BUILD),build)/flow
+FLOW_NETLIST   ?= $(or $(SYNTH_NETLIST),build/synth/rdo_core.v)
+FLOW_SDC       ?= constraints/rdo_core_func.sdc
+FLOW_SHIFT_SDC ?= constraints/rdo_core_shift.sdc
+PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
 
-export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_ECO_EDITS PNR_HOOKS
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_ECO_EDITS PNR_HOOKS
 
 FLOW_RUN    := flow/stage.sh
 FLOW_PNR     = $(PNR) -exit -no_init
@@ -39,7 +40,7 @@ pdn:       $(R)/2_pdn.odb
 place:     $(R)/3_place.odb
 cts:       $(R)/4_cts.odb
 route:     $(R)/5_route.odb
-final:     $(R)/6_final.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(R)/6_final_$(corner).lib)
+final:     $(R)/6_final.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(R)/6_final_$(corner).lib) $(R)/6_shift.rpt
 eco:       $(R)/7_eco.gds
 flow:      final $(R)/place.png $(R)/final.png
 
@@ -78,6 +79,11 @@ $(R)/7_eco.odb: $(R)/6_final.odb flow-always
 $(R)/6_final_%.lib: $(R)/6_final.odb flow-always
 	@$(FLOW_RUN) $@ $(R)/6_views_$*.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/views.tcl -- \
 	    env FLOW_CORNERS=$* $(FLOW_PNR) flow/views.tcl
+
+# Shift mode is timed in a session of its own, with its own case analysis
+$(R)/6_shift.rpt: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/6_shift.log $< $(R)/6_final.spef $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/shift.tcl -- \
+	    env FLOW_INPUT=$< $(FLOW_PNR) flow/shift.tcl
 
 # ============================================================================
 # GDS and pictures

@@ -247,10 +247,94 @@ global_placement -density $flow(place_density) -random_seed $flow(place_seed)
 
 scan_stitch_chains
 
+# ==== Port buffers ==========================================================
+
+# Every port meets a buffer of its own. The lane and fwd_clk pins keep the
+# buffers placed beside them above. buffer_ports leaves out test_mode, which
+# is held by case analysis, so it gets its buffer by hand. A new buffer
+# joins the band of the cells on its far side, because the legalizer keeps
+# every cell outside a band's group out of the band.
+foreach port {lane_out[0] lane_out[1] lane_out[2] lane_out[3] fwd_clk} {
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+buffer_ports -inputs -outputs -buffer_cell $flow(port_buffer)
+insert_buffer -net [get_nets test_mode] -buffer_cell $flow(port_buffer) \
+    -buffer_name test_mode_buffer -net_name test_mode_net
+
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} {
+        continue
+    }
+    set far [$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
+    set groups {}
+    foreach iterm [[$far getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend groups [[$iterm getInst] getGroup]
+        }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $buffer
+    }
+}
+
 # ==== Timing-driven placement ===============================================
 
 set timing_option [expr {$flow(timing_driven) ? "-timing_driven" : ""}]
 global_placement {*}$timing_option -density $flow(place_density) -random_seed $flow(place_seed)
+
+# ==== Macro read registers ==================================================
+
+# The register that takes a macro's read data must stand at the macro's pin.
+# The timing-driven placer pulls the event buffer's read registers towards
+# their loads at the east end, up to 2 mm from the macro, which costs the
+# read data over a nanosecond of wire. Each goes back in front of its pin,
+# beyond the halo, before legalization.
+proc read_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            lappend found {*}[read_registers [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+        }
+    }
+    return $found
+}
+
+set moved 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set y [expr {[$box yMin] - $halo - 2 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $halo + $row_height}]
+        }
+        foreach register [read_registers $net] {
+            $register setLocation $pin_x $y
+            incr moved
+        }
+    }
+}
+puts "read registers placed at their macro pins: $moved"
+
+# ==== Legalization and repair ===============================================
 
 # The global placer lets some band registers stray, and legalization then
 # moves them back by up to a few hundred microns. Repairs therefore start

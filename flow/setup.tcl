@@ -91,12 +91,43 @@ proc read_constraints {tree_built} {
     if {$unmatched} {
         error "$unmatched constraints in $::env(FLOW_SDC) match nothing"
     }
+    release_scan_enable
+    time_reset_release
     flow_hook constraints
+}
+
+# The functional constraints hold scan_en at 0, which leaves every shift path
+# (scan flop to the next scan input) without hold repair. The flow frees it,
+# so that both inputs of each scan flop are timed and repaired. Sign-off
+# still times each mode with its own case analysis.
+proc release_scan_enable {} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max $::flow(scan_enable_delay) $port
+    set_input_delay {*}$outside -min 0.0 $port
+    # The tester holds scan_en steady across every clock edge of a shift or
+    # capture, so the hold of its own fan-out is not repaired.
+    set_false_path -hold -from $port
+}
+
+# Each reset pin reaches the first flops of its own synchronizer directly,
+# and shift mode times it there as an input of its domain. The flow times
+# the release there too, so that hold repair gives it the removal margin.
+proc time_reset_release {} {
+    foreach {name clock} {core_rst_n core_clk link_rst_n link_clk ring_rst_n ring_clk} {
+        set port [get_ports $name]
+        unset_path_exceptions -hold -from $port
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max 0.0 $port
+        set_input_delay {*}$outside -min 0.0 $port
+    }
 }
 
 proc set_parasitics {} {
     source $::platform/setRC.tcl
     set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
+    flow_hook parasitics
 }
 
 proc open_stage {database tree_built} {
@@ -109,17 +140,17 @@ proc save_stage {name} {
     write_db $::result_dir/$name.odb
 }
 
-# Worst setup slack at the slow corner and hold slack at both, per clock
+# Worst setup slack at the slow corner and hold slack at both, per clock,
+# with recovery and removal in the last row
 proc report_clock_slack {title} {
     puts "==== $title"
-    puts [format "%-10s %12s %12s %12s" clock "setup slow" "hold slow" "hold fast"]
-    foreach clock [get_clocks *] {
-        set name [get_full_name $clock]
+    puts [format "%-12s %12s %12s %12s" clock "setup slow" "hold slow" "hold fast"]
+    foreach name [concat [lmap clock [get_clocks *] {get_full_name $clock}] asynchronous] {
         set row [list $name]
         foreach {delay corner} {max slow min slow min fast} {
             set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $name -group_path_count 1]
             lappend row [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "-"}]
         }
-        puts [format "%-10s %12s %12s %12s" {*}$row]
+        puts [format "%-12s %12s %12s %12s" {*}$row]
     }
 }
