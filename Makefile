@@ -5,8 +5,9 @@
 TOP     := rdo_core
 BUILD   := build
 SIGNOFF := signoff run signoff/$(TOP).toml
+JOBS    ?= 8
 
-.PHONY: all ci function early signoff clean
+.PHONY: all ci function early signoff handoff clean
 
 all: flow
 
@@ -25,18 +26,36 @@ include scripts/checks.mk
 ci: function place eqcheck early check-floorplan
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
 
 early: place
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j 4 --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
 signoff: flow
-	$(SIGNOFF) --out $(BUILD)/signoff/full
+	$(SIGNOFF) -j $(JOBS) --out $(BUILD)/signoff/full
 	$(MAKE) project-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: flow skew-table
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.lef $(HANDOFF)/$(TOP).lef
+	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final_$$corner.lib $(HANDOFF)/$(TOP)_$$corner.lib; done
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	cp $(CHECKS_DIR)/skew_table.rst $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/*
