@@ -18,6 +18,10 @@ table says otherwise, and the rdo_core Specification states the corrected
 behaviour. Later work that changes the architecture is reviewed in the same
 way.
 
+The status below is that of run 04, the full sign-off of the routed layout:
+every test and run named in the table passed there, and a finding is closed
+when all of its tests passed. S4 stays open for the reason given in its row.
+
 A finding is high when it loses or corrupts data or misses a target of the
 specification, medium when it does so only under a rare case or costs a
 margin, and low when it fails a check without harm to the data. A finding
@@ -47,7 +51,7 @@ The findings are listed below.
        section 16.3.
      - make skew-table at slow and fast, sign-off timing in func at slow and
        fast
-     - open
+     - closed
    * - R2
      - high
      - When port B reads the low word and then the high word, the cluster at
@@ -58,7 +62,7 @@ The findings are listed below.
        the scan, and each slice keeps an unmasked copy of its first three
        strips for its west neighbour.
      - test=edges
-     - open
+     - closed
    * - R3
      - high
      - A trigger registered in phase 2 and the next one in phase 0 both need
@@ -67,7 +71,7 @@ The findings are listed below.
      - Triggers are taken only in phase 0, where trig_ready is high. The
        pipeline reads in phase 1 and writes in phase 2.
      - test=triggers
-     - open
+     - closed
    * - R4
      - high
      - With 129 outstanding triggers no slot is free. A held trigger would
@@ -78,7 +82,7 @@ The findings are listed below.
        skipped flag. A trigger on a valid tag follows S1. The slot count is
        conserved.
      - test=triggers, make model
-     - open
+     - closed
    * - R5
      - high
      - A ring reset alone turns the request toggle from 1 to 0, which looks
@@ -88,7 +92,7 @@ The findings are listed below.
        view of the other toggle from the synchronized value once the other
        side's ready flag rises.
      - test=ring_reset, test=core_reset
-     - open
+     - closed
    * - R6
      - high
      - Every flop is a scan flop, so the last flop of a reset synchronizer
@@ -97,7 +101,7 @@ The findings are listed below.
      - In test mode the reset synchronizer passes the reset pin straight
        through.
      - make scan-sim
-     - open
+     - closed
    * - R7
      - medium
      - A read registered one cycle after its trigger looks up the tag before
@@ -106,7 +110,7 @@ The findings are listed below.
        is marked pending. The header is built at once and the port B reads
        wait until the copy has ended.
      - test=latency
-     - open
+     - closed
    * - R8
      - medium
      - trig_bcr every 3,564 crossings zeroes the shared write address, so
@@ -115,7 +119,7 @@ The findings are listed below.
      - The write address runs free. A separate crossing number is zeroed by
        trig_bcr and stored with each event.
      - test=bcr
-     - open
+     - closed
    * - R9
      - medium
      - After a core reset the write address restarts, and a trigger within L
@@ -124,7 +128,7 @@ The findings are listed below.
      - A triplicated fill counter marks such a trigger, which copies an
        empty event and sets the unwritten flag.
      - test=core_reset, make reset-sim
-     - open
+     - closed
    * - R10
      - medium
      - One upset in the latency register moves all later events, and one
@@ -133,7 +137,7 @@ The findings are listed below.
        synchronizers are triplicated, and each copy reloads from the vote
        on each cycle.
      - make bench-upset, make tmr-count
-     - open
+     - closed
    * - R11
      - medium
      - A K28.7 start code followed by K28.5, or by bytes such as D20, forms a
@@ -142,7 +146,7 @@ The findings are listed below.
      - K28.5 is the only comma. The start, end and abort codes are K27.7,
        K29.7 and K30.7.
      - test=workload, test=dense
-     - open
+     - closed
    * - R12
      - medium
      - An event with two clusters in each half gives eight clusters a cycle
@@ -153,14 +157,14 @@ The findings are listed below.
        strip order, before it takes the next packet. No slice stalls, and no
        stall signal exists.
      - test=dense
-     - open
+     - closed
    * - R13
      - low
      - Scan shift at 40 ns cannot hold the functional ring budget of 45 ns.
      - In shift mode each port is budgeted at 10 ns in and out against the
        clock of its domain.
      - sign-off timing in shift at slow and fast
-     - open
+     - closed
    * - R14
      - low
      - A tree that meets the 0.6 ns skew limit can still place the south port
@@ -169,7 +173,7 @@ The findings are listed below.
      - The hit band and the south band port registers are balanced against
        each other.
      - make clock-report, sign-off timing in func at slow and fast
-     - open
+     - closed
    * - R15
      - medium
      - The SRAM inputs need 0.85 to 1.0 ns of hold after the macro clock at
@@ -178,7 +182,7 @@ The findings are listed below.
      - Hold delay cells are budgeted beside the macro pins, and the SRAM clock
        pins are not clocked later than the flops that launch their inputs.
      - sign-off timing in func and shift at slow and fast
-     - open
+     - closed
    * - R16
      - medium
      - About 5,800 scan flops alone take 366,000 um2. An estimate of 570,000
@@ -187,7 +191,7 @@ The findings are listed below.
      - The outline is sized from about 650,000 um2 of cells, with room for
        QUEUE_DEPTH 48, and is recomputed from the first synthesis.
      - floorplan check at the first placement
-     - open
+     - closed
    * - S1
      - high
      - A full read of a stored event waits in its queue when the service strip
@@ -199,7 +203,7 @@ The findings are listed below.
        stored event readable. The read after the full read that frees the
        old slot reports the skip.
      - test=triggers, make model
-     - open
+     - closed
    * - S2
      - high
      - A link reset stops fwd_clk in the middle of a symbol, so the hub can
@@ -210,7 +214,7 @@ The findings are listed below.
        abort word. The core side discards the rest of a packet that was partly
        moved into link_fifo.
      - test=link_reset
-     - open
+     - closed
    * - S3
      - high
      - A core reset shorter than a ring_clk period lowered the core ready flag
@@ -220,7 +224,7 @@ The findings are listed below.
      - Fixed. core_ready is held low for 64 core cycles after a core reset,
        more than five ring_clk periods.
      - test=core_reset
-     - open
+     - closed
    * - S4
      - medium
      - A full read of a dense event stalled the builder when the low queue
@@ -244,4 +248,4 @@ The findings are listed below.
      - Fixed. Each read loads all four slices from the whole event, and only
        the selected quarters are scanned.
      - test=edges
-     - open
+     - closed

@@ -18,9 +18,9 @@ Interface and its design in the rdo_core Specification.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply pins.
 TopMetal2 is left to the chip. The outline follows from the synthesized area at
-52% utilization and an aspect ratio of 5:1, and its planned size is about
-3,960 by 790 um of core with a margin of 10.08 um on each side (Specification,
-section 15). The LEF of each release gives the exact figure.
+52% utilization and an aspect ratio of 5:1. The die is 4,305.12 by 880.74 um,
+with a core of 4,284.96 by 858.06 um and a margin of 10.08 um on each side
+(Specification, section 15). The LEF of each release gives the exact figure.
 
 2 Supply
 ========
@@ -100,7 +100,11 @@ corner (1.32 V, -40 C for the cells) from the routed block with its extracted
 parasitics. Port budgets count from the mean clock arrival at the port
 registers, and the views include that insertion delay. core_clk, link_clk and
 ring_clk are asynchronous to each other, and the chip must keep them in
-separate clock groups.
+separate clock groups. Both constraint files source the sign-off command's
+``sdc.tcl`` (installed under ``/opt/signoff``) for the procedure
+``at_mean_arrival``, which places each port budget at the mean clock arrival
+of the layout that is timed. A chip flow without that command must give the
+port delays against its own clock arrival instead.
 
 5 Forwarded Clock and Lanes
 ===========================

@@ -825,38 +825,34 @@ netlist (make tmr-count).
 ------------
 
 The outline is about 5:1, east to west, at a starting utilization of 52% of
-cells and macros over the core. It is derived from the areas below, which are
-estimates until the first synthesis. The floorplan script computes the outline
-with the same rule from the synthesized area.
+cells and macros over the core. The floorplan script derives it from the
+synthesized netlist, counting every flop at the area of its scan twin. The
+areas below are those of the synthesis at QUEUE_DEPTH 34.
 
 =============================================  ================  ============
-Item                                           Size              Area
+Item                                           Size (um)         Area (um2)
 =============================================  ================  ============
-4 x RM_IHPSG13_1P_512x64                       784.48 x 191.34   600,400 um2
-                                               um
-4 x RM_IHPSG13_2P_256x32                       702.83 x 136.97   385,100 um2
-                                               um
-standard cells after scan insertion                              650,000 um2
-(estimate)
-total                                                            1,635,500
-                                                                 um2
+4 x RM_IHPSG13_1P_512x64                       784.48 x 191.34   600,400
+4 x RM_IHPSG13_2P_256x32                       702.83 x 136.97   385,100
+standard cells at scan flop size                                 about 985,000
+total                                                            about 1,970,000
 =============================================  ================  ============
 
-At 52% the core needs 3,145,000 um2, which at 5:1 is 3,966 by 793 um. The
-outline is 3,960 by 790 um, or 52.3%. The cell estimate includes about 5,800
-scan flops (366,000 um2), the hold delay cells at the macro inputs and packet
-queues of 48 entries.
+At 52% the core needs about 3,790,000 um2. The core is 4,284.96 by 858.06 um
+(3,676,750 um2, an aspect ratio of 5.0), inside a die of 4,305.12 by
+880.74 um with a margin of 10.08 um. The plan's figure of 3,960 by 790 um
+rested on an estimate of 650,000 um2 of cells, which the tag table and the
+packet queues exceed (see the first synthesis record). After placement,
+repair and the clock tree the utilization is 56%.
 
 The heights of the bands follow from the outline and the macros. The macro
-rows take 191.3 + 137.0 = 328.3 um of the 790 um. With 80 um for the hit band
-and 60 um for the south band, the central band keeps 321.7 um, against the
+rows take 191.3 + 137.0 = 328.3 um. The hit band is 100 um high, the south
+band 60 um, and the central band keeps the rest, about 370 um, against the
 200 um that the floorplan script requires for the pin registers, the slices
-and the read logic. Along the width, 120 um at the east end is kept for the
-link, and the remaining 3,840 um is divided into four quarters of 960 um, one
-under each group of 64 hit pins. Each macro is centred in its quarter, which
-leaves channels of 175.5 um between the latency pipeline macros and 257.2 um
-between the event buffer macros for the hit buses and the clock trunk. The
-macros keep a halo of 12 um.
+and the read logic. Along the width the core is divided into four quarters,
+one under each group of 64 hit pins, with room at the east end for the link.
+Each macro is centred in its quarter, and the channels between the macros
+carry the hit buses and the clock trunk. The macros keep a halo of 12 um.
 
 15.2 Bands
 ----------
