@@ -35,7 +35,12 @@ early: place
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-signoff: flow
+# The drop is judged with the chip's supply fed where its TopMetal2 straps,
+# 100 um apart for each net, cross the block's TopMetal1 straps.
+signoff/$(TOP)_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $< --output $@
+
+signoff: flow signoff/$(TOP)_sources.toml
 	$(SIGNOFF) -j $(JOBS) --out $(BUILD)/signoff/full
 	$(MAKE) project-checks
 

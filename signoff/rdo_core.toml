@@ -2,7 +2,7 @@
 # rdo_core.toml   Sign-off configuration of the rdo_core block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/rdo_core.limits.toml"
+include  = ["signoff/rdo_core.limits.toml", "signoff/rdo_core_sources.toml"]
 design   = "design.json"
 patience = 3
 
