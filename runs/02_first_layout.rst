@@ -7,7 +7,7 @@ Run 02: First Layout to GDS
 =============================
 
 The synthesized netlist at QUEUE_DEPTH 34 (43,843 cells) was taken through the
-whole flow by ``make flow`` on commit 26c97e6 with the flow of commit 83f13e3,
+whole flow by ``make flow`` on commit 83f13e3,
 eight threads, in about six minutes: floorplan, grid, scan flop replacement,
 placement, chain stitching, clock tree, routing, fill and GDS.
 
