@@ -44,6 +44,10 @@ signoff: flow signoff/$(TOP)_sources.toml
 	$(SIGNOFF) -j $(JOBS) --out $(BUILD)/signoff/full
 	$(MAKE) project-checks
 
+# The README's picture, reduced from the flow's picture of the routed block
+doc/layout.png: $(FLOW_RESULTS)/final.png
+	convert $< -resize 1200x -colors 64 $@
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
