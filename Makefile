@@ -26,7 +26,7 @@ include scripts/checks.mk
 ci: function place eqcheck early check-floorplan
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j 4 --out $(BUILD)/signoff/early

@@ -84,7 +84,7 @@ What stays open, or was not checked:
 ## Use
 
 The test command of CI is `make ci`: the function checks of the sign-off
-command with mutants, the flow through global placement, the equivalence of
+command with coverage and mutants, the flow through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off check on the placed DEF,
 and the floorplan check. Other targets:
 
