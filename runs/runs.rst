@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. WNS and TNS
 are the worst and total negative setup slack of core_clk at the slow corner
 with 5% derates, hold is the worst hold slack over modes and corners,
 overflow is that of global routing, DRC counts the router's markers or the
-kit deck's, and area is the standard cell area. The figures of runs 03 and 04
+kit deck's, and area is the standard cell area. The figures of runs 03 to 05
 come from the sign-off command, the others from the flow's own reports.
 
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============
@@ -20,6 +20,7 @@ Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold
 02   02_first_layout         83f13e3   GDS             +0.308     0         +0.101     0         0      1,119,419
 03   03_first_signoff        a17ba21   full sign-off   +0.355     0         -0.069     0         0      1,119,419
 04   04_closure              138eeb7   full sign-off   +0.349     0         +0.112     0         0      1,074,745
+05   05_release              5088617   full sign-off   +0.349     0         +0.112     0         0      1,074,745
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============
 
 Run 01 is the synthesis at QUEUE_DEPTH 48 with ideal clocks, before any

@@ -13,7 +13,7 @@ service strip (south), with the link at the east end.
 
 ![rdo_core after routing](doc/layout.png)
 
-The picture shows the routed block of run 04 (drawn by flow/picture.tcl and
+The picture shows the routed block of run 05 (drawn by flow/picture.tcl and
 reduced by `make doc/layout.png`): the hit pins along the north edge, the latency pipeline macros
 below them, the central band, the event buffer macros facing it from the
 south, and the link at the east end.
@@ -21,43 +21,45 @@ south, and the link at the east end.
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured on the layout of run 04, by the sign-off command
+measured in run 05, `make signoff` from a clean checkout of commit 5088617,
+by the sign-off command
 (`signoff run signoff/rdo_core.toml`) and by the project's own checks.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.19 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 04 |
-| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.349 ns (lane window against fwd_clk, fast) | sign-off, run 04 |
-| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.112 ns (shift, fast) | sign-off, run 04 |
-| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.75 / 0.49 ns slow, 0.72 / 0.20 ns fast | clock report, run 04 |
-| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.53 / 0.011 ns slow, 0.22 / 0.004 ns fast | clock report, run 04 |
-| Port registers from the mean clock arrival | 500 ps (with macros) | 75 ps | sign-off clocks, run 04 |
-| Clock pin slew, typical | 150 ps | 64 ps | sign-off clocks, run 04 |
-| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.158 to -0.003 ns slow, -0.072 to -0.004 ns fast | lane skew table, run 04 |
-| Lane-to-lane skew | 0.5 ns | 0.156 ns slow, 0.068 ns fast | lane skew table, run 04 |
-| Static IR drop per rail (block share of 3%) | 1.5% | 0.055%, fed at the assumed TopMetal2 crossings | sign-off ir, run 04 layout, commit 729c45d |
-| Link use on the sustained workload | >= 95% | 100% | testbench, run 04 |
-| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 04 |
-| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), sized at 52%, 56% after routing | sign-off placement, run 04 |
-| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, no signal wire above Metal5 | sign-off routing, run 04 |
-| Cells | about 31,000 (estimate), at most 62,000 | 43,843 synthesized | synthesis, run 04 |
-| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 04 |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 04 |
-| Mutants caught, all and control | 85% and 70% | 90% and 90% | sign-off, run 04 |
-| Power on the sustained workload (estimate, typical corner) | none | 92.9 mW | sign-off power, run 04 |
+| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.19 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 05 |
+| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.349 ns (lane window against fwd_clk, fast) | sign-off, run 05 |
+| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.112 ns (shift, fast) | sign-off, run 05 |
+| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.75 / 0.49 ns slow, 0.72 / 0.20 ns fast | clock report, run 05 |
+| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.53 / 0.011 ns slow, 0.22 / 0.004 ns fast | clock report, run 05 |
+| Port registers from the mean clock arrival | 500 ps (with macros) | 75 ps | sign-off clocks, run 05 |
+| Clock pin slew, typical | 150 ps | 64 ps | sign-off clocks, run 05 |
+| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.158 to -0.003 ns slow, -0.072 to -0.004 ns fast | lane skew table, run 05 |
+| Lane-to-lane skew | 0.5 ns | 0.156 ns slow, 0.068 ns fast | lane skew table, run 05 |
+| Static IR drop per rail (block share of 3%) | 1.5% | 0.055%, fed at the assumed TopMetal2 crossings | sign-off ir, run 05 |
+| Link use on the sustained workload | >= 95% | 100% | testbench, run 05 |
+| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 05 |
+| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), sized at 52%, 56% after routing | sign-off placement, run 05 |
+| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, no signal wire above Metal5 | sign-off routing, run 05 |
+| Cells | about 31,000 (estimate), at most 62,000 | 43,843 synthesized | synthesis, run 05 |
+| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 05 |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 05 |
+| Mutants caught, all and control | 85% and 70% | 90% and 90% | sign-off, run 05 |
+| Power on the sustained workload (estimate, typical corner) | none | 92.9 mW | sign-off power, run 05 |
 
-Run 04 is the full sign-off of the layout of commit 138eeb7 (SIGNOFF PASS,
-29 checks passed); its record is [runs/04_closure.rst](runs/04_closure.rst)
-and its figures are kept in [runs/signoff.csv](runs/signoff.csv). The
-project's checks (`make project-checks`) passed on the same layout. The power
+Run 05 ended SIGNOFF PASS with 30 checks passed, and the project's checks
+passed on the same layout; its record is
+[runs/05_release.rst](runs/05_release.rst). Run 04, the first full sign-off
+that passed, gave the same figures, which are kept in
+[runs/signoff.csv](runs/signoff.csv). The power
 figure rests on the kit's SRAM views and on activity without cell delays, so
 it is an estimate.
 
 ## State
 
-The block passed the whole sign-off command in run 04 (SIGNOFF PASS, both
-modes, slow, typical and fast corners), and the project's own checks passed
-on the same layout. The RTL is frozen at commit 037aec8; a later RTL change
+The block is signed off: `make signoff` from a clean checkout (run 05) gave
+SIGNOFF PASS in both modes at the slow, typical and fast corners, and the
+project's own checks passed on the same layout. The RTL is frozen at commit 037aec8; a later RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
 
