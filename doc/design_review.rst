@@ -188,8 +188,10 @@ The findings are listed below.
      - About 5,800 scan flops alone take 366,000 um2. An estimate of 570,000
        um2 of cells leaves 8 um2 for each remaining cell, and a 3,870 by
        775 um outline would start at 54 to 56%.
-     - The outline is sized from about 650,000 um2 of cells, with room for
-       QUEUE_DEPTH 48, and is recomputed from the first synthesis.
+     - The floorplan script sizes the outline from the synthesized cell
+       area, counting each flop at its scan twin's area. The first synthesis
+       gave about 985,000 um2 of cells, so the core became 4,285 by 858 um
+       and started at 52%.
      - floorplan check at the first placement
      - closed
    * - S1
