@@ -97,3 +97,15 @@ against = "pin"
 [[goal]]
 figure = "bench_link_busy_pct"     # FIGURE link_busy_pct from the sustained workload
 min = 95
+
+# Regional read latency without contention: 9 x 8.333 + 28 x 12.5 ns
+
+[[goal]]
+figure = "bench_regional_latency_ns"   # FIGURE regional_latency_ns
+max = 425
+
+# Outline at RTL freeze: 52% starting utilization, about 5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 3800000
