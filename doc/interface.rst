@@ -49,7 +49,10 @@ rd_quarter       in   4      core_clk  4.2 ns in        bit q selects quarter
                                                         q (strips 64q to
                                                         64q+63) of a regional
                                                         read
-rd_ready         out  1      core_clk  4.2 ns out       a read can be accepted
+rd_full_ready    out  1      core_clk  4.2 ns out       a full read can be
+                                                        accepted
+rd_regional_     out  1      core_clk  4.2 ns out       a regional read can be
+ready                                                   accepted
 ring_clk         in   1                                 ring clock, 10 MHz
 ring_rst_n       in   1                asynchronous     ring domain reset,
                                                         active low
@@ -102,19 +105,78 @@ that cannot be stored is skipped and counted (section 8).
 4 Read Port
 ===========
 
-rd_ready is a register. A read is accepted in a cycle in which rd_valid and
-rd_ready are both high, and rd_regional, rd_tag and rd_quarter are taken with
-it. rd_valid in a cycle with rd_ready low is ignored. rd_ready is high when
-both request queues can take one more request after those in flight, and only
-once core_ready is high. It serves both kinds of read, and it is therefore low
-for a regional read too while the full-read request queue is full.
+The read port has one ready output for each kind of read. Both are registers,
+and neither depends on an input of the same cycle. A read is accepted in a
+cycle in which rd_valid is high and the ready of its own kind is high, the
+kind being chosen by rd_regional: rd_regional_ready for a regional read
+(rd_regional = 1) and rd_full_ready for a full read (rd_regional = 0).
+rd_regional, rd_tag and rd_quarter are taken with it. rd_valid in a cycle in
+which the ready of its kind is low is ignored, whatever the other ready shows.
+At most one read is accepted per cycle.
 
-A regional read (rd_regional = 1) keeps the stored event and scans the
-quarters set in rd_quarter. A full read (rd_regional = 0) ignores rd_quarter,
-scans all four quarters and frees the slot. Each accepted read is answered by
-one packet on the link. Packets of regional reads are sent ahead of waiting
-full reads, and packets of one kind are sent in the order in which their reads
-are accepted.
+Each ready counts only the request queue of its own kind, which holds four
+requests. It is high when that queue can take one more request after those
+already in it, the one still in the port register and the one that may be
+accepted in the current cycle. A regional read is therefore accepted while the
+full-read queue is full. Both readies are low while core_rst_n is asserted and
+until the core is ready after it (section 9).
+
+A regional read keeps the stored event and scans the quarters set in
+rd_quarter. A full read ignores rd_quarter, scans all four quarters and frees
+the slot. Each accepted read is answered by one packet on the link. A waiting
+regional read is started ahead of every waiting full read, and packets of one
+kind are sent in the order in which their reads are accepted. A full packet
+already on the link is finished first, so the regional read latency of
+section 10 of the Specification holds without contention only.
+
+4.1 Reads of One Tag
+--------------------
+
+The outcome of a regional read is decided by the tag table entry in the cycle
+in which the read is looked up, not by the order in which reads are accepted.
+A full read takes its entry out of the table in its lookup cycle: the entry
+becomes invalid there, although the slot is freed only after its words have
+been read. A regional read looked up before that cycle returns the event. A
+regional read looked up later sees the entry as it is then, which is header
+only (skipped flag or unknown-tag flag, as in section 8), or the new event if
+the tag has been triggered again since.
+
+Reads are looked up one at a time. A read accepted in cycle k waits from
+cycle k+1. In each cycle in which the scheduler is free, it picks a waiting
+regional read if the high packet queue has room for a largest packet, and
+otherwise a waiting full read if the low packet queue has room, and the read
+picked is looked up in the next cycle. With an empty scheduler and room in
+both queues, a read accepted in cycle 0 is picked in cycle 1 and looked up in
+cycle 2.
+
+The table below gives the outcome for a full read F and a regional read R of
+one stored event of tag T, with F accepted in cycle 0, an idle scheduler and
+room in both packet queues.
+
+=================  ==========================================================
+R accepted in      Outcome of R
+=================  ==========================================================
+cycle -2, -1 or    R is looked up first and returns the event. F follows
+earlier            and frees the slot.
+cycle 0            Cannot occur, because one read is accepted per cycle.
+cycle +1, +2 or    F is looked up in cycle 2, before R. R answers header
+later              only, or returns the new event if a trigger of T has
+                   been stored since (below).
+=================  ==========================================================
+
+When the scheduler is busy with an earlier packet, or the low packet queue has
+no room, F is not picked in cycle 1. R accepted in cycle k is then looked up
+first when k+1 is no later than the first cycle in which the scheduler is
+free and the high packet queue has room in that cycle.
+
+A trigger of T is decided in the cycle after it is accepted (section 3). A
+trigger decided before F's lookup cycle finds the entry valid and is skipped,
+and the read of T after F answers skipped. A trigger decided in F's lookup
+cycle (accepted in cycle 1 above) is skipped in the same way. A trigger
+decided after F's lookup cycle (accepted in cycle 2 or later above) is stored
+as a new event in another slot, and a regional read of T looked up after its
+decision returns the new event. Its port B reads wait until the copy of the
+new event has finished.
 
 5 Hub Link
 ==========
@@ -244,37 +306,38 @@ register or port, or states that their order is free.
    * - Regional and full read of one stored event
      - Reads are looked up one at a time, and a waiting regional read is
        looked up before a waiting full read, whatever their order of
-       acceptance. When the regional read is looked up first, both packets
-       carry the event and the full read then frees the slot. When the full
-       read was looked up first, the regional read is answered like a read
-       after a full read (below).
+       acceptance. The outcome is set by the entry at the regional read's
+       lookup (section 4.1). Looked up before the full read, both packets
+       carry the event and the full read then frees the slot. Looked up
+       after it, the regional read is answered like a read after a full read
+       (below).
    * - Read after the full read of its tag
-     - The packet is header-only. It carries the skipped flag when a trigger
-       of the tag was skipped while the event was stored, and the unknown-tag
-       flag otherwise.
+     - The packet is header-only, unless a trigger of the tag has been stored
+       since. It carries the skipped flag when a trigger of the tag was
+       skipped while the event was stored, and the unknown-tag flag
+       otherwise.
    * - Two regional reads of one tag
      - Both packets carry the same clusters.
    * - Trigger on a tag that is still valid
      - Nothing is copied and SKIPPED advances. The stored event stays readable
-       by regional and full reads. The read after the full read that frees the
-       slot is header-only with the skipped flag.
-   * - Trigger on a valid tag in the cycle in which its full read frees the
-       slot
+       by regional and full reads. The read after the full read of the tag is
+       header-only with the skipped flag.
+   * - Trigger on a valid tag decided in the lookup cycle of its full read
      - The trigger is skipped as above, and the next read of the tag reports
        the skip.
-   * - Trigger on a valid tag after its full read has freed the slot
-     - The trigger is stored as a new event. Whether a trigger near the end of
-       a full read lands before or after the release is free.
+   * - Trigger on a tag decided after the lookup of its full read
+     - The trigger is stored as a new event in another slot, while the full
+       read still reads the old one. Which side of the lookup a trigger near
+       it falls on is given in section 4.1.
    * - Trigger with no free slot
-     - Reachable only after an upset has lost a slot, because there are as
-       many slots as tags. Nothing is copied and SKIPPED advances. The next
-       read of the tag is header-only with the skipped flag. A full read
-       clears the mark, and a regional read keeps it.
-   * - Trigger on a tag whose full read has been looked up but has not yet
-       released the slot
-     - The trigger finds the entry valid and is skipped, and the next read of
-       the tag answers skipped. A tag can be triggered as a new event only
-       after the packet of its full read has been built.
+     - Every slot is held, by the valid entries and by full reads that have
+       been looked up but have not yet freed their slot. This happens only
+       when every other tag is valid and a tag is triggered again before its
+       full read has freed the slot, which takes three cycles after the
+       lookup or longer while its port B reads wait for a copy, or after an
+       upset has lost a slot. Nothing is copied and SKIPPED advances. The next read of
+       the tag is header-only with the skipped flag. A full read clears the
+       mark, and a regional read keeps it.
    * - Trigger on a tag marked skipped, with a free slot
      - The trigger is stored as a new event and the mark is cleared. The
        earlier skip is then reported only through SKIPPED.
@@ -327,15 +390,15 @@ domain's clock after the pin rises.
      - While asserted
      - After the release
    * - core_rst_n
-     - trig_ready and rd_ready are low. Stored events, accepted reads and
-       queued packets are lost. A packet open on the lanes is ended with the
+     - trig_ready, rd_full_ready and rd_regional_ready are low. Stored
+       events, accepted reads and queued packets are lost. A packet open on the lanes is ended with the
        abort word, which starts 4 to 14 link cycles after the reset is
        asserted, and at most one all-zero cluster word can come before it.
        Idle words follow. Ring frames for the chip are forwarded with status
        0. The link keeps running.
-     - The configuration registers hold their reset values. rd_ready rises
-       65 core cycles after the release and trig_ready 67, in a phase 0
-       cycle. An access in the first cycle after the pin rises is ignored.
+     - The configuration registers hold their reset values. Both read
+       readies rise 65 core cycles after the release and trig_ready 67, in
+       a phase 0 cycle. An access in the first cycle after the pin rises is ignored.
        The first read accepted answers with the unknown-tag flag, and the
        first triggers give empty events with the unwritten flag until L
        crossings have been written. The core takes ring requests again about
@@ -346,7 +409,7 @@ domain's clock after the pin rises.
        accepted. The core side sees the reset 2 to 3 core cycles after it is
        asserted. Words moved to link_fifo in that time are lost, the rest of
        the packet that was partly moved is discarded, and whole packets wait
-       in the queues. rd_ready falls when the request queues fill.
+       in the queues. Each read ready falls when its request queue fills.
      - The link restarts as in section 5, with four idle words and one abort
        word, and then sends the next whole packet from the queues. No word of
        the cut packet is sent again. Triggers and reads in the first cycle

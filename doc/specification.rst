@@ -277,12 +277,15 @@ A trigger with tag t is tested in the order below.
 
 1. When entry t is valid, skip_pending is set and the skipped-trigger counter
    advances. Nothing is copied, and the stored event stays readable. When a
-   full read frees the slot of the entry in the same cycle, the skip goes
+   full read of the entry is looked up in the same cycle, the skip goes
    straight to skip_mark.
 2. When no slot is free, entry t gets skip_mark set and stays invalid, and
-   the skipped-trigger counter advances. Because there are as many slots as
-   tags, no slot is free only when every tag is valid, which rule 1 catches
-   first. This rule therefore serves only a slot lost through an upset.
+   the skipped-trigger counter advances. A slot is held from its trigger until
+   the full read of its event has read its words, while the entry becomes
+   invalid at the full read's lookup (section 5.3). No slot is therefore free
+   when every other tag is valid and tag t is triggered again in the few
+   cycles between the lookup of its full read and the release of its slot,
+   or after an upset has lost a slot.
 3. Otherwise the lowest free slot is taken. Entry t is written in the cycle
    after the trigger is taken, with valid, the slot, the crossing number and
    the unwritten flag set and with skip_mark and skip_pending cleared, and
@@ -300,10 +303,10 @@ Reads are served one at a time. A read of tag t has one of three outcomes.
 1. When entry t is valid, the header is built at once and the port B reads
    wait until no copy of tag t is pending. Words {slot, 0} and {slot, 1} of
    all four macros are read in consecutive cycles, and the whole event goes to
-   the cluster slices. A full read then frees the slot when its last word is in
-   the pin register, and the entry becomes invalid with skip_mark taken from
-   skip_pending and skip_pending cleared. A regional read leaves the entry as
-   it is. The end word carries the stored unwritten flag.
+   the cluster slices. A full read makes the entry invalid in its lookup
+   cycle, with skip_mark taken from skip_pending and skip_pending cleared, and
+   frees the slot when its last word is in the pin register. A regional read
+   leaves the entry as it is. The end word carries the stored unwritten flag.
 2. When entry t is invalid with skip_mark set, the packet has a start word and
    an end word with the skipped flag. A full read clears skip_mark and a
    regional read keeps it.
@@ -315,8 +318,10 @@ A read does not wait for a trigger. A trigger taken in the cycle in which a
 read is accepted, or earlier, is seen by that read. Because a slot returns to
 the free list only after its last read word is registered, a copy cannot write
 a slot that is being read, and ports A and B do not address one word in the
-same cycle. At quiet times the free slots and the valid entries add up to
-128.
+same cycle. Because the entry is invalid from the lookup on, the tag can be
+triggered again while the old slot is still being read, and the new event
+then takes another slot. At quiet times the free slots and the valid entries
+add up to 128.
 
 5.4 Timing of tag lookups
 -------------------------
@@ -324,8 +329,9 @@ same cycle. At quiet times the free slots and the valid entries add up to
 A read looks its tag up two or more cycles after it is accepted, and the
 lookup tests the pending copy itself. When no copy of the tag is pending,
 port B addresses the low words in the next cycle and the high words in the
-cycle after. A full read releases its slot at the clock edge that loads its
-high words into the pin registers, two cycles after port B addresses them.
+cycle after. A full read clears its entry at the end of its lookup cycle and
+releases its slot at the clock edge that loads its high words into the pin
+registers, two cycles after port B addresses them.
 Answers follow the order of the lookups, in which a waiting regional read
 goes before a waiting full read, and not the order in which the reads were
 accepted.
@@ -336,25 +342,22 @@ follows.
 * A lookup sees the table as it was before a trigger decided in the same
   cycle. That trigger was taken after the read was accepted, and the read is
   not required to see it.
-* A trigger decided in the cycle in which a full read releases the slot of the
-  same tag sees the entry valid and is skipped, and the release sets skip_mark
-  at once.
+* A trigger decided in the lookup cycle of a full read of the same tag sees
+  the entry valid and is skipped, and the lookup sets skip_mark at once.
 * A full read that finds skip_mark clears it in its lookup cycle. A trigger
   of the same tag skipped for lack of a slot in that cycle sets skip_mark
   again, and its mark wins.
 * A trigger decided in a release cycle does not see the slot being freed.
   With no other slot free it is skipped for lack of space.
-* A trigger on a tag whose full read has been looked up but whose slot is not
-  yet released finds the entry valid and is skipped, and the next read of the
-  tag answers skipped. A tag can therefore be triggered again as a new event
-  only after the packet of its full read has been built.
-
-The rules for lack of space matter in the block only after an upset has lost
-a slot (section 5.2).
+* A trigger decided after the lookup of a full read of its tag finds the
+  entry invalid and is stored as a new event in another slot, while the full
+  read still reads the old slot. With every other tag valid, no slot is free
+  until the old one is released, and the trigger is skipped for lack of
+  space.
 
 A packet that carries an event does not have the skipped flag set. A skip
-pending on its tag is reported by the read that follows the full read which
-frees the slot.
+pending on its tag is reported by the read that follows the full read of the
+event.
 
 5.5 Model checking
 ------------------
@@ -440,25 +443,35 @@ make model to keep that run short.
 6 Read Scheduling
 =================
 
-A read is accepted when rd_valid and rd_ready are both high in a cycle. The
-read scheduler keeps two request queues of four entries, one for regional and
-one for full reads. rd_ready is high when both queues can take one more request
-after those in flight, outside reset and once core_ready is high. A full read
-ignores rd_quarter and scans all four quarters. A regional read with rd_quarter
-equal to 0 reads the event as usual and sends a start word and an end word
-with no clusters.
+A read is accepted when rd_valid is high together with the ready of its
+kind, rd_regional_ready for a regional read and rd_full_ready for a full read.
+The read scheduler keeps two request queues of four entries, one for regional
+and one for full reads. Each ready is a register that is high when its own
+queue can take one more request after the one in the port register and the
+one that may be accepted in the same cycle, outside reset and once core_ready
+is high. Neither ready may depend on rd_regional or another input of its
+cycle, because the 4.2 ns input budget and the 4.2 ns output budget together
+exceed the core_clk period. A regional read is therefore accepted while the
+full-read queue is full. A full read ignores rd_quarter and scans all four
+quarters. A regional read with rd_quarter equal to 0 reads the event as usual
+and sends a start word and an end word with no clusters.
 
 One packet is built at a time. A waiting regional read is started first when
 the high queue has room, and otherwise a waiting full read is started when the
 low queue has room. Room means at least 34 free entries, the size of the
-largest packet (section 8.4). The packet builder therefore does not stall
-inside a packet, and a regional read waits at most for the packet in
-progress.
+largest packet (section 8.4), so QUEUE_DEPTH must be 34 or more, and
+elaboration stops with an error below that. The packet builder therefore does
+not stall inside a packet, and a regional read waits at most for the packet in
+progress. Because a full packet already on the link is finished first, the
+latency of section 10 holds without contention only. The testbench measures
+the latency of a regional read accepted while the full-read queue and the low
+packet queue are full (FIGURE regional_loaded_latency_ns, recorded without a
+target).
 
-One rd_ready serves both kinds of read. It cannot depend on rd_regional,
-because the 4.2 ns input budget and the 4.2 ns output budget together exceed
-the core_clk period. When the full-read request queue is full, a regional read
-is therefore not accepted either.
+Reads of one tag are ordered by their lookups. A full read makes its entry
+invalid in its lookup cycle, and a regional read sees the entry as it stands
+at its own lookup (section 5.3). Where that boundary lies, in cycles from the
+pins, is given in the rdo_core Interface, section 4.1.
 
 7 Cluster Finding
 =================
@@ -751,8 +764,8 @@ Reset       Effect
 ==========  ===================================================================
 core_rst_n  Every core unit is cleared: queues, tag table, free list, slices,
             pipeline pointers, fill counter and the configuration registers,
-            which return to their reset values. trig_ready and rd_ready are low
-            until core_ready rises. The link side sees the core ready flag fall
+            which return to their reset values. trig_ready, rd_full_ready and
+            rd_regional_ready are low until core_ready rises. The link side sees the core ready flag fall
             and ends an open packet with the abort word. The ring side answers
             frames with status 0 until core_ready rises. Stored events and
             accepted reads are lost.
