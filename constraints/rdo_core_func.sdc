@@ -61,7 +61,7 @@ set core_outside [at_mean_arrival core_clk]
 
 set hit_ports     [get_ports {hit_in[*]}]
 set request_ports [get_ports {trig_valid trig_tag[*] trig_bcr rd_valid rd_regional rd_tag[*] rd_quarter[*]}]
-set ready_ports   [get_ports {trig_ready rd_ready}]
+set ready_ports   [get_ports {trig_ready rd_full_ready rd_regional_ready}]
 
 set_input_delay  {*}$core_outside -max 3.0 $hit_ports
 set_input_delay  {*}$core_outside -min 0.0 $hit_ports

@@ -56,7 +56,7 @@ set core_outside [at_mean_arrival core_clk]
 
 set core_inputs  [get_ports {core_rst_n hit_in[*] trig_valid trig_tag[*] trig_bcr rd_valid rd_regional rd_tag[*] rd_quarter[*]
                              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set core_outputs [get_ports {trig_ready rd_ready
+set core_outputs [get_ports {trig_ready rd_full_ready rd_regional_ready
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 set_input_delay  {*}$core_outside -max 10.0 $core_inputs

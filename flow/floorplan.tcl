@@ -143,7 +143,7 @@ set south_groups [list \
         trig_valid trig_tag[0] trig_tag[1] trig_tag[2] trig_tag[3] trig_tag[4] trig_tag[5]
         trig_tag[6] trig_bcr trig_ready test_mode scan_en core_rst_n core_clk rd_valid
         rd_regional rd_tag[0] rd_tag[1] rd_tag[2] rd_tag[3] rd_tag[4] rd_tag[5] rd_tag[6]
-        rd_quarter[0] rd_quarter[1] rd_quarter[2] rd_quarter[3] rd_ready
+        rd_quarter[0] rd_quarter[1] rd_quarter[2] rd_quarter[3] rd_full_ready rd_regional_ready
     } \
     [expr {$margin + $quarter_width}] {
         chip_id[0] chip_id[1] chip_id[2] chip_id[3] ring_in ring_clk ring_rst_n ring_out

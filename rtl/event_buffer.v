@@ -19,14 +19,13 @@ module event_buffer (
   output [11:0]  lookup_crossing,
   output         lookup_unwritten,
   output         lookup_skip_mark,
-  input          mark_clear,
+  input          full_lookup,
   output         copy_busy,
   output [6:0]   copy_tag,
   input          rd_enable,
   input  [7:0]   rd_addr,
   output [255:0] event_hits,
   input          release_valid,
-  input  [6:0]   release_tag,
   input  [6:0]   release_slot,
   output [7:0]   free_slots
 );
@@ -67,9 +66,7 @@ module event_buffer (
     .lookup_crossing   (lookup_crossing),
     .lookup_unwritten  (lookup_unwritten),
     .lookup_skip_mark  (lookup_skip_mark),
-    .mark_clear        (mark_clear),
-    .release_valid     (release_valid),
-    .release_tag       (release_tag)
+    .full_lookup       (full_lookup)
   );
 
   // ==========================================================================

@@ -20,7 +20,8 @@ module rdo_core #(
   input          rd_regional,
   input  [6:0]   rd_tag,
   input  [3:0]   rd_quarter,
-  output         rd_ready,
+  output         rd_full_ready,
+  output         rd_regional_ready,
   input          ring_in,
   output         ring_out,
   output [3:0]   lane_out,
@@ -31,6 +32,18 @@ module rdo_core #(
   input  [7:0]   scan_in,
   output [7:0]   scan_out
 );
+
+  // ==========================================================================
+  // Parameter checks
+  // ==========================================================================
+
+  // A full read starts only when the low packet queue has room for a largest
+  // packet, so a shallower queue would never start one.
+  generate
+    if (QUEUE_DEPTH < 34) begin : queue_depth_check
+      $error("QUEUE_DEPTH must hold a largest packet of 34 words");
+    end
+  endgenerate
 
   // ==========================================================================
   // Resets and ready flags
@@ -198,14 +211,13 @@ module rdo_core #(
   wire [11:0]  lookup_crossing;
   wire         lookup_unwritten;
   wire         lookup_skip_mark;
-  wire         mark_clear;
+  wire         full_lookup;
   wire         copy_busy;
   wire [6:0]   copy_tag;
   wire         eb_rd_enable;
   wire [7:0]   eb_rd_addr;
   wire [255:0] event_hits;
   wire         release_valid;
-  wire [6:0]   release_tag;
   wire [6:0]   release_slot;
   wire         pkt_start;
   wire         pkt_regional;
@@ -236,53 +248,52 @@ module rdo_core #(
     .lookup_crossing  (lookup_crossing),
     .lookup_unwritten (lookup_unwritten),
     .lookup_skip_mark (lookup_skip_mark),
-    .mark_clear       (mark_clear),
+    .full_lookup      (full_lookup),
     .copy_busy        (copy_busy),
     .copy_tag         (copy_tag),
     .rd_enable        (eb_rd_enable),
     .rd_addr          (eb_rd_addr),
     .event_hits       (event_hits),
     .release_valid    (release_valid),
-    .release_tag      (release_tag),
     .release_slot     (release_slot),
     .free_slots       (free_slots)
   );
 
   read_scheduler u_read_scheduler (
-    .clk              (core_clk),
-    .rst_n            (core_reset_n),
-    .core_ready       (core_ready),
-    .rd_valid         (rd_valid),
-    .rd_regional      (rd_regional),
-    .rd_tag           (rd_tag),
-    .rd_quarter       (rd_quarter),
-    .rd_ready         (rd_ready),
-    .lookup_tag       (lookup_tag),
-    .lookup_valid     (lookup_valid),
-    .lookup_slot      (lookup_slot),
-    .lookup_crossing  (lookup_crossing),
-    .lookup_unwritten (lookup_unwritten),
-    .lookup_skip_mark (lookup_skip_mark),
-    .mark_clear       (mark_clear),
-    .copy_busy        (copy_busy),
-    .copy_tag         (copy_tag),
-    .eb_rd_enable     (eb_rd_enable),
-    .eb_rd_addr       (eb_rd_addr),
-    .release_valid    (release_valid),
-    .release_tag      (release_tag),
-    .release_slot     (release_slot),
-    .unknown_pulse    (unknown_pulse),
-    .pkt_start        (pkt_start),
-    .pkt_regional     (pkt_regional),
-    .pkt_tag          (pkt_tag),
-    .pkt_quarters     (pkt_quarters),
-    .pkt_crossing     (pkt_crossing),
-    .pkt_flags        (pkt_flags),
-    .pkt_has_event    (pkt_has_event),
-    .event_load       (event_load),
-    .pkt_ready        (pkt_ready),
-    .hi_room          (hi_room),
-    .lo_room          (lo_room)
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .core_ready        (core_ready),
+    .rd_valid          (rd_valid),
+    .rd_regional       (rd_regional),
+    .rd_tag            (rd_tag),
+    .rd_quarter        (rd_quarter),
+    .rd_full_ready     (rd_full_ready),
+    .rd_regional_ready (rd_regional_ready),
+    .lookup_tag        (lookup_tag),
+    .lookup_valid      (lookup_valid),
+    .lookup_slot       (lookup_slot),
+    .lookup_crossing   (lookup_crossing),
+    .lookup_unwritten  (lookup_unwritten),
+    .lookup_skip_mark  (lookup_skip_mark),
+    .full_lookup       (full_lookup),
+    .copy_busy         (copy_busy),
+    .copy_tag          (copy_tag),
+    .eb_rd_enable      (eb_rd_enable),
+    .eb_rd_addr        (eb_rd_addr),
+    .release_valid     (release_valid),
+    .release_slot      (release_slot),
+    .unknown_pulse     (unknown_pulse),
+    .pkt_start         (pkt_start),
+    .pkt_regional      (pkt_regional),
+    .pkt_tag           (pkt_tag),
+    .pkt_quarters      (pkt_quarters),
+    .pkt_crossing      (pkt_crossing),
+    .pkt_flags         (pkt_flags),
+    .pkt_has_event     (pkt_has_event),
+    .event_load        (event_load),
+    .pkt_ready         (pkt_ready),
+    .hi_room           (hi_room),
+    .lo_room           (lo_room)
   );
 
   // ==========================================================================

@@ -10,20 +10,20 @@ module read_scheduler (
   input         rd_regional,
   input  [6:0]  rd_tag,
   input  [3:0]  rd_quarter,
-  output        rd_ready,
+  output        rd_full_ready,
+  output        rd_regional_ready,
   output [6:0]  lookup_tag,
   input         lookup_valid,
   input  [6:0]  lookup_slot,
   input  [11:0] lookup_crossing,
   input         lookup_unwritten,
   input         lookup_skip_mark,
-  output        mark_clear,
+  output        full_lookup,
   input         copy_busy,
   input  [6:0]  copy_tag,
   output        eb_rd_enable,
   output [7:0]  eb_rd_addr,
   output        release_valid,
-  output [6:0]  release_tag,
   output [6:0]  release_slot,
   output        unknown_pulse,
   output        pkt_start,
@@ -43,7 +43,8 @@ module read_scheduler (
   // Read port
   // ==========================================================================
 
-  reg       ready_reg;
+  reg       full_ready_reg;
+  reg       regional_ready_reg;
   reg       request;
   reg       request_regional;
   reg [6:0] request_tag;
@@ -59,26 +60,31 @@ module read_scheduler (
       request_tag      <= 7'd0;
       request_quarter  <= 4'd0;
     end else begin
-      request          <= rd_valid & ready_reg;
+      request          <= rd_valid & (rd_regional ? regional_ready_reg : full_ready_reg);
       request_regional <= rd_regional;
       request_tag      <= rd_tag;
       request_quarter  <= rd_quarter;
     end
   end
 
-  // Room for one more after the request in the port register and the one
-  // that may be taken in this cycle, whichever queue they go to.
-  wire [3:0] high_after = {1'b0, high_count} + {3'd0, request & request_regional} + {3'd0, ready_reg};
-  wire [3:0] low_after  = {1'b0, low_count} + {3'd0, request & ~request_regional} + {3'd0, ready_reg};
+  // Each ready counts its own queue, the request in the port register and
+  // the one that may be taken in this cycle, so that a regional read is still
+  // taken while the full-read queue is full.
+  wire [3:0] high_after = {1'b0, high_count} + {3'd0, request & request_regional} + {3'd0, regional_ready_reg};
+  wire [3:0] low_after  = {1'b0, low_count} + {3'd0, request & ~request_regional} + {3'd0, full_ready_reg};
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      ready_reg <= 1'b0;
-    else
-      ready_reg <= core_ready & (high_after <= 4'd3) & (low_after <= 4'd3);
+    if (!rst_n) begin
+      full_ready_reg     <= 1'b0;
+      regional_ready_reg <= 1'b0;
+    end else begin
+      full_ready_reg     <= core_ready & (low_after <= 4'd3);
+      regional_ready_reg <= core_ready & (high_after <= 4'd3);
+    end
   end
 
-  assign rd_ready = ready_reg;
+  assign rd_full_ready     = full_ready_reg;
+  assign rd_regional_ready = regional_ready_reg;
 
   // ==========================================================================
   // Request queues
@@ -158,11 +164,10 @@ module read_scheduler (
   wire marked  = ~lookup_valid & lookup_skip_mark;
   wire unknown = ~lookup_valid & ~lookup_skip_mark;
 
-  // A full read consumes the skip mark in the cycle it reads it. A trigger
-  // marking the tag again at that edge is then never lost. The table itself
-  // checks that the entry is not valid, which keeps the lookup out of this
-  // path.
-  assign mark_clear = selected & ~selected_regional;
+  // A full read takes its entry out of the table in its lookup cycle, valid
+  // bit and skip mark alike. The table decides from its own entry, which
+  // keeps the lookup out of this path.
+  assign full_lookup = selected & ~selected_regional;
 
   reg        start_reg;
   reg [11:0] crossing_reg;
@@ -241,7 +246,6 @@ module read_scheduler (
   assign eb_rd_addr    = {read_slot, ram_half};
   assign event_load    = load_reg;
   assign release_valid = data_stage & ~selected_regional;
-  assign release_tag   = selected_tag;
   assign release_slot  = read_slot;
 
   // ==========================================================================

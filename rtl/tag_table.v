@@ -19,9 +19,7 @@ module tag_table (
   output [11:0] lookup_crossing,
   output        lookup_unwritten,
   output        lookup_skip_mark,
-  input         mark_clear,
-  input         release_valid,
-  input  [6:0]  release_tag
+  input         full_lookup
 );
 
   wire [127:0]      valid_all;
@@ -65,12 +63,11 @@ module tag_table (
       reg        skip_pending;
 
       wire trigger_here = trigger_take & (trigger_tag == i);
-      wire release_here = release_valid & (release_tag == i);
-      wire clear_here   = mark_clear & (lookup_tag == i) & ~valid;
+      wire lookup_here  = full_lookup & (lookup_tag == i);
 
-      // A trigger and a full read can meet on one entry in one cycle. The
-      // trigger counts as the earlier one and its skip goes straight to the
-      // mark.
+      // A trigger and the lookup of a full read can meet on one entry in one
+      // cycle. The trigger counts as the earlier one and its skip goes
+      // straight to the mark.
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           valid        <= 1'b0;
@@ -79,15 +76,15 @@ module tag_table (
           unwritten    <= 1'b0;
           skip_mark    <= 1'b0;
           skip_pending <= 1'b0;
-        end else if (trigger_here & valid & release_here) begin
+        end else if (trigger_here & valid & lookup_here) begin
           valid        <= 1'b0;
           skip_mark    <= 1'b1;
           skip_pending <= 1'b0;
         end else if (trigger_here & valid) begin
           skip_pending <= 1'b1;
         end else if (trigger_here & ~any_free) begin
-          // Reached only after an upset has lost a slot, because there are
-          // as many slots as tags.
+          // All slots are held, by valid entries and by full reads that
+          // have started but not yet released their slot.
           skip_mark    <= 1'b1;
         end else if (trigger_here) begin
           valid        <= 1'b1;
@@ -96,12 +93,10 @@ module tag_table (
           unwritten    <= trigger_unwritten;
           skip_mark    <= 1'b0;
           skip_pending <= 1'b0;
-        end else if (release_here) begin
+        end else if (lookup_here) begin
           valid        <= 1'b0;
-          skip_mark    <= skip_pending;
+          skip_mark    <= valid & skip_pending;
           skip_pending <= 1'b0;
-        end else if (clear_here) begin
-          skip_mark    <= 1'b0;
         end
       end
 
