@@ -174,8 +174,8 @@ trigger decided before F's lookup cycle finds the entry valid and is skipped,
 and the read of T after F answers skipped. A trigger decided in F's lookup
 cycle (accepted in cycle 1 above) is skipped in the same way. A trigger
 decided after F's lookup cycle (accepted in cycle 2 or later above) is stored
-as a new event in another slot, and a regional read of T looked up after its
-decision returns the new event. Its port B reads wait until the copy of the
+as a new event, in another slot while F still holds the old one, and a
+regional read of T looked up after its decision returns the new event. Its port B reads wait until the copy of the
 new event has finished.
 
 5 Hub Link
@@ -326,8 +326,8 @@ register or port, or states that their order is free.
      - The trigger is skipped as above, and the next read of the tag reports
        the skip.
    * - Trigger on a tag decided after the lookup of its full read
-     - The trigger is stored as a new event in another slot, while the full
-       read still reads the old one. Which side of the lookup a trigger near
+     - The trigger is stored as a new event, in another slot while the full
+       read still holds the old one. Which side of the lookup a trigger near
        it falls on is given in section 4.1.
    * - Trigger with no free slot
      - Every slot is held, by the valid entries and by full reads that have

@@ -364,50 +364,59 @@ event.
 
 The slot and tag protocol is model-checked in Murphi, with two models at the
 smallest size at which requests collide (two slots and three tags). Both check
-the answers of all reads against a reference tag table. Each stored event
-carries an identity that its copy writes into both words of its slot, and a
-read must find that identity in both words. The two models are listed below,
-with their runs on four threads (make model).
+the answers of all reads against a reference tag table that follows sections
+5.2 to 5.4. The reference decides whether each trigger is stored or skipped,
+and it gives the answer of a read from the entry at that read's lookup. Each
+stored event carries an identity that its copy writes into both words of its
+slot, and a read must find that identity in both words. The two models are
+listed below, with their runs on four threads (make model).
 
-==============  =============================================  ======  ========
+==============  =============================================  ======  =========
 Model           Granularity                                    States  Time
-==============  =============================================  ======  ========
-slot_messages   every copy step, copy end, port B grant, word  17,838  under 1 s
+==============  =============================================  ======  =========
+slot_messages   every copy step, copy end, port B grant, word  21,870  under 1 s
                 read and slot release is a message that can
                 be delayed against all others
-slot_pipeline   one rule is one core cycle, with the phases,   87,898  5 s
+slot_pipeline   one rule is one core cycle, with the phases,   47,772  3 s
                 the trigger and read port registers, the copy
                 register, tag table, free list, one queue
-                entry per kind, scheduler and port B stages
-==============  =============================================  ======  ========
+                entry and one ready per kind, scheduler and
+                port B stages
+==============  =============================================  ======  =========
 
-Both models check that a slot is free or owned by exactly one valid entry,
-that the free slots and valid entries add up to the slot count in all states,
-that a copy is in flight only for an entry with a pending copy, that no copy
-writes a slot that port B is reading, that answers and data match the
-reference, and that each accepted read and each copy completes. The message
-model also fails on any message that its receiver does not expect. The
+Both models check that every slot is free, owned by exactly one valid entry or
+held by a full read between its lookup and its release, and that the free
+slots, valid entries and held slots add up to the slot count in all states.
+They also check that a copy in flight writes the slot of its own event, that
+no copy writes a slot that port B is reading, that triggers, answers and data
+match the reference, and that each accepted read and each copy completes. The
+message model also fails on any message that its receiver does not expect. The
 pipeline model also checks that ports A and B never address one word in a
-cycle and that a read accepted in the cycle of a trigger on its tag sees that
+cycle, that a trigger takes only a slot that was free at the start of its
+cycle, and that a read accepted in the cycle of a trigger on its tag sees that
 trigger.
 
 The models settled the rules of section 5.4 and the lookup timing. Each rule
 was found as a counterexample to a simpler design, and each counterexample is
-a directed case of test=triggers where the block can reach it, as listed
-below. Tags A, B and C are any three distinct tags.
+a directed case of the testbench where the block can reach it, as listed
+below. Tags A, B and C are any three distinct tags. Cycles are counted from
+the acceptance of the full read of A with the scheduler idle, so that A is
+looked up in cycle 2 and, when no copy is pending, its slot is released at the
+end of cycle 5.
 
 =====  ==========================================  ============================
 Case   Sequence                                    Expected answers
 =====  ==========================================  ============================
-C1     trigger A stored, full read of A, then      full read: the event.
-       trigger A and a regional read of A in the   Regional read: skipped.
-       cycle in which the full read releases the   SKIPPED is 1.
-       slot
-C2     buffer full, trigger C skipped, full read   both reads: skipped.
-       of C, then trigger C skipped again in the   SKIPPED is 2.
-       lookup cycle of the full read, with a       Not reachable in the block
-       regional read of C                          without forcing state
-                                                   (section 5.2).
+C1     trigger A stored, full read of A in cycle   full read: the event.
+       0, then trigger A and a regional read of    Regional read: the new
+       A in cycle 4, so that the trigger is        event, after its copy.
+       decided in the release cycle                SKIPPED is 0.
+C2     every tag stored, full read of A in cycle   first full read: the event.
+       0, trigger A in the phase 0 cycle among     First regional read and
+       cycles 2 to 4 and a regional read of A,     second full read: skipped.
+       then a second full read of A with trigger   Last regional read: the new
+       A decided in its lookup cycle, and a        event. SKIPPED is 1.
+       regional read of A
 C3,    trigger A and a read of A in the same       the event of that trigger,
 C4     cycle, or one to three cycles later, with   both words of each quarter
        the scheduler idle, for both kinds of read
@@ -416,29 +425,56 @@ C5     trigger A stored, then trigger A again      regional read and first
        cycle, then two full reads of A and one     Second full read: skipped.
        more read                                   Last read: unknown tag.
                                                    SKIPPED is 1.
+C6     trigger A stored, full read of A in cycle   full read: the event.
+       0 and trigger A in cycle 1, so that the     Regional read: skipped.
+       trigger is decided in the lookup cycle,     SKIPPED is 1.
+       then a regional read of A
+C7     trigger A stored, full read of A in cycle   cycle -1: both reads the
+       0 and a regional read of A in cycle -1, 1   event. Cycles 1 and 2: full
+       or 2, with the scheduler idle               read the event, regional
+                                                   read unknown tag.
+C8     trigger A in cycle -1, full read of A in    full read: the first event,
+       cycle 0, looked up during the copy, and     read after the second copy.
+       trigger A again one crossing after the      Regional read: the second
+       first, then a regional read of A            event. SKIPPED is 0.
 =====  ==========================================  ============================
 
-Without the merge at the release, C1 lost its skip, and without the winning
-mark C2 lost the second skip. A lookup straight from the request register, or
-port B reads that do not wait for the copy, gave an unknown tag or stale words
-in C3 and C4. The plain skip rule, in which a trigger on a valid tag marks the
-entry skipped, lost the stored event in C5, and a third trigger of the tag
-leaked its slot. Because the RTL scheduler may look up later than the model's
-earliest cycle, C1 sweeps the second trigger over the phase 0 cycles from the
-acceptance of the full read to six crossings later, and the answer must then
-be skipped or the new event, and not an unknown tag. Clearing the
-pending copy with the low words instead of the high words also passes, which
-shows one cycle of margin in the high-word clear.
+Without the skip into skip_mark at the lookup, C6 lost its skip. A release
+that still wrote the entry cleared the new event of C1 and left its slot
+without an owner. A copy-pending bit kept in the entry was lost when a full
+read was looked up during its copy, as in C8, and the bit therefore goes with
+the copy register. A lookup straight from the request register, or port B
+reads that do not wait for the copy, gave an unknown tag or stale words in C3
+and C4. The plain skip rule, in which a trigger on a valid tag marks the entry
+skipped, lost the stored event in C5 and leaked its slot. In C7 the regional
+read goes first whenever the packet builder holds the scheduler until the
+regional read is waiting, and it then returns the event. Because the RTL
+scheduler may look up later than the model's earliest cycle, C1 sweeps the
+second trigger over the phase 0 cycles from the acceptance of the full read
+to six crossings later, and the answer must then be skipped or the new event,
+and not an unknown tag. Clearing the pending copy with the low words instead
+of the high words also passes, which shows one cycle of margin in the
+high-word clear.
+
+In the models, three tags share two slots, so a tag without an event can also
+find every slot held when its own full read is looked up. A trigger of that
+tag decided in the lookup cycle is skipped again, and its mark wins over the
+clear by the lookup. Both reads of that tag then answer skipped and SKIPPED is
+2. Without the winning mark the models lost that second skip. The block cannot
+reach this, because no other read holds a slot at a lookup and a tag without
+an event leaves a slot free.
 
 The models leave out crossing numbers, trig_bcr, the unwritten flag and the
 fill counter, the header and end-word contents and the error counters (only
 the kind of answer is checked), the latency pipeline, SRAM timing beyond one
 address cycle and one read-data cycle, the cluster slices, the packet builder
 and queues (the builder may take any number of cycles), the room flags,
-rd_quarter, request queues deeper than one entry per kind, and the resets of
-all domains. A run at three slots and four tags also passed, with 2.3
-million states of the pipeline model in about four minutes, and is kept out of
-make model to keep that run short.
+rd_quarter, request queues deeper than one entry per kind, the ready registers
+(a read is accepted whenever the queue of its own kind has room), and the
+resets of all domains. Runs at three slots and four tags (make model-wide)
+also passed, with 533,373 states of the message model and 458,077 states of
+the pipeline model, each in under a minute. They are kept out of make model to
+keep that run short.
 
 6 Read Scheduling
 =================

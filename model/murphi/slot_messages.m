@@ -12,17 +12,19 @@ const
   EVENT_COUNT : 3;
 
 type
-  Slot   : 0 .. SLOT_COUNT - 1;
-  Half   : 0 .. 1;
-  Tag    : scalarset(TAG_COUNT);
-  Event  : 1 .. EVENT_COUNT;
-  Kind   : enum { REGIONAL, FULL };
-  Answer : enum { ANSWER_EVENT, ANSWER_SKIPPED, ANSWER_UNKNOWN };
+  Slot    : 0 .. SLOT_COUNT - 1;
+  Half    : 0 .. 1;
+  Tag     : scalarset(TAG_COUNT);
+  Event   : 1 .. EVENT_COUNT;
+  Kind    : enum { REGIONAL, FULL };
+  Answer  : enum { ANSWER_EVENT, ANSWER_SKIPPED, ANSWER_UNKNOWN };
+  Outcome : enum { OUTCOME_STORED, OUTCOME_SKIPPED_VALID, OUTCOME_SKIPPED_FULL };
 
+  -- The entry keeps no copy-pending bit, because a full read clears the entry
+  -- while the copy of its event may still be in flight.
   Entry : record
     valid        : boolean;
     slot         : Slot;
-    copy_pending : boolean;
     skip_mark    : boolean;
     skip_pending : boolean;
   end;
@@ -143,9 +145,58 @@ begin
   return read.state != READ_IDLE & read.state != READ_WAITING & read.slot = s;
 end;
 
+-- slot of a full read between its lookup and its release
+function FullReadHolds() : boolean;
+begin
+  return read.state != READ_IDLE & read.kind = FULL;
+end;
+
+function HeldCount() : 0 .. 1;
+begin
+  if FullReadHolds() then
+    return 1;
+  end;
+  return 0;
+end;
+
+function HeldByRead(s : Slot) : boolean;
+begin
+  return FullReadHolds() & read.slot = s;
+end;
+
+function OwnedByEntry(s : Slot) : boolean;
+begin
+  return exists t : Tag do entry[t].valid & entry[t].slot = s end;
+end;
+
+function CopyPending(t : Tag) : boolean;
+begin
+  return exists s : Slot do copy[s].state != COPY_IDLE & copy[s].tag = t end;
+end;
+
 -- ============================================================================
 -- Reference tag table
 -- ============================================================================
+
+-- A slot counts as held from the trigger that stores an event until the
+-- full read of that event has its slot-free message taken.
+function ExpectTrigger(t : Tag) : Outcome;
+var held : 0 .. TAG_COUNT + 1;
+begin
+  if expected[t].answer = ANSWER_EVENT then
+    return OUTCOME_SKIPPED_VALID;
+  end;
+  held := HeldCount();
+  for u : Tag do
+    if expected[u].answer = ANSWER_EVENT then
+      held := held + 1;
+    end;
+  end;
+  if held >= SLOT_COUNT then
+    return OUTCOME_SKIPPED_FULL;
+  end;
+  return OUTCOME_STORED;
+end;
 
 procedure ExpectStore(t : Tag; event : Event);
 begin
@@ -164,6 +215,7 @@ begin
   end;
 end;
 
+-- Called at the lookup, which decides the answer of every later read.
 procedure ExpectFullRead(t : Tag);
 begin
   if expected[t].answer = ANSWER_EVENT & expected[t].pending then
@@ -209,22 +261,26 @@ end;
 ruleset t : Tag do
   rule "trigger"
   var
-    slot  : Slot;
-    event : Event;
+    slot    : Slot;
+    event   : Event;
+    outcome : Outcome;
   begin
+    outcome := ExpectTrigger(t);
     if entry[t].valid then
+      assert outcome = OUTCOME_SKIPPED_VALID "trigger skipped as valid against the reference";
       entry[t].skip_pending := true;
       ExpectSkip(t);
     elsif FreeCount() = 0 then
+      assert outcome = OUTCOME_SKIPPED_FULL "trigger skipped for lack of space against the reference";
       entry[t].skip_mark := true;
       ExpectSkip(t);
     else
+      assert outcome = OUTCOME_STORED "trigger stored against the reference";
       slot := LowestFree();
       event := FreshEvent();
       free[slot] := false;
       entry[t].valid := true;
       entry[t].slot := slot;
-      entry[t].copy_pending := true;
       entry[t].skip_mark := false;
       entry[t].skip_pending := false;
       ExpectStore(t, event);
@@ -273,10 +329,9 @@ ruleset s : Slot do
   var t : Tag;
   begin
     t := copy[s].tag;
-    if !entry[t].valid | entry[t].slot != s | !entry[t].copy_pending then
-      error "copy done for an entry that does not expect it";
+    if !(entry[t].valid & entry[t].slot = s) & !(HeldByRead(s) & read.tag = t) then
+      error "copy done for a slot that does not expect it";
     end;
-    entry[t].copy_pending := false;
     undefine copy[s];
     copy[s].state := COPY_IDLE;
   end;
@@ -321,6 +376,12 @@ begin
     read.kind := kind;
     read.slot := entry[t].slot;
     read.expect := expected[t].event;
+    if kind = FULL then
+      entry[t].valid := false;
+      entry[t].skip_mark := entry[t].skip_pending;
+      undefine entry[t].slot;
+      undefine entry[t].skip_pending;
+    end;
   elsif entry[t].skip_mark then
     assert expected[t].answer = ANSWER_SKIPPED "read answers skipped against the reference";
     if kind = FULL then
@@ -339,15 +400,16 @@ end;
 -- Port B read and slot release
 -- ============================================================================
 
--- Port B waits for copy_pending. A waiting read whose entry has changed
--- fires this rule too, and fails.
+-- Port B waits until no copy of the tag is pending. A waiting regional read
+-- whose entry has changed fires this rule too, and fails.
 rule "port B grant"
   read.state = READ_WAITING &
-  (!entry[read.tag].valid | entry[read.tag].slot != read.slot | !entry[read.tag].copy_pending)
+  (!CopyPending(read.tag) |
+   (read.kind = REGIONAL & (!entry[read.tag].valid | entry[read.tag].slot != read.slot)))
 ==>
 begin
-  if !entry[read.tag].valid | entry[read.tag].slot != read.slot then
-    error "entry changed while a read waits for its copy";
+  if read.kind = REGIONAL & (!entry[read.tag].valid | entry[read.tag].slot != read.slot) then
+    error "entry changed while a regional read waits for its copy";
   end;
   read.state := READ_SLOT_SENT;
 end;
@@ -379,22 +441,14 @@ end;
 rule "slot free"
   read.state = READ_FREE_SENT
 ==>
-var
-  t : Tag;
-  s : Slot;
+var s : Slot;
 begin
-  t := read.tag;
   s := read.slot;
-  if !entry[t].valid | entry[t].slot != s | entry[t].copy_pending | free[s] then
-    error "slot free for an entry that does not expect it";
+  if free[s] | copy[s].state != COPY_IDLE | OwnedByEntry(s) then
+    error "slot released while another owner holds it";
   end;
   free[s] := true;
   undefine words[s];
-  entry[t].skip_mark := entry[t].skip_pending;
-  entry[t].valid := false;
-  undefine entry[t].slot;
-  undefine entry[t].copy_pending;
-  undefine entry[t].skip_pending;
   undefine read;
   read.state := READ_IDLE;
 end;
@@ -403,25 +457,23 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "slot is free or owned by exactly one valid entry"
+invariant "slot is free, owned by one valid entry or held by the full read"
   forall s : Slot do
-    (free[s] -> forall t : Tag do !(entry[t].valid & entry[t].slot = s) end) &
-    (!free[s] -> exists t : Tag do entry[t].valid & entry[t].slot = s end) &
+    (free[s] -> (!OwnedByEntry(s) & !HeldByRead(s))) &
+    (!free[s] -> (OwnedByEntry(s) != HeldByRead(s))) &
     forall t : Tag do forall u : Tag do
       (entry[t].valid & entry[u].valid & entry[t].slot = s & entry[u].slot = s) -> t = u
     end end
   end;
 
-invariant "free slots and valid entries add up to the slot count"
-  FreeCount() + ValidCount() = SLOT_COUNT;
+invariant "free, valid and held slots add up to the slot count"
+  FreeCount() + ValidCount() + HeldCount() = SLOT_COUNT;
 
-invariant "copy in flight exactly for entries with copy_pending"
-  forall t : Tag do
-    (entry[t].valid & entry[t].copy_pending) ->
-      (copy[entry[t].slot].state != COPY_IDLE & copy[entry[t].slot].tag = t)
-  end &
+invariant "copy in flight only into the slot of its own event"
   forall s : Slot do
-    copy[s].state != COPY_IDLE -> (entry[copy[s].tag].valid & entry[copy[s].tag].slot = s)
+    copy[s].state != COPY_IDLE ->
+      ((entry[copy[s].tag].valid & entry[copy[s].tag].slot = s) |
+       (HeldByRead(s) & read.tag = copy[s].tag))
   end;
 
 liveness "every accepted read completes"

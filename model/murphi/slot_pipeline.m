@@ -12,19 +12,21 @@ const
   EVENT_COUNT : 3;
 
 type
-  Phase  : 0 .. 2;
-  Slot   : 0 .. SLOT_COUNT - 1;
-  Half   : 0 .. 1;
-  Tag    : scalarset(TAG_COUNT);
-  Event  : 1 .. EVENT_COUNT;
-  Kind   : enum { REGIONAL, FULL };
-  Answer : enum { ANSWER_EVENT, ANSWER_SKIPPED, ANSWER_UNKNOWN };
-  Stage  : enum { STAGE_IDLE, STAGE_WAIT, STAGE_LOW, STAGE_HIGH, STAGE_LAST };
+  Phase   : 0 .. 2;
+  Slot    : 0 .. SLOT_COUNT - 1;
+  Half    : 0 .. 1;
+  Tag     : scalarset(TAG_COUNT);
+  Event   : 1 .. EVENT_COUNT;
+  Kind    : enum { REGIONAL, FULL };
+  Answer  : enum { ANSWER_EVENT, ANSWER_SKIPPED, ANSWER_UNKNOWN };
+  Outcome : enum { OUTCOME_STORED, OUTCOME_SKIPPED_VALID, OUTCOME_SKIPPED_FULL };
+  Stage   : enum { STAGE_IDLE, STAGE_WAIT, STAGE_LOW, STAGE_HIGH, STAGE_LAST };
 
+  -- The pending copy is kept with the copy register and its tag, not in the
+  -- entry, because a full read clears the entry while its copy may still run.
   Entry : record
     valid        : boolean;
     slot         : Slot;
-    copy_pending : boolean;
     skip_mark    : boolean;
     skip_pending : boolean;
   end;
@@ -125,6 +127,30 @@ begin
   return count;
 end;
 
+-- slot of a full read between its lookup and its release
+function FullReadHolds() : boolean;
+begin
+  return current.stage != STAGE_IDLE & current.kind = FULL;
+end;
+
+function HeldCount() : 0 .. 1;
+begin
+  if FullReadHolds() then
+    return 1;
+  end;
+  return 0;
+end;
+
+function OwnedByEntry(s : Slot) : boolean;
+begin
+  return exists t : Tag do entry[t].valid & entry[t].slot = s end;
+end;
+
+function HeldByRead(s : Slot) : boolean;
+begin
+  return FullReadHolds() & current.slot = s;
+end;
+
 function EventInUse(event : Event) : boolean;
 begin
   if trigger.valid & trigger.event = event then
@@ -163,7 +189,12 @@ begin
   error "out of event identities";
 end;
 
-function ReadRoom(kind : Kind) : boolean;
+-- ============================================================================
+-- Read port and scheduler
+-- ============================================================================
+
+-- rd_full_ready and rd_regional_ready, each counting only its own queue
+function ReadReady(kind : Kind) : boolean;
 begin
   return !queue[kind].valid & !(request.valid & request.kind = kind);
 end;
@@ -176,6 +207,26 @@ end;
 -- ============================================================================
 -- Reference tag table
 -- ============================================================================
+
+-- A slot counts as held from the trigger that stores an event until the full
+-- read of that event releases it, and the release cycle still counts.
+function ExpectTrigger(t : Tag) : Outcome;
+var held : 0 .. TAG_COUNT + 1;
+begin
+  if expected[t].answer = ANSWER_EVENT then
+    return OUTCOME_SKIPPED_VALID;
+  end;
+  held := HeldCount();
+  for u : Tag do
+    if expected[u].answer = ANSWER_EVENT then
+      held := held + 1;
+    end;
+  end;
+  if held >= SLOT_COUNT then
+    return OUTCOME_SKIPPED_FULL;
+  end;
+  return OUTCOME_STORED;
+end;
 
 procedure ExpectStore(t : Tag; event : Event);
 begin
@@ -194,6 +245,7 @@ begin
   end;
 end;
 
+-- Called at the lookup, which decides the answer of every later read.
 procedure ExpectFullRead(t : Tag);
 begin
   if expected[t].answer = ANSWER_EVENT & expected[t].pending then
@@ -215,14 +267,18 @@ var
   old_free      : array [Slot] of boolean;
   old_words     : array [Slot] of array [Half] of Event;
   old_current   : CurrentRead;
+  old_copy      : CopyRegister;
+  outcome       : Outcome;
   a_active      : boolean;
   a_slot        : Slot;
   a_half        : Half;
   b_active      : boolean;
   b_half        : Half;
   release       : boolean;
+  released      : Slot;
+  full_lookup   : boolean;
+  lookup_tag    : Tag;
   clear_mark    : boolean;
-  clear_tag     : Tag;
   kind          : Kind;
   t             : Tag;
   slot          : Slot;
@@ -235,6 +291,10 @@ begin
   old_free := free;
   old_words := words;
   old_current := current;
+  old_copy := copy;
+  if trigger.valid then
+    outcome := ExpectTrigger(trigger.tag);
+  end;
 
   -- port A copy
   a_active := false;
@@ -250,10 +310,11 @@ begin
     a_half := 1;
     words[a_slot][1] := copy.event;
     t := copy.tag;
-    if !old_entry[t].valid | old_entry[t].slot != a_slot | !old_entry[t].copy_pending then
-      error "copy done for an entry that does not expect it";
+    if !(old_entry[t].valid & old_entry[t].slot = a_slot) &
+       !(old_current.stage != STAGE_IDLE & old_current.kind = FULL &
+         old_current.tag = t & old_current.slot = a_slot) then
+      error "copy done for a slot that does not expect it";
     end;
-    entry[t].copy_pending := false;
     undefine copy;
     copy.valid := false;
   end;
@@ -264,10 +325,17 @@ begin
   switch old_current.stage
   case STAGE_WAIT:
     t := old_current.tag;
-    if !old_entry[t].valid | old_entry[t].slot != old_current.slot then
-      error "entry changed while a read waits for its copy";
+    if old_current.kind = REGIONAL &
+       (!old_entry[t].valid | old_entry[t].slot != old_current.slot) then
+      error "entry changed while a regional read waits for its copy";
     end;
-    if !old_entry[t].copy_pending then
+    if old_free[old_current.slot] then
+      error "slot freed while a read waits for its copy";
+    end;
+    -- The read waits for any copy of its tag, as the block does. A trigger of
+    -- the tag stored after a full read's lookup can therefore hold that read
+    -- until the new event's copy ends.
+    if !(old_copy.valid & old_copy.tag = t) then
       current.stage := STAGE_LOW;
     end;
   case STAGE_LOW:
@@ -296,6 +364,7 @@ begin
   end;
 
   -- scheduler lookup
+  full_lookup := false;
   clear_mark := false;
   if go & old_current.stage = STAGE_IDLE & (queue[REGIONAL].valid | queue[FULL].valid) then
     if queue[REGIONAL].valid then
@@ -307,6 +376,8 @@ begin
     assert !queue[kind].unseen_trigger "read does not see a trigger taken in its acceptance cycle";
     undefine queue[kind];
     queue[kind].valid := false;
+    full_lookup := kind = FULL;
+    lookup_tag := t;
 
     if old_entry[t].valid then
       assert expected[t].answer = ANSWER_EVENT "read finds an event where the reference has none";
@@ -314,17 +385,20 @@ begin
       current.kind := kind;
       current.slot := old_entry[t].slot;
       current.expect := expected[t].event;
-      if old_entry[t].copy_pending then
+      if old_copy.valid & old_copy.tag = t then
         current.stage := STAGE_WAIT;
       else
         current.stage := STAGE_LOW;
       end;
+      if kind = FULL then
+        entry[t].valid := false;
+        entry[t].skip_mark := old_entry[t].skip_pending;
+        undefine entry[t].slot;
+        undefine entry[t].skip_pending;
+      end;
     elsif old_entry[t].skip_mark then
       assert expected[t].answer = ANSWER_SKIPPED "read answers skipped against the reference";
-      if kind = FULL then
-        clear_mark := true;
-        clear_tag := t;
-      end;
+      clear_mark := kind = FULL;
     else
       assert expected[t].answer = ANSWER_UNKNOWN "read answers unknown tag against the reference";
     end;
@@ -355,45 +429,44 @@ begin
 
   -- slot release after the last word is registered
   if release then
-    t := old_current.tag;
-    slot := old_current.slot;
-    if !old_entry[t].valid | old_entry[t].slot != slot | old_entry[t].copy_pending | old_free[slot] then
-      error "slot free for an entry that does not expect it";
+    released := old_current.slot;
+    if old_free[released] | (old_copy.valid & old_copy.slot = released) |
+       exists u : Tag do old_entry[u].valid & old_entry[u].slot = released end then
+      error "slot released while another owner holds it";
     end;
-    free[slot] := true;
-    undefine words[slot];
-    entry[t].skip_mark := old_entry[t].skip_pending;
-    entry[t].valid := false;
-    undefine entry[t].slot;
-    undefine entry[t].copy_pending;
-    undefine entry[t].skip_pending;
+    free[released] := true;
+    undefine words[released];
   end;
 
   -- skipped read clears the mark
   if clear_mark then
-    entry[clear_tag].skip_mark := false;
+    entry[lookup_tag].skip_mark := false;
   end;
 
   -- tag table write of the trigger
   if trigger.valid then
     t := trigger.tag;
     if skipped_valid then
-      -- A release of this entry in the same cycle has already turned it
-      -- idle, so the skip goes straight into skip_mark.
-      if release & old_current.tag = t then
+      assert outcome = OUTCOME_SKIPPED_VALID "trigger skipped as valid against the reference";
+      -- The lookup of a full read of this tag has already cleared the entry
+      -- in this cycle, so the skip goes straight into skip_mark.
+      if full_lookup & lookup_tag = t then
         entry[t].skip_mark := true;
       else
         entry[t].skip_pending := true;
       end;
       ExpectSkip(t);
     elsif stored then
+      assert outcome = OUTCOME_STORED "trigger stored against the reference";
       if copy.valid then
         error "copy register still busy at the next trigger";
+      end;
+      if !old_free[slot] then
+        error "trigger takes a slot that was not free";
       end;
       free[slot] := false;
       entry[t].valid := true;
       entry[t].slot := slot;
-      entry[t].copy_pending := true;
       entry[t].skip_mark := false;
       entry[t].skip_pending := false;
       copy.valid := true;
@@ -403,6 +476,7 @@ begin
       copy.low_written := false;
       ExpectStore(t, trigger.event);
     else
+      assert outcome = OUTCOME_SKIPPED_FULL "trigger skipped for lack of space against the reference";
       -- The mark set here wins over a full read clearing it in this cycle,
       -- because that read was looked up before this trigger.
       entry[t].skip_mark := true;
@@ -511,7 +585,7 @@ ruleset go : boolean do
 
   ruleset r : Tag; kind : Kind do
     rule "cycle with read"
-      ReadRoom(kind) & (!go | CanLookup())
+      ReadReady(kind) & (!go | CanLookup())
     ==>
     var
       pins_trigger : TriggerPins;
@@ -528,7 +602,7 @@ ruleset go : boolean do
 
   ruleset t : Tag; r : Tag; kind : Kind do
     rule "cycle with trigger and read"
-      phase = 0 & ReadRoom(kind) & (!go | CanLookup())
+      phase = 0 & ReadReady(kind) & (!go | CanLookup())
     ==>
     var
       pins_trigger : TriggerPins;
@@ -548,23 +622,22 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "slot is free or owned by exactly one valid entry"
+invariant "slot is free, owned by one valid entry or held by the full read"
   forall s : Slot do
-    (free[s] -> forall t : Tag do !(entry[t].valid & entry[t].slot = s) end) &
-    (!free[s] -> exists t : Tag do entry[t].valid & entry[t].slot = s end) &
+    (free[s] -> (!OwnedByEntry(s) & !HeldByRead(s))) &
+    (!free[s] -> (OwnedByEntry(s) != HeldByRead(s))) &
     forall t : Tag do forall u : Tag do
       (entry[t].valid & entry[u].valid & entry[t].slot = s & entry[u].slot = s) -> t = u
     end end
   end;
 
-invariant "free slots and valid entries add up to the slot count"
-  FreeCount() + ValidCount() = SLOT_COUNT;
+invariant "free, valid and held slots add up to the slot count"
+  FreeCount() + ValidCount() + HeldCount() = SLOT_COUNT;
 
-invariant "copy in flight exactly for entries with copy_pending"
-  forall t : Tag do
-    (entry[t].valid & entry[t].copy_pending) -> (copy.valid & copy.tag = t & copy.slot = entry[t].slot)
-  end &
-  (copy.valid -> (entry[copy.tag].valid & entry[copy.tag].slot = copy.slot));
+invariant "copy in flight only into the slot of its own event"
+  copy.valid ->
+    ((entry[copy.tag].valid & entry[copy.tag].slot = copy.slot) |
+     (HeldByRead(copy.slot) & current.tag = copy.tag));
 
 liveness "every accepted read completes"
   current.stage = STAGE_IDLE & !request.valid & !queue[REGIONAL].valid & !queue[FULL].valid;
