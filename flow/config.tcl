@@ -12,9 +12,10 @@ set flow(dont_use)            {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g
 
 # ==== Floorplan =============================================================
 
-set flow(utilization)         0.52
-set flow(aspect)              5.0
-set flow(core_margin)         10.08
+# The outline is frozen where 52% of the netlist at QUEUE_DEPTH 34 put it.
+# Boxes are x0 y0 x1 y1 in um, the core on the site and row grid.
+set flow(die_area)            {0.0 0.0 4305.12 880.74}
+set flow(core_area)           {10.08 11.34 4295.04 869.40}
 set flow(hit_band)            100.0
 set flow(south_band)          60.0
 set flow(east_reserve)        120.0

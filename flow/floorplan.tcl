@@ -26,35 +26,26 @@ proc snap_down {value step} {
     expr {floor($value / $step + 1e-9) * $step}
 }
 
-# ==== Core size =============================================================
+# ==== Outline ===============================================================
 
-# Flops are counted at their scan twins' area, because the swap below comes
-# after the outline is fixed.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        continue
+lassign $flow(die_area)  die_x0 die_y0 die_x1 die_y1
+lassign $flow(core_area) core_x core_y core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x}]
+set core_height [expr {$core_y1 - $core_y}]
+
+# Rows, macros and pins are placed from the core corner, and the tracks start
+# at the die origin, so the core must lie on the site and row grid.
+foreach {value step name} [list $core_x $site_width "core x0" $core_width $site_width "core width" \
+                               $core_y $row_height "core y0" $core_height $row_height "core height"] {
+    if {abs($value - [snap $value $step]) > 1e-6} {
+        error "$name of $value um is not a multiple of $step um"
     }
-    if {[dict exists $flow(scan_twins) [$master getName]]} {
-        set master [[ord::get_db] findMaster [dict get $flow(scan_twins) [$master getName]]]
-    }
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+if {$core_x <= $die_x0 || $core_y <= $die_y0 || $core_x1 >= $die_x1 || $core_y1 >= $die_y1} {
+    error "core $flow(core_area) does not lie inside die $flow(die_area)"
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set core_width  [snap [expr {sqrt($core_area * $flow(aspect))}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set margin      $flow(core_margin)
-set margin_y    [snap $margin $row_height]
-
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site CoreSite -die_area $flow(die_area) -core_area $flow(core_area)
 
 # ==== Tracks ================================================================
 
@@ -88,12 +79,12 @@ proc macros_by_quarter {master} {
 }
 
 proc place_macro_row {master bottom orientation} {
-    global margin margin_y quarter_width site_width row_height
-    set y [expr {$margin_y + [snap_down $bottom $row_height]}]
+    global core_x core_y quarter_width site_width row_height
+    set y [expr {$core_y + [snap_down $bottom $row_height]}]
     set quarter 0
     foreach inst [macros_by_quarter $master] {
         set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-        set x [expr {$margin + [snap [expr {($quarter + 0.5) * $quarter_width - $width / 2.0}] $site_width]}]
+        set x [expr {$core_x + [snap [expr {($quarter + 0.5) * $quarter_width - $width / 2.0}] $site_width]}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         incr quarter
@@ -122,43 +113,40 @@ cut_rows -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
 
 # ==== Pins ==================================================================
 
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
 proc put_pin {name layer x y} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
 # Hits in strip order from the west end, 64 over each quarter
 for {set strip 0} {$strip < 256} {incr strip} {
-    set x [expr {$margin + ($strip / 64) * $quarter_width + (($strip % 64) + 0.5) * $quarter_width / 64.0}]
-    put_pin "hit_in\[$strip\]" $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_height
+    set x [expr {$core_x + ($strip / 64) * $quarter_width + (($strip % 64) + 0.5) * $quarter_width / 64.0}]
+    put_pin "hit_in\[$strip\]" $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_y1
 }
 
 # South edge: core ports centred on core_clk under the trunk channel, ring
 # ports under the west channel. Scan pins start evenly spread and move to
 # their chain ends after stitching.
 set south_groups [list \
-    [expr {$margin + 2 * $quarter_width}] {
+    [expr {$core_x + 2 * $quarter_width}] {
         trig_valid trig_tag[0] trig_tag[1] trig_tag[2] trig_tag[3] trig_tag[4] trig_tag[5]
         trig_tag[6] trig_bcr trig_ready test_mode scan_en core_rst_n core_clk rd_valid
         rd_regional rd_tag[0] rd_tag[1] rd_tag[2] rd_tag[3] rd_tag[4] rd_tag[5] rd_tag[6]
         rd_quarter[0] rd_quarter[1] rd_quarter[2] rd_quarter[3] rd_full_ready rd_regional_ready
     } \
-    [expr {$margin + $quarter_width}] {
+    [expr {$core_x + $quarter_width}] {
         chip_id[0] chip_id[1] chip_id[2] chip_id[3] ring_in ring_clk ring_rst_n ring_out
     }]
 foreach {centre names} $south_groups {
     set x [expr {$centre - ([llength $names] - 1) / 2.0 * $flow(pin_spacing)}]
     foreach name $names {
-        put_pin $name $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] 0
+        put_pin $name $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_y0
         set x [expr {$x + $flow(pin_spacing)}]
     }
 }
 for {set chain 0} {$chain < 8} {incr chain} {
-    set x [expr {$margin + ($chain + 0.25) * $core_width / 8.0}]
-    put_pin "scan_in\[$chain\]"  $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] 0
-    put_pin "scan_out\[$chain\]" $flow(pin_layer_vertical) [snap [expr {$x + $core_width / 16.0}] $flow(track_x_pitch)] 0
+    set x [expr {$core_x + ($chain + 0.25) * $core_width / 8.0}]
+    put_pin "scan_in\[$chain\]"  $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_y0
+    put_pin "scan_out\[$chain\]" $flow(pin_layer_vertical) [snap [expr {$x + $core_width / 16.0}] $flow(track_x_pitch)] $die_y0
 }
 
 # East edge: the lanes around fwd_clk, link clock and reset below them
@@ -167,7 +155,7 @@ set index -4
 foreach name {link_rst_n link_clk {} lane_out[0] lane_out[1] fwd_clk lane_out[2] lane_out[3]} {
     if {$name ne ""} {
         set y [expr {$east_y + $index * $flow(east_pin_spacing)}]
-        put_pin $name $flow(pin_layer_east) $die_width [snap $y $flow(track_y_pitch)]
+        put_pin $name $flow(pin_layer_east) $die_x1 [snap $y $flow(track_y_pitch)]
     }
     incr index
 }
@@ -176,5 +164,24 @@ foreach name {link_rst_n link_clk {} lane_out[0] lane_out[1] fwd_clk lane_out[2]
 
 source $flow_dir/scan.tcl
 scan_replace_flops
+
+# ==== Utilization ===========================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "core %.2f x %.2f um, %.0f um2" $core_width $core_height $core_area]
+puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "utilization %.1f%% (standard cells %.1f%%)" \
+          [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $core_area}]]
 
 save_stage 2_floorplan

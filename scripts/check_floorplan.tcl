@@ -11,6 +11,9 @@ source $root/flow/config.tcl
 
 # ==== Targets ===============================================================
 
+# Frozen outline, x0 y0 x1 y1 in um
+set die_box           {0.0 0.0 4305.12 880.74}
+set core_box          {10.08 11.34 4295.04 869.40}
 set utilization_range {0.50 0.60}
 set aspect_range      {4.5 5.5}
 set least_halo        10.0
@@ -51,7 +54,21 @@ proc plain_name {object} {
 
 # ==== Utilization and outline ===============================================
 
+set die  [$block getDieArea]
 set core [$block getCoreArea]
+
+# Outline to the database unit
+foreach {name box target} [list die $die $die_box core $core $core_box] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [lmap value $target {ord::microns_to_dbu $value}]
+    set shown [join [lmap value $found {format %.2f [um $value]}]]
+    if {$found ne $wanted} {
+        fail "$name box ($shown) um is not the frozen outline ($target) um"
+    } else {
+        pass "$name box ($shown) um"
+    }
+}
+
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -73,8 +90,6 @@ if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $util
 }
 
 # ==== Pins ==================================================================
-
-set die [$block getDieArea]
 
 proc pin_side {bterm} {
     set box [$bterm getBBox]
