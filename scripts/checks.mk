@@ -51,7 +51,7 @@ check_log = $(1) > $(2) 2>&1; grep -v -e '^Warning' -e '^\[INFO' -e '^\[WARNING'
 corner_env = CHECK_CORNER=$(1) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SDC=$(CHECK_SDC) \
     CHECK_SPEF=$(if $(filter slow,$(1)),$(SPEF_SLOW),$(SPEF_FAST))
 
-lane_offsets = $(call corner_env,$(1)) CHECK_OUTPUT=$(CHECKS_DIR)/skew/lanes_$(1).txt \
+lane_arrivals = $(call corner_env,$(1)) CHECK_OUTPUT=$(CHECKS_DIR)/skew/lanes_$(1).tsv \
     $(CHECK_PNR) scripts/lane_skew.tcl > $(CHECKS_DIR)/skew/lanes_$(1).log 2>&1 \
     || { grep -v '^Warning' $(CHECKS_DIR)/skew/lanes_$(1).log | tail -20; exit 1; }
 
@@ -101,19 +101,32 @@ clock-report: $(SPEF_SLOW) $(SPEF_FAST)
 	fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
+# Wire lengths of the lane paths come from the routed DEF
+SKEW_DEF ?= $(CHECK_RESULTS)/6_final.def
+
 skew-table: $(SPEF_SLOW) $(SPEF_FAST)
-	$(call check_inputs,$(FINAL_NETLIST) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist and SPEF)
+	$(call check_inputs,$(FINAL_NETLIST) $(SKEW_DEF) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist with its DEF and SPEF)
 	@mkdir -p $(CHECKS_DIR)/skew
-	@$(call lane_offsets,slow)
-	@$(call lane_offsets,fast)
-	@python3 scripts/skew_table.py --output $(CHECKS_DIR)/skew_table.rst \
-	    $(CHECKS_DIR)/skew/lanes_slow.txt $(CHECKS_DIR)/skew/lanes_fast.txt
+	@$(call lane_arrivals,slow)
+	@$(call lane_arrivals,fast)
+	@python3 scripts/skew_table.py --output $(CHECKS_DIR)/skew_table.rst --def $(SKEW_DEF) \
+	    $(CHECKS_DIR)/skew/lanes_slow.tsv $(CHECKS_DIR)/skew/lanes_fast.tsv
 
 # ============================================================================
 # Utilization
 # ============================================================================
 
+# One report for each layout, each against the synthesized netlist
+UTILIZATION_DEFS ?= $(PLACED_DEF) $(CHECK_RESULTS)/6_final.def
+
 utilization:
-	$(call check_inputs,$(PLACED_DEF),make place writes it)
-	@mkdir -p $(CHECKS_DIR)
-	@$(call check_log,CHECK_DEF=$(PLACED_DEF) $(CHECK_PNR) scripts/utilization.tcl,$(CHECKS_DIR)/utilization.txt,14,UTILIZATION)
+	$(call check_inputs,$(UTILIZATION_DEFS),make flow writes them)
+	$(call check_inputs,$(CHECK_SYNTH),make synth writes it)
+	@mkdir -p $(CHECKS_DIR)/utilization
+	@failed=0; \
+	for def in $(UTILIZATION_DEFS); do \
+	    report=$(CHECKS_DIR)/utilization/$$(basename $$def .def).txt; \
+	    $(call check_log,CHECK_DEF=$$def CHECK_SYNTH=$(CHECK_SYNTH) $(CHECK_PNR) scripts/utilization.tcl,$$report,24,UTILIZATION) \
+	        || failed=1; \
+	done; \
+	test $$failed -eq 0
