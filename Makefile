@@ -23,7 +23,21 @@ include scripts/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: function place eqcheck early check-floorplan
+CI_STEPS := function place eqcheck early check-floorplan
+
+# Every step runs, and the count is that of the steps that passed or failed
+ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+ ($${failed# })}"; \
+	test -z "$$failed"
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function

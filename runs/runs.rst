@@ -10,20 +10,24 @@ Each run that decided something has a record beside this table. WNS and TNS
 are the worst and total negative setup slack of core_clk at the slow corner
 with 5% derates, hold is the worst hold slack over modes and corners,
 overflow is that of global routing, DRC counts the router's markers or the
-kit deck's, and area is the standard cell area. The figures of runs 03 to 05
-come from the sign-off command, the others from the flow's own reports.
+kit deck's, area is the standard cell area, and utilization is that of the
+standard cells and macros over the core at the end of the run. The figures of
+runs 03 to 05 come from the sign-off command, the others from the flow's own
+reports. A figure that a run's record does not give is marked as not
+recorded.
 
-===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============
-Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
-===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============
-01   01_first_synthesis      5f1fe3e   synthesis       -1.683     -81.81    n/a        n/a       n/a    857,803
-02   02_first_layout         83f13e3   GDS             +0.308     0         +0.101     0         0      1,119,419
-03   03_first_signoff        a17ba21   full sign-off   +0.355     0         -0.069     0         0      1,119,419
-04   04_closure              138eeb7   full sign-off   +0.349     0         +0.112     0         0      1,074,745
-05   05_release              5088617   full sign-off   +0.349     0         +0.112     0         0      1,074,745
-===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============
+===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
+Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Utilization (%)
+===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
+01   01_first_synthesis      5f1fe3e   synthesis       -1.683     -81.81    n/a        n/a       n/a    857,803       n/a
+02   02_first_layout         83f13e3   GDS             +0.308     0         +0.101     0         0      1,119,419     57
+03   03_first_signoff        a17ba21   full sign-off   +0.355     0         -0.069     0         0      1,119,419     57.2
+04   04_closure              138eeb7   full sign-off   +0.349     0         +0.112     0         0      1,074,745     56.0
+05   05_release              5088617   full sign-off   +0.349     0         +0.112     0         0      1,074,745     not recorded
+===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
 
 Run 01 is the synthesis at QUEUE_DEPTH 48 with ideal clocks, before any
-sizing; its area is that of the standard cells alone. The figures of the
+sizing; its area is that of the standard cells alone. It has no core, so
+it has no utilization. The figures of the
 sign-off command are also kept in runs/signoff.csv, which the command's
 record check compares with every later run.
