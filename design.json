@@ -86,6 +86,7 @@
       "+test=ring_reset",
       "+test=config",
       "+test=dense",
+      "+test=priority",
       "+test=random +seed=1"
     ]
   },

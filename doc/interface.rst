@@ -166,8 +166,9 @@ later              only, or returns the new event if a trigger of T has
 
 When the scheduler is busy with an earlier packet, or the low packet queue has
 no room, F is not picked in cycle 1. R accepted in cycle k is then looked up
-first when k+1 is no later than the first cycle in which the scheduler is
-free and the high packet queue has room in that cycle.
+before F when, in some cycle from k+1 on, the scheduler is free and the high
+packet queue has room before F has been picked. Otherwise F is looked up
+first.
 
 A trigger of T is decided in the cycle after it is accepted (section 3). A
 trigger decided before F's lookup cycle finds the entry valid and is skipped,

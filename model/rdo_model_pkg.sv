@@ -160,6 +160,7 @@ package rdo_model_pkg;
     bit                unwritten[TAGS];
     logic [11:0]       crossing[TAGS];
     logic [STRIPS-1:0] stored[TAGS];
+    longint            taken_cycle[TAGS];
     int                used_slots;
 
     // Crossings, indexed by a count that only grows
@@ -194,6 +195,7 @@ package rdo_model_pkg;
         unwritten[tag]    = 1'b0;
         crossing[tag]     = '0;
         stored[tag]       = '0;
+        taken_cycle[tag]  = -1;
       end
       used_slots      = 0;
       foreach (word_at[index])
@@ -281,12 +283,21 @@ package rdo_model_pkg;
         skipped_count = skipped_count + 16'd1;
     endfunction
 
-    function void trigger(input logic [6:0] tag);
+    // A slot is held from the trigger that stores an event until the full
+    // read of the event has read its words (release_slot), so used_slots can
+    // reach SLOTS with a tag invalid. A trigger decided in the lookup cycle of
+    // a full read that took a valid entry counts as the earlier of the two
+    // and is skipped onto the mark. Returns 1 when the event is stored.
+    function bit trigger(input logic [6:0] tag, input longint cycle = -1);
       longint source;
 
       source = crossing_index - effective_latency();
       if (valid[tag]) begin
         skip_pending[tag] = 1'b1;
+        count_skip();
+      end else if (cycle >= 0 && taken_cycle[tag] == cycle) begin
+        skip_mark[tag]    = 1'b1;
+        skip_pending[tag] = 1'b0;
         count_skip();
       end else if (used_slots == SLOTS) begin
         skip_mark[tag]    = 1'b1;
@@ -300,7 +311,9 @@ package rdo_model_pkg;
         stored[tag]       = unwritten[tag] ? '0 : word_at[history_index(source)];
         skip_mark[tag]    = 1'b0;
         skip_pending[tag] = 1'b0;
+        return 1'b1;
       end
+      return 1'b0;
     endfunction
 
     // A copy whose writes were held off in test mode leaves the strips given
@@ -326,10 +339,14 @@ package rdo_model_pkg;
       return start_word(regional, tag, quarters, 12'd0);
     endfunction
 
-    function void read(input bit         regional,
-                       input logic [6:0] tag,
-                       input logic [3:0] quarter_mask,
-                       ref   link_word_t words[$]);
+    // Answer of a read from the entry as it stands at its lookup. A full
+    // read of a stored event takes the entry out at once, and its slot stays
+    // held until release_slot(). Returns 1 when a slot is to be released.
+    function bit lookup(input bit         regional,
+                        input logic [6:0] tag,
+                        input logic [3:0] quarter_mask,
+                        input longint     cycle,
+                        ref   link_word_t words[$]);
       logic [3:0] quarters;
 
       quarters = regional ? quarter_mask : 4'hf;
@@ -338,9 +355,10 @@ package rdo_model_pkg;
                      unwritten[tag] ? FLAG_UNWRITTEN : 3'b000, 1'b1, stored[tag], words);
         if (!regional) begin
           valid[tag]        = 1'b0;
-          used_slots        = used_slots - 1;
           skip_mark[tag]    = skip_pending[tag];
           skip_pending[tag] = 1'b0;
+          taken_cycle[tag]  = cycle;
+          return 1'b1;
         end
       end else if (skip_mark[tag]) begin
         build_packet(regional, tag, quarters, 12'd0, FLAG_SKIPPED, 1'b0, '0, words);
@@ -351,6 +369,20 @@ package rdo_model_pkg;
         if (unknown_count != 16'hffff)
           unknown_count = unknown_count + 16'd1;
       end
+      return 1'b0;
+    endfunction
+
+    function void release_slot();
+      used_slots = used_slots - 1;
+    endfunction
+
+    // Lookup and release at once, for a read whose lookup cycle is not known
+    function void read(input bit         regional,
+                       input logic [6:0] tag,
+                       input logic [3:0] quarter_mask,
+                       ref   link_word_t words[$]);
+      if (lookup(regional, tag, quarter_mask, -1, words))
+        release_slot();
     endfunction
 
     // ------------------------------------------------------------------------

@@ -126,12 +126,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are replaced by scan flops and stitched into chains after the floorplan"
 
-# Coverage
-[[coverage.exclude]]
-module = "tag_table"
-text   = ["trigger_here & ~any_free"]
-reason = "a trigger finds no free slot only if every tag is valid, which the valid-tag test takes first, since slots and tags are both 128"
-
 # Power from the sustained workload's measuring window
 [power]
 workload = "test=workload"

@@ -28,7 +28,8 @@ module rdo_core_tb;
   logic         rd_regional;
   logic [6:0]   rd_tag;
   logic [3:0]   rd_quarter;
-  wire          rd_ready;
+  wire          rd_full_ready;
+  wire          rd_regional_ready;
   logic         ring_in;
   wire          ring_out;
   wire  [3:0]   lane_out;
@@ -40,31 +41,32 @@ module rdo_core_tb;
   wire  [7:0]   scan_out;
 
   rdo_core dut (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .link_clk    (link_clk),
-    .link_rst_n  (link_rst_n),
-    .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n),
-    .hit_in      (hit_in),
-    .trig_valid  (trig_valid),
-    .trig_tag    (trig_tag),
-    .trig_bcr    (trig_bcr),
-    .trig_ready  (trig_ready),
-    .rd_valid    (rd_valid),
-    .rd_regional (rd_regional),
-    .rd_tag      (rd_tag),
-    .rd_quarter  (rd_quarter),
-    .rd_ready    (rd_ready),
-    .ring_in     (ring_in),
-    .ring_out    (ring_out),
-    .lane_out    (lane_out),
-    .fwd_clk     (fwd_clk),
-    .chip_id     (chip_id),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .link_clk          (link_clk),
+    .link_rst_n        (link_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .hit_in            (hit_in),
+    .trig_valid        (trig_valid),
+    .trig_tag          (trig_tag),
+    .trig_bcr          (trig_bcr),
+    .trig_ready        (trig_ready),
+    .rd_valid          (rd_valid),
+    .rd_regional       (rd_regional),
+    .rd_tag            (rd_tag),
+    .rd_quarter        (rd_quarter),
+    .rd_full_ready     (rd_full_ready),
+    .rd_regional_ready (rd_regional_ready),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out),
+    .lane_out          (lane_out),
+    .fwd_clk           (fwd_clk),
+    .chip_id           (chip_id),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
   );
 
   // ==========================================================================
@@ -73,7 +75,7 @@ module rdo_core_tb;
 
   // Counted in falling core_clk edges after core_rst_n rises just after a
   // falling edge: two synchronizer stages, 64 cycles of ready hold, then the
-  // port registers of rd_ready and trig_ready.
+  // port registers of the two read readies and of trig_ready.
   localparam int READ_READY_EDGE    = 67;
   localparam int TRIGGER_READY_EDGE = 69;
 
@@ -188,15 +190,20 @@ module rdo_core_tb;
   // Core port state
   // ==========================================================================
 
+  // A read marked refused is offered for one cycle while the ready of its
+  // kind is low, and must never be taken.
   typedef struct {
+    int         id;
     bit         regional;
     logic [6:0] tag;
     logic [3:0] quarters;
     longint     earliest;
+    bit         refused;
     string      label;
   } read_request_t;
 
   typedef struct {
+    int         id;
     bit         regional;
     logic [6:0] tag;
     logic [3:0] quarters;
@@ -225,11 +232,37 @@ module rdo_core_tb;
   bit                reads_answered;
 
   read_request_t     read_requests[$];
-  bit                read_active;
+  int                read_count;
+  int                last_read_id;
+  int                offered_id;
+  bit                offered_refused;
   read_record_t      pending[2][$];
   int                tag_busy[128];
   longint            read_accept_cycle[128];
   int                refused_reads;
+  int                refused_offers;
+  int                refused_tags[128];
+
+  // Read with a known lookup cycle, and the slot release that follows it
+  int                exact_id;
+  longint            exact_lookup;
+  bit                exact_done;
+  longint            slot_release_cycle;
+  logic [6:0]        copy_tag;
+  longint            copy_decided;
+
+  // Each read by its id
+  longint            offer_cycle[int];
+  longint            accept_cycle[int];
+  bit                accept_full_ready[int];
+  bit                accept_regional_ready[int];
+  link_word_t        resolved_words[int][$];
+  int                looked_up_after[int];
+  bit                order_stated[int];
+  int                answer_order[int];
+  logic [2:0]        answer_flags[int];
+  logic [11:0]       answer_crossing[int];
+  real               answer_latency[int];
 
   trigger_request_t  trigger_requests[$];
   bit                trigger_active;
@@ -280,7 +313,7 @@ module rdo_core_tb;
   endfunction
 
   function automatic void monitor_core();
-    read_record_t record;
+    logic own_ready;
 
     core_cycle++;
 
@@ -288,8 +321,8 @@ module rdo_core_tb;
     if (core_rst_n !== 1'b1) begin
       if (trig_ready !== 1'b0)
         fail("trig_ready high during core reset");
-      if (rd_ready !== 1'b0)
-        fail("rd_ready high during core reset");
+      if (rd_full_ready !== 1'b0 || rd_regional_ready !== 1'b0)
+        fail("a read ready high during core reset");
       since_release = 0;
       core_phase    = -1;
       core_tracking = 1'b0;
@@ -306,10 +339,12 @@ module rdo_core_tb;
 
     // Ready flags after a release
     if (!core_tracking) begin
-      if (release_clean && since_release < READ_READY_EDGE && rd_ready !== 1'b0)
-        fail($sformatf("rd_ready high %0d cycles after core reset release", since_release));
-      if (release_clean && since_release == READ_READY_EDGE && rd_ready !== 1'b1)
-        fail("rd_ready not high when the core becomes ready");
+      if (release_clean && since_release < READ_READY_EDGE &&
+          (rd_full_ready !== 1'b0 || rd_regional_ready !== 1'b0))
+        fail($sformatf("a read ready high %0d cycles after core reset release", since_release));
+      if (release_clean && since_release == READ_READY_EDGE &&
+          (rd_full_ready !== 1'b1 || rd_regional_ready !== 1'b1))
+        fail("read readies not both high when the core becomes ready");
       if (release_clean && since_release < TRIGGER_READY_EDGE && trig_ready !== 1'b0)
         fail($sformatf("trig_ready high %0d cycles after core reset release", since_release));
       if (release_clean && since_release == TRIGGER_READY_EDGE && trig_ready !== 1'b1)
@@ -335,12 +370,25 @@ module rdo_core_tb;
       end
     end
 
-    // Trigger port
+    // A lookup is applied one cycle ahead, so that a trigger decided in its
+    // cycle comes after it. A release frees its slot for triggers decided
+    // from the next cycle on.
+    if (exact_id >= 0 && !exact_done && exact_lookup <= core_cycle + 1)
+      exact_lookup_now();
+    if (slot_release_cycle >= 0 && slot_release_cycle <= core_cycle) begin
+      model.release_slot();
+      slot_release_cycle = -1;
+    end
+
+    // Trigger port, decided in the next cycle
     if (core_tracking && core_phase == 0) begin
       if (trig_bcr === 1'b1)
         model.bunch_reset_now();
       if (trig_valid === 1'b1) begin
-        model.trigger(trig_tag);
+        if (model.trigger(trig_tag, core_cycle + 1)) begin
+          copy_tag     = trig_tag;
+          copy_decided = core_cycle + 1;
+        end
         triggers_taken++;
         trigger_cycle[trig_tag]       = core_cycle;
         trigger_crossing_of[trig_tag] = crossing_count;
@@ -357,33 +405,108 @@ module rdo_core_tb;
     if (core_tracking && core_phase == sampling_phase())
       model.sample(hit_in);
 
-    // Read port
-    if (rd_valid === 1'b1 && rd_ready === 1'b1) begin
-      if (!read_active) begin
-        fail("read accepted that was not requested");
-      end else begin
-        record.regional       = rd_regional;
-        record.tag            = rd_tag;
-        record.quarters       = rd_quarter;
-        record.accepted_at    = $realtime + core_period / 2.0;
-        record.accepted_cycle = core_cycle;
-        record.optional       = 1'b0;
-        record.label          = read_requests[0].label;
-        pending[rd_regional].push_back(record);
-        void'(read_requests.pop_front());
-        read_active = 1'b0;
-        read_accept_cycle[rd_tag] = core_cycle;
-      end
-    end
-
-    if (core_tracking && rd_valid === 1'b1 && rd_ready !== 1'b1)
+    // Read port, each kind by its own ready
+    own_ready = (rd_regional === 1'b1) ? rd_regional_ready : rd_full_ready;
+    if (rd_valid === 1'b1 && own_ready === 1'b1)
+      accept_read();
+    else if (core_tracking && rd_valid === 1'b1)
       refused_reads++;
+    if (rd_valid === 1'b1 && own_ready !== 1'b1 && offered_refused)
+      refused_offers++;
 
     // A read is answered only after it has left its request queue. With every
     // read answered in the previous cycle, both queues were empty in it.
-    if (core_tracking && reads_answered && rd_ready !== 1'b1)
-      fail("rd_ready low with every accepted read answered");
+    if (core_tracking && reads_answered && (rd_full_ready !== 1'b1 || rd_regional_ready !== 1'b1))
+      fail($sformatf("read readies %b (full) and %b (regional) with every accepted read answered",
+                     rd_full_ready, rd_regional_ready));
     reads_answered = pending[0].size() == 0 && pending[1].size() == 0;
+  endfunction
+
+  function automatic int request_index(input int id);
+    foreach (read_requests[index])
+      if (read_requests[index].id == id)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void accept_read();
+    read_record_t record;
+    int           index;
+    bit           idle;
+
+    index = request_index(offered_id);
+    if (offered_id < 0 || index < 0 || offered_refused) begin
+      fail($sformatf("read of tag %0d taken that was not offered to be taken", rd_tag));
+      return;
+    end
+
+    // With every earlier read answered and the link up, the scheduler is idle
+    // and both packet queues are empty, so the lookup follows two cycles later.
+    idle = pending[0].size() == 0 && pending[1].size() == 0 && !packet_open && exact_id < 0 &&
+           link_rst_n === 1'b1 && !link_restart;
+
+    record.id             = offered_id;
+    record.regional       = rd_regional;
+    record.tag            = rd_tag;
+    record.quarters       = rd_quarter;
+    record.accepted_at    = $realtime + core_period / 2.0;
+    record.accepted_cycle = core_cycle;
+    record.optional       = 1'b0;
+    record.label          = read_requests[index].label;
+    pending[rd_regional].push_back(record);
+    read_requests.delete(index);
+
+    read_accept_cycle[rd_tag]        = core_cycle;
+    accept_cycle[record.id]          = core_cycle;
+    accept_full_ready[record.id]     = rd_full_ready;
+    accept_regional_ready[record.id] = rd_regional_ready;
+    if (idle) begin
+      exact_id     = record.id;
+      exact_lookup = core_cycle + 2;
+      exact_done   = 1'b0;
+    end
+  endfunction
+
+  // Answers a read from the model and keeps the packet for it. Port B starts
+  // in the lookup cycle, or after the copy of the same tag, which is pending
+  // from the cycle after its decision to phase 1 of the next crossing. The
+  // slot is released three cycles after that start.
+  function automatic void resolve(input read_record_t record, input longint cycle);
+    link_word_t words[$];
+    longint     start;
+
+    if (model.lookup(record.regional, record.tag, record.quarters, cycle, words)) begin
+      if (cycle < 0) begin
+        model.release_slot();
+      end else begin
+        start = cycle;
+        if (record.tag == copy_tag && cycle > copy_decided && cycle <= copy_decided + 3)
+          start = copy_decided + 4;
+        slot_release_cycle = start + 3;
+      end
+    end
+    resolved_words[record.id] = words;
+  endfunction
+
+  function automatic int pending_index(input int stream, input int id);
+    for (int index = 0; index < pending[stream].size(); index++)
+      if (pending[stream][index].id == id)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void exact_lookup_now();
+    int index;
+
+    exact_done = 1'b1;
+    for (int stream = 0; stream < 2; stream++) begin
+      index = pending_index(stream, exact_id);
+      if (index >= 0) begin
+        resolve(pending[stream][index], exact_lookup);
+        return;
+      end
+    end
+    exact_id = -1;
   endfunction
 
   always @(negedge core_clk)
@@ -513,22 +636,70 @@ module rdo_core_tb;
     end
   end
 
-  // Reads
-  always @(posedge core_clk) begin
-    if (run_started && !read_active && read_requests.size() > 0 &&
-        read_requests[0].earliest <= core_cycle + 1)
-      read_active = 1'b1;
+  // A read meant to be refused goes first once the ready of its kind is low.
+  // Otherwise the first read is offered, unless its ready is low and the
+  // first read of the other kind is due with its ready high.
+  function automatic bit read_due(input int index);
+    return read_requests[index].earliest <= core_cycle + 1;
+  endfunction
 
-    if (read_active) begin
-      rd_valid    <= 1'b1;
-      rd_regional <= read_requests[0].regional;
-      rd_tag      <= read_requests[0].tag;
-      rd_quarter  <= read_requests[0].quarters;
+  function automatic int choose_read();
+    bit ready_of[2];
+    int first;
+
+    ready_of[0] = rd_full_ready === 1'b1;
+    ready_of[1] = rd_regional_ready === 1'b1;
+    first = -1;
+    foreach (read_requests[index]) begin
+      if (read_requests[index].refused) begin
+        if (read_due(index) && !ready_of[read_requests[index].regional])
+          return index;
+      end else if (first < 0) begin
+        first = index;
+      end
+    end
+
+    if (first < 0 || !read_due(first))
+      return -1;
+    if (ready_of[read_requests[first].regional])
+      return first;
+    for (int index = first + 1; index < read_requests.size(); index++)
+      if (!read_requests[index].refused &&
+          read_requests[index].regional != read_requests[first].regional) begin
+        if (read_due(index) && ready_of[read_requests[index].regional])
+          return index;
+        break;
+      end
+    return first;
+  endfunction
+
+  // Reads change just after the rising edge, once both readies of the new
+  // cycle are known.
+  always @(posedge core_clk) begin
+    int choice;
+
+    #0.2;
+    choice = run_started ? choose_read() : -1;
+    if (choice >= 0) begin
+      offered_id      = read_requests[choice].id;
+      offered_refused = read_requests[choice].refused;
+      if (!offer_cycle.exists(offered_id))
+        offer_cycle[offered_id] = core_cycle + 1;
+      rd_valid    = 1'b1;
+      rd_regional = read_requests[choice].regional;
+      rd_tag      = read_requests[choice].tag;
+      rd_quarter  = read_requests[choice].quarters;
+      if (offered_refused) begin
+        refused_tags[read_requests[choice].tag]++;
+        read_requests.delete(choice);
+      end
     end else begin
-      rd_valid    <= 1'b0;
-      rd_regional <= read_noise ? 1'($urandom) : 1'b0;
-      rd_tag      <= read_noise ? 7'($urandom) : 7'd0;
-      rd_quarter  <= read_noise ? 4'($urandom) : 4'd0;
+      offered_id      = -1;
+      offered_refused = 1'b0;
+      rd_valid    = 1'b0;
+      rd_regional = read_noise ? 1'($urandom) : 1'b0;
+      rd_tag      = read_noise ? 7'($urandom) : 7'd0;
+      rd_quarter  = read_noise ? 4'($urandom) : 4'd0;
     end
   end
 
@@ -557,9 +728,22 @@ module rdo_core_tb;
                                      input longint earliest = 0);
     read_request_t request;
 
-    request = '{regional: regional, tag: tag, quarters: quarters, earliest: earliest, label: label};
+    last_read_id = read_count++;
+    request = '{id: last_read_id, regional: regional, tag: tag, quarters: quarters,
+                earliest: earliest, refused: 1'b0, label: label};
     read_requests.push_back(request);
     tag_busy[tag]++;
+  endfunction
+
+  // Offered for one cycle while the ready of its kind is low
+  function automatic void read_refused(input bit regional, input logic [6:0] tag,
+                                       input string label = "", input longint earliest = 0);
+    read_request_t request;
+
+    last_read_id = read_count++;
+    request = '{id: last_read_id, regional: regional, tag: tag, quarters: 4'hf,
+                earliest: earliest, refused: 1'b1, label: label};
+    read_requests.push_back(request);
   endfunction
 
   function automatic bit tag_free(input int tag);
@@ -631,6 +815,32 @@ module rdo_core_tb;
     hit_plan[crossing + 1] = '0;
   endfunction
 
+  // Answer of a read: the event, or a header-only packet by its flag
+  function automatic string answer_kind(input int id);
+    if (!answer_flags.exists(id))
+      return "no packet";
+    if (answer_flags[id][2])
+      return "unknown";
+    if (answer_flags[id][0])
+      return "skipped";
+    return "event";
+  endfunction
+
+  function automatic void expect_answer(input int id, input string kind, input string name,
+                                        input int crossing = -1);
+    if (answer_kind(id) != kind)
+      fail($sformatf("%s: answered %s, %s expected", name, answer_kind(id), kind));
+    else if (crossing >= 0 && answer_crossing[id] != crossing)
+      fail($sformatf("%s: event of crossing %0d, %0d expected", name, answer_crossing[id],
+                     crossing));
+  endfunction
+
+  function automatic void expect_before(input int first, input int second, input string name);
+    if (!answer_order.exists(first) || !answer_order.exists(second) ||
+        answer_order[first] > answer_order[second])
+      fail({name, ": packets out of order"});
+  endfunction
+
   // Stores each pattern under its tag, two crossings apart, and returns
   // when the last trigger is taken.
   task automatic store_events(input logic [6:0] tags[$], input logic [255:0] patterns[$]);
@@ -673,6 +883,11 @@ module rdo_core_tb;
       model.core_reset();
       core_reset_time   = $realtime;
       core_reset_window = 1'b1;
+      exact_id          = -1;
+      slot_release_cycle = -1;
+      resolved_words.delete();
+      looked_up_after.delete();
+      order_stated.delete();
       foreach (pending[stream])
         while (pending[stream].size() > 0) begin
           tag_busy[pending[stream][0].tag]--;
@@ -864,6 +1079,51 @@ module rdo_core_tb;
     endcase
   endfunction
 
+  // Answer of an accepted read. Packets of one kind leave in the order of
+  // their lookups, and reads of different tags do not depend on each other.
+  // A regional packet can overtake a full packet that was looked up before
+  // it, so where both kinds of read of one tag wait together, the test
+  // states their lookup order.
+  function automatic void answer(input read_record_t record);
+    int index;
+
+    if (record.id == exact_id) begin
+      if (!exact_done)
+        exact_lookup_now();
+      exact_id = -1;
+    end
+    if (!resolved_words.exists(record.id)) begin
+      if (looked_up_after.exists(record.id)) begin
+        for (int stream = 0; stream < 2; stream++) begin
+          index = pending_index(stream, looked_up_after[record.id]);
+          if (index >= 0 && !resolved_words.exists(pending[stream][index].id))
+            resolve(pending[stream][index], -1);
+        end
+      end else if (record.regional && !order_stated.exists(record.id)) begin
+        for (int other = 0; other < pending[0].size(); other++)
+          if (pending[0][other].tag == record.tag && !resolved_words.exists(pending[0][other].id))
+            fail($sformatf("tag %0d: regional and full read waiting together, %s",
+                           record.tag, "with no lookup order stated"));
+      end
+      resolve(record, -1);
+    end
+    packet_words = resolved_words[record.id];
+    resolved_words.delete(record.id);
+  endfunction
+
+  // The second read is looked up after the first
+  function automatic void lookup_order(input int first, input int second);
+    looked_up_after[second] = first;
+    order_stated[first]     = 1'b1;
+    order_stated[second]    = 1'b1;
+  endfunction
+
+  function automatic link_word_t expected_start(input read_record_t record);
+    if (resolved_words.exists(record.id))
+      return resolved_words[record.id][0];
+    return model.peek_start(record.regional, record.tag, record.quarters);
+  endfunction
+
   function automatic void begin_packet(input link_word_t word);
     bit           regional;
     read_record_t record;
@@ -872,10 +1132,9 @@ module rdo_core_tb;
 
     // Packets cut by a link reset may be missing
     while (pending[regional].size() > 0 && pending[regional][0].optional &&
-           model.peek_start(pending[regional][0].regional, pending[regional][0].tag,
-                            pending[regional][0].quarters) != word) begin
+           expected_start(pending[regional][0]) != word) begin
       record = pending[regional].pop_front();
-      model.read(record.regional, record.tag, record.quarters, packet_words);
+      answer(record);
       tag_busy[record.tag]--;
       packets_lost++;
       if (verbose)
@@ -883,25 +1142,34 @@ module rdo_core_tb;
     end
 
     if (pending[regional].size() == 0) begin
-      fail($sformatf("%s packet with no read outstanding: %h", regional ? "regional" : "full",
-                     word));
+      if (refused_tags[word[19:13]] > 0)
+        fail($sformatf("packet of tag %0d answers a read offered while its ready was low",
+                       word[19:13]));
+      else
+        fail($sformatf("%s packet with no read outstanding: %h", regional ? "regional" : "full",
+                       word));
       return;
     end
 
     record = pending[regional].pop_front();
     for (int index = 0; index < pending[regional].size(); index++)
       pending[regional][index].optional = 1'b0;
-    model.read(record.regional, record.tag, record.quarters, packet_words);
+    answer(record);
     packet_read  = record;
     packet_index = 0;
     packet_open  = 1'b1;
+    answer_crossing[record.id] = word[31:20];
 
     if (regional) begin
       latency_ns = $realtime + LINK_PERIOD / 2.0 - record.accepted_at;
+      answer_latency[record.id] = latency_ns;
       if (latency_ns > latency_max_ns)
         latency_max_ns = latency_ns;
     end
 
+    if (word !== packet_words[0] && refused_tags[word[19:13]] > 0)
+      fail($sformatf("packet of tag %0d may answer a read offered while its ready was low",
+                     word[19:13]));
     continue_packet(word);
   endfunction
 
@@ -920,6 +1188,8 @@ module rdo_core_tb;
         fail($sformatf("tag %0d (%s): packet ended after %0d of %0d words", packet_read.tag,
                        packet_read.label, packet_index, packet_words.size()));
       packet_open = 1'b0;
+      answer_flags[packet_read.id] = word[10:8];
+      answer_order[packet_read.id] = int'(packets_done);
       packets_done++;
       tag_busy[packet_read.tag]--;
       if (verbose)
@@ -1501,6 +1771,42 @@ module rdo_core_tb;
     test_mode = 1'b0;
   endtask
 
+  // Full read F of the tag in cycle 0 and a regional read R at the offset,
+  // looked up in the order given. Both due in cycle 0 are taken in
+  // consecutive cycles, F first, because the port takes one read per cycle.
+  task automatic same_tag_pair(input logic [6:0] tag, input int offset, input bit regional_first,
+                               input string name, output int full_id, output int regional_id);
+    longint base;
+    int     distance;
+
+    base = core_cycle + 8;
+    if (offset < 0) begin
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), {name, ", R"}, base + offset);
+      regional_id = last_read_id;
+    end
+    read_event(1'b0, tag, 4'hf, {name, ", F"}, base);
+    full_id = last_read_id;
+    if (offset >= 0) begin
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), {name, ", R"}, base + offset);
+      regional_id = last_read_id;
+    end
+    if (regional_first)
+      lookup_order(regional_id, full_id);
+    else
+      lookup_order(full_id, regional_id);
+    wait_reads();
+
+    distance = int'(accept_cycle[regional_id] - accept_cycle[full_id]);
+    if (accept_cycle[full_id] != base || distance != (offset == 0 ? 1 : offset))
+      fail($sformatf("%s: F taken in cycle %0d and R %0d cycles from it, R at %0d planned", name,
+                     accept_cycle[full_id] - base, distance, offset));
+    if (offset == 0)
+      note($sformatf("%s: R and F both due in cycle %0d, F taken in it and R in cycle %0d, %s",
+                     name, base, accept_cycle[regional_id], "one read per cycle"));
+    note($sformatf("%s: R at %0d answered %s, F answered %s", name, distance,
+                   answer_kind(regional_id), answer_kind(full_id)));
+  endtask
+
   task automatic test_triggers();
     int           errors_before;
     longint       base;
@@ -1511,6 +1817,23 @@ module rdo_core_tb;
     int           freed_slots[$];
     logic [255:0] slot_before;
     logic [255:0] low_words;
+    int           offsets[$];
+    string        busy_kinds[$];
+    string        name;
+    logic [6:0]   tag;
+    bit           skipped;
+    bit           regional_first;
+    int           busy_id;
+    int           full_id;
+    int           regional_id;
+    int           next_id;
+    longint       source;
+    longint       target;
+    logic [11:0]  old_crossing;
+    logic [11:0]  new_crossing;
+    logic [6:0]   sweep_tags[$];
+    logic [255:0] sweep_patterns[$];
+    int           sweep_ids[$];
 
     ones        = '1;
     hit_mode    = 1;
@@ -1573,25 +1896,163 @@ module rdo_core_tb;
     case_done("R4 S1 tag triggered again while its read waits: event A, then the skip",
               errors_before);
 
-    // Trigger 0 to 4 cycles after the full read of its tag is taken, before
-    // the packet is built, so it finds the tag valid and is skipped
+    // R18 regional read R and full read F of one event, F taken in cycle 0.
+    // With the scheduler idle F is looked up in cycle 2, so only R at -1 goes
+    // first. With the scheduler busy building a full packet, R goes first at
+    // every offset. Busy with a regional packet, the high queue has no room
+    // when the scheduler frees, and F goes first.
+    hit_mode = 1;
+    hit_density = 20;
+    offsets = '{-1, 0, 1, 2};
+    busy_kinds = '{"idle", "busy with a full packet", "busy with a regional packet"};
+    foreach (busy_kinds[busy]) begin
+      errors_before = errors;
+      foreach (offsets[index]) begin
+        tag = 7'(60 + index);
+        store_events('{tag, 7'd66}, '{random_clusters(6), ones});
+        skipped = offsets[index] == 2;
+        if (skipped) begin
+          trigger_at(tag);
+          wait_triggers();
+        end
+        if (busy > 0) begin
+          read_event(busy == 2, 7'd66, 4'hf, busy_kinds[busy], core_cycle + 2);
+          busy_id = last_read_id;
+        end
+        regional_first = busy == 1 || (busy == 0 && offsets[index] < 0);
+        same_tag_pair(tag, offsets[index], regional_first, busy_kinds[busy], full_id,
+                      regional_id);
+        name = $sformatf("R at %0d, %s", offsets[index], busy_kinds[busy]);
+        expect_answer(full_id, "event", {name, ", F"});
+        if (regional_first) begin
+          expect_answer(regional_id, "event", {name, ", R"});
+          expect_before(regional_id, full_id, name);
+        end else begin
+          expect_answer(regional_id, skipped ? "skipped" : "unknown", {name, ", R"});
+        end
+        if (busy == 0 && !regional_first)
+          expect_before(full_id, regional_id, name);
+        if (busy > 0)
+          expect_before(busy_id, full_id, name);
+        read_event(1'b0, tag, 4'hf, "tag after F and R");
+        read_event(1'b0, 7'd66, 4'hf, "drain");
+        wait_reads();
+      end
+      case_done($sformatf("R18 regional read at -1, 0, +1 and +2 cycles from the full read, %s",
+                          busy_kinds[busy]), errors_before);
+    end
+
+    // R18 trigger of the tag 0 to 4 cycles after F, which is taken in cycle 0
+    // and looked up in cycle 2. A trigger taken in cycle 0 or 1 is decided
+    // before or in the lookup and is skipped. One taken later is stored as a
+    // new event in another slot, while F still reads the old one.
     errors_before = errors;
-    store_events('{7'd60, 7'd61, 7'd62, 7'd63, 7'd64}, '{random_clusters(5), random_clusters(5),
-                 random_clusters(5), random_clusters(5), random_clusters(5)});
     for (int offset = 0; offset <= 4; offset++) begin
-      base = crossing_count + 3;
-      read_event(1'b0, 7'(60 + offset), 4'hf, "full read just before a trigger",
-                 phase0_cycle(base) - offset);
-      trigger_at(7'(60 + offset), base);
+      tag = 7'(70 + offset);
+      store_events('{tag}, '{random_clusters(5)});
+      source = crossing_count + 4;
+      target = source + model.effective_latency();
+      plan_event(source, random_clusters(7));
+      read_event(1'b0, tag, 4'hf, "full read just before a trigger", phase0_cycle(target) - offset);
+      full_id = last_read_id;
+      old_crossing = model.crossing[tag];
+      trigger_at(tag, target);
       wait_triggers();
       wait_reads();
-      if (read_accept_cycle[60 + offset] != trigger_cycle[60 + offset] - offset)
+      if (read_accept_cycle[tag] != trigger_cycle[tag] - offset)
         fail($sformatf("read taken %0d cycles before its trigger, %0d planned",
-                       trigger_cycle[60 + offset] - read_accept_cycle[60 + offset], offset));
-      read_event(1'b0, 7'(60 + offset), 4'hf, "read after the freeing read");
+                       trigger_cycle[tag] - read_accept_cycle[tag], offset));
+      name = $sformatf("trigger %0d cycles after F", offset);
+      expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+      new_crossing = model.crossing[tag];
+      read_event(1'b0, tag, 4'hf, "read after the full read");
+      next_id = last_read_id;
+      wait_reads();
+      if (offset < 2)
+        expect_answer(next_id, "skipped", {name, ", next read"});
+      else
+        expect_answer(next_id, "event", {name, ", next read"}, new_crossing);
+      note($sformatf("%s: next read answered %s", name, answer_kind(next_id)));
+    end
+    case_done("R18 trigger decided before, in and after the lookup of the full read of its tag",
+              errors_before);
+
+    // R18 regional read after the tag is triggered again past F's lookup, in
+    // the cycle of that trigger or three cycles later. It returns the new
+    // event, and F the old one.
+    errors_before = errors;
+    for (int delay = 0; delay <= 3; delay += 3) begin
+      tag = 7'(76 + delay);
+      store_events('{tag}, '{random_clusters(5)});
+      source = crossing_count + 4;
+      target = source + model.effective_latency();
+      plan_event(source, random_clusters(9));
+      read_event(1'b0, tag, 4'hf, "F before a new trigger", phase0_cycle(target) - 4);
+      full_id = last_read_id;
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), "R after a new trigger",
+                 phase0_cycle(target) + delay);
+      regional_id = last_read_id;
+      lookup_order(full_id, regional_id);
+      old_crossing = model.crossing[tag];
+      trigger_at(tag, target);
+      wait_triggers();
+      new_crossing = model.crossing[tag];
+      wait_reads();
+      if (accept_cycle[regional_id] != trigger_cycle[tag] + delay)
+        fail($sformatf("R taken %0d cycles after the trigger, %0d planned",
+                       accept_cycle[regional_id] - trigger_cycle[tag], delay));
+      name = $sformatf("R %0d cycles after a new trigger", delay);
+      expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+      expect_answer(regional_id, "event", {name, ", R"}, new_crossing);
+      read_event(1'b0, tag, 4'hf, "new event");
+      read_event(1'b0, tag, 4'hf, "freed tag");
       wait_reads();
     end
-    case_done("trigger 0 to 4 cycles after the full read of its tag is skipped", errors_before);
+    case_done("R18 regional read after the tag is triggered again past the full read's lookup",
+              errors_before);
+    hit_mode = 0;
+    check_counters("R18 slot count");
+
+    // Every tag triggered in the lookup cycle of its full read, which is taken
+    // one cycle before the trigger. The skip goes to the mark, so the next
+    // read answers skipped, and a regional read keeps the mark for the one
+    // after it. Each entry has logic of its own, so all 128 are swept.
+    errors_before = errors;
+    sweep_tags.delete();
+    sweep_patterns.delete();
+    for (int index = 0; index < 128; index++) begin
+      sweep_tags.push_back(7'(index));
+      sweep_patterns.push_back(random_clusters(3));
+    end
+    store_events(sweep_tags, sweep_patterns);
+    foreach (sweep_tags[index]) begin
+      tag    = sweep_tags[index];
+      target = crossing_count + 3;
+      read_event(1'b0, tag, 4'hf, "full read in the lookup cycle of a trigger",
+                 phase0_cycle(target) - 1);
+      trigger_at(tag, target);
+      wait_triggers();
+      wait_reads();
+      if (read_accept_cycle[tag] != trigger_cycle[tag] - 1)
+        fail($sformatf("tag %0d: read taken %0d cycles before its trigger, 1 planned", tag,
+                       trigger_cycle[tag] - read_accept_cycle[tag]));
+    end
+    sweep_ids.delete();
+    foreach (sweep_tags[index]) begin
+      read_event(index % 2 == 1, sweep_tags[index], 4'h5, "read after a skip in the lookup cycle");
+      sweep_ids.push_back(last_read_id);
+    end
+    wait_reads();
+    for (int index = 1; index < 128; index += 2) begin
+      read_event(1'b0, sweep_tags[index], 4'hf, "full read after a regional read of the mark");
+      sweep_ids.push_back(last_read_id);
+    end
+    wait_reads();
+    foreach (sweep_ids[index])
+      expect_answer(sweep_ids[index], "skipped", "read after a skip in the lookup cycle");
+    case_done("trigger decided in the lookup cycle of the full read of its tag, every tag",
+              errors_before);
+    check_counters("slot count after the lookup cycle sweep");
 
     // 200 triggers at the crossing rate with the link saturated
     errors_before = errors;
@@ -1620,8 +2081,10 @@ module rdo_core_tb;
     for (int index = 4; index < 14; index++) begin
       read_event(1'b0, 7'(index), 4'hf, "R4 stored event");
       read_event(1'b0, 7'(index), 4'hf, "R4 skipped trigger");
-      read_event(1'b1, 7'(index), 4'($urandom), "R4 freed tag");
     end
+    wait_reads();
+    for (int index = 4; index < 14; index++)
+      read_event(1'b1, 7'(index), 4'($urandom), "R4 freed tag");
     wait_reads();
     for (int index = 14; index < 16; index++) begin
       read_event(1'b0, 7'(index), 4'hf, "R4 stored event");
@@ -1656,6 +2119,46 @@ module rdo_core_tb;
       patterns.push_back(random_clusters(3));
     end
     store_events(tags, patterns);
+
+    // Every other tag valid and the tag triggered again 0 to 5 cycles after
+    // its full read F, taken in cycle 0 and looked up in cycle 2. F holds the
+    // slot until it is released in cycle 5, so a trigger decided in cycles 3
+    // to 5 finds no free slot. Each tag is stored again after its next read,
+    // into the same slot because no other is free.
+    errors_before = errors;
+    for (int offset = 0; offset <= 5; offset++) begin
+      tag = tags[10 + offset];
+      source = crossing_count + 4;
+      target = source + model.effective_latency();
+      plan_event(source, random_clusters(4));
+      read_event(1'b0, tag, 4'hf, "full read with every slot held", phase0_cycle(target) - offset);
+      full_id = last_read_id;
+      trigger_at(tag, target);
+      wait_triggers();
+      wait_reads();
+      if (read_accept_cycle[tag] != trigger_cycle[tag] - offset)
+        fail($sformatf("read taken %0d cycles before its trigger, %0d planned",
+                       trigger_cycle[tag] - read_accept_cycle[tag], offset));
+      name = $sformatf("every slot held, trigger %0d cycles after F", offset);
+      expect_answer(full_id, "event", {name, ", F"});
+      new_crossing = model.crossing[tag];
+      read_event(1'b0, tag, 4'hf, "read after a trigger with every slot held");
+      next_id = last_read_id;
+      wait_reads();
+      if (offset < 5)
+        expect_answer(next_id, "skipped", {name, ", next read"});
+      else
+        expect_answer(next_id, "event", {name, ", next read"}, new_crossing);
+      note($sformatf("%s: next read answered %s", name, answer_kind(next_id)));
+      plan_event(crossing_count + 4, patterns[10 + offset]);
+      trigger_at(tag, crossing_count + 4 + model.effective_latency());
+      wait_triggers();
+      if (model.free_slots() != 0)
+        fail($sformatf("%s: %0d free slots after the tag is stored again", name,
+                       model.free_slots()));
+    end
+    case_done("trigger with no free slot, after the lookup of its full read, before the release",
+              errors_before);
 
     // Slot 59 alone free below slot 80, and free slots above it
     freed_slots = '{59, 85, 101, 126};
@@ -1835,7 +2338,7 @@ module rdo_core_tb;
     ring_access(1'b1, ADDR_STRIP_MASK, 16'h1234, 0);
     if (ring_frames[ring_last_order].status_seen !== 1'b0)
       fail("R5 ring write executed during a core reset");
-    if (trig_ready !== 1'b0 || rd_ready !== 1'b0)
+    if (trig_ready !== 1'b0 || rd_full_ready !== 1'b0 || rd_regional_ready !== 1'b0)
       fail("ready flags high during a core reset");
     if (packets_aborted != aborted_before + 1)
       fail("packet on the lanes not aborted by the core reset");
@@ -1936,6 +2439,9 @@ module rdo_core_tb;
     logic [255:0] patterns[$];
     logic [6:0]   first_tag;
     int           cycles_high;
+    int           other_cycles_low;
+    int           other_id;
+    int           refused_before;
     string        kind;
 
     ones = '1;
@@ -1944,11 +2450,19 @@ module rdo_core_tb;
 
     // Link reset in the middle of a long packet
     errors_before = errors;
-    store_events('{7'd0, 7'd1, 7'd2, 7'd3, 7'd4, 7'd5},
-                 '{ones, ones, ones, random_clusters(5), random_clusters(5), random_clusters(5)});
-    for (int index = 0; index < 6; index++)
+    store_events('{7'd0, 7'd1, 7'd2, 7'd3, 7'd4, 7'd5, 7'd6},
+                 '{ones, ones, ones, random_clusters(5), random_clusters(5), random_clusters(5),
+                   random_clusters(5)});
+    for (int index = 0; index < 6; index++) begin
       read_event(1'b0, 7'(index), 4'hf, "link reset traffic");
+      if (index == 3)
+        other_id = last_read_id;
+    end
+
+    // Looked up while the first full packet is built, ahead of the full read
+    // of its tag
     read_event(1'b1, 7'd3, 4'b0110, "link reset regional");
+    lookup_order(last_read_id, other_id);
     while (!(packet_open && packet_read.tag == 0 && packet_index >= 8))
       core_step();
     #($urandom_range(0, 12000) / 1000.0);
@@ -1963,7 +2477,7 @@ module rdo_core_tb;
 
     // Accesses in the first core cycle after the link reset
     trigger_at(7'd20);
-    read_event(1'b1, 7'd4, 4'hf, "first cycle after the link reset", core_cycle + 1);
+    read_event(1'b1, 7'd6, 4'hf, "first cycle after the link reset", core_cycle + 1);
     wait_triggers();
     wait_reads();
     if (packets_lost != lost_before + 1)
@@ -1975,6 +2489,7 @@ module rdo_core_tb;
 
     errors_before = errors;
     read_event(1'b0, 7'd20, 4'hf, "trigger after the link reset");
+    read_event(1'b0, 7'd6, 4'hf, "drain");
     wait_reads();
     case_done("access in the first cycle after the link reset", errors_before);
 
@@ -2006,7 +2521,8 @@ module rdo_core_tb;
     case_done("reads during a link reset are sent after it", errors_before);
 
     // With the link down one read of each kind is started and four wait. The
-    // first starts at once, so five are taken in consecutive cycles.
+    // first starts at once, so five are taken in consecutive cycles. The
+    // ready of the other kind stays high, and a read of that kind is taken.
     for (int regional = 0; regional < 2; regional++) begin
       errors_before = errors;
       kind      = regional ? "regional" : "full";
@@ -2022,12 +2538,16 @@ module rdo_core_tb;
       wait_core(40);
       foreach (tags[index])
         read_event(regional[0], tags[index], 4'hf, "queued behind a stopped link");
-      cycles_high = 0;
+      cycles_high      = 0;
+      other_cycles_low = 0;
       repeat (200) begin
         core_step();
-        if (read_requests.size() <= 2 && core_cycle > read_accept_cycle[first_tag + 4] &&
-            rd_ready !== 1'b0)
-          cycles_high++;
+        if (read_requests.size() <= 2 && core_cycle > read_accept_cycle[first_tag + 4]) begin
+          if ((regional ? rd_regional_ready : rd_full_ready) !== 1'b0)
+            cycles_high++;
+          if ((regional ? rd_full_ready : rd_regional_ready) !== 1'b1)
+            other_cycles_low++;
+        end
       end
       note($sformatf("%0d of 7 %s reads accepted with the link down", 7 - read_requests.size(),
                      kind));
@@ -2040,14 +2560,27 @@ module rdo_core_tb;
                          read_accept_cycle[first_tag + index] - read_accept_cycle[first_tag],
                          index));
       if (cycles_high != 0)
-        fail($sformatf("rd_ready high in %0d cycles with four reads waiting", cycles_high));
+        fail($sformatf("%s ready high in %0d cycles with four reads waiting", kind, cycles_high));
+      if (other_cycles_low != 0)
+        fail($sformatf("ready of the other kind low in %0d cycles with its queue empty",
+                       other_cycles_low));
+      refused_before = refused_offers;
+      read_refused(regional[0], 7'(94 + regional), "offered with its ready low");
+      read_event(!regional[0], 7'(90 + regional), 4'h3, "other kind behind a stopped link");
+      other_id = last_read_id;
+      wait_core(4);
+      if (!accept_cycle.exists(other_id) || accept_cycle[other_id] != offer_cycle[other_id])
+        fail("read of the other kind not taken in the cycle it was offered");
+      if (refused_offers != refused_before + 1)
+        fail($sformatf("%0d reads offered with their ready low, 1 planned",
+                       refused_offers - refused_before));
       link_rst_n = 1'b1;
       wait_reads();
       if (regional)
         foreach (tags[index])
           read_event(1'b0, tags[index], 4'hf, "after the stopped link");
       wait_reads();
-      case_done($sformatf("rd_ready holds off a sixth %s read while four wait", kind),
+      case_done($sformatf("%s ready holds off a sixth %s read while four wait", kind, kind),
                 errors_before);
     end
 
@@ -2361,7 +2894,7 @@ module rdo_core_tb;
       case_done({"R12 ", names[index]}, errors_before);
     end
 
-    // Back-to-back dense reads fill the queues and hold rd_ready off
+    // Back-to-back dense reads fill the full-read queue and hold its ready off
     errors_before = errors;
     tags.delete();
     patterns.delete();
@@ -2380,11 +2913,173 @@ module rdo_core_tb;
       read_event(1'b0, tags[index], 4'hf, "dense backlog");
     wait_reads();
     if (refused_reads == 0)
-      fail("rd_ready never held a read off behind a backlog");
-    note($sformatf("rd_ready held reads off for %0d cycles", refused_reads));
+      fail("rd_full_ready never held a read off behind a backlog");
+    note($sformatf("the read readies held reads off for %0d cycles", refused_reads));
     case_done("R12 dense backlog, regional reads in their own order", errors_before);
 
     check_counters("dense slot count");
+  endtask
+
+  // ==========================================================================
+  // Run: read priority under load
+  // ==========================================================================
+
+  task automatic test_priority();
+    int           errors_before;
+    logic [6:0]   tags[$];
+    logic [255:0] patterns[$];
+    int           full_ids[$];
+    int           regional_id;
+    int           first_id;
+    int           second_id;
+    int           refused_before;
+    int           regional_reads;
+    longint       reset_release;
+    logic [15:0]  value;
+    real          loaded_ns;
+    string        name;
+    string        first_kind;
+    string        second_kind;
+
+    hit_mode = 0;
+    wait_core_ready();
+
+    // A largest full packet is on the link, so the low packet queue has no
+    // room, four full reads wait and rd_full_ready is low. A full read of an
+    // unknown tag is offered then and must not be taken. A regional read is
+    // taken in the cycle it is offered and is sent before every full read that
+    // has not started.
+    loaded_ns = 0.0;
+    for (int round = 0; round < 3; round++) begin
+      errors_before = errors;
+      name = $sformatf("S4 regional read %0d cycles into a largest full packet", 60 * round);
+      tags.delete();
+      patterns.delete();
+      for (int index = 0; index < 6; index++) begin
+        tags.push_back(7'(index));
+        patterns.push_back('1);
+      end
+      tags.push_back(7'd10);
+      patterns.push_back(random_clusters(12));
+      store_events(tags, patterns);
+
+      full_ids.delete();
+      read_event(1'b0, tags[0], 4'hf, "full packet on the link");
+      full_ids.push_back(last_read_id);
+      while (!(packet_open && packet_read.tag == tags[0]))
+        core_step();
+      wait_core(60 * round);
+      for (int index = 1; index < 5; index++) begin
+        read_event(1'b0, tags[index], 4'hf, "full read waiting");
+        full_ids.push_back(last_read_id);
+      end
+      while (read_requests.size() > 0 || rd_full_ready !== 1'b0)
+        core_step();
+
+      refused_before = refused_offers;
+      read_refused(1'b0, 7'(100 + round), "full read offered with rd_full_ready low");
+      read_event(1'b0, tags[5], 4'hf, "full read held off");
+      full_ids.push_back(last_read_id);
+      wait_core(3);
+      read_event(1'b1, tags[6], 4'($urandom_range(1, 15)), "regional read under load");
+      regional_id = last_read_id;
+      while (!accept_cycle.exists(regional_id))
+        core_step();
+      if (accept_cycle[regional_id] != offer_cycle[regional_id])
+        fail($sformatf("%s: taken %0d cycles after it was offered", name,
+                       accept_cycle[regional_id] - offer_cycle[regional_id]));
+      if (accept_full_ready[regional_id] !== 1'b0 || accept_regional_ready[regional_id] !== 1'b1)
+        fail($sformatf("%s: taken with rd_full_ready %b and rd_regional_ready %b", name,
+                       accept_full_ready[regional_id], accept_regional_ready[regional_id]));
+      if (!(packet_open && packet_read.tag == tags[0]))
+        fail($sformatf("%s: the first full packet is no longer on the link", name));
+      if (accept_cycle.exists(full_ids[5]))
+        fail($sformatf("%s: the held full read was taken before it", name));
+      if (refused_offers != refused_before + 1)
+        fail($sformatf("%s: %0d reads offered with their ready low, 1 planned", name,
+                       refused_offers - refused_before));
+
+      wait_reads();
+      expect_before(full_ids[0], regional_id, name);
+      for (int index = 1; index < 6; index++)
+        expect_before(regional_id, full_ids[index], name);
+      if (answer_latency[regional_id] > loaded_ns)
+        loaded_ns = answer_latency[regional_id];
+      note($sformatf("%s: latency %0.1f ns", name, answer_latency[regional_id]));
+      read_event(1'b0, tags[6], 4'hf, "drain");
+      wait_reads();
+      case_done(name, errors_before);
+    end
+    $display("FIGURE regional_loaded_latency_ns %0.1f", loaded_ns);
+    check_counters("S4 no read offered with its ready low is counted");
+
+    // In the first cycle after a core reset in which the readies are high, a
+    // read of one kind is taken, and one of the other kind in the next cycle.
+    for (int regional = 0; regional < 2; regional++) begin
+      errors_before = errors;
+      first_kind  = regional ? "regional" : "full";
+      second_kind = regional ? "full" : "regional";
+      name = $sformatf("%s read in the first cycle after a core reset, %s read in the second",
+                       first_kind, second_kind);
+      core_rst_n = 1'b0;
+      wait_core(3);
+      read_event(regional[0], 7'(110 + regional), 4'hf, "first cycle after a core reset");
+      first_id = last_read_id;
+      read_event(!regional[0], 7'(112 + regional), 4'h6, "second cycle after a core reset");
+      second_id = last_read_id;
+      release_core_reset();
+      reset_release = core_cycle;
+      wait_core_ready();
+      wait_reads();
+      if (!accept_cycle.exists(first_id) ||
+          accept_cycle[first_id] != reset_release + READ_READY_EDGE ||
+          accept_cycle[second_id] != reset_release + READ_READY_EDGE + 1)
+        fail($sformatf("%s: taken in cycles %0d and %0d after the release, %0d and %0d expected",
+                       name, accept_cycle[first_id] - reset_release,
+                       accept_cycle[second_id] - reset_release, READ_READY_EDGE,
+                       READ_READY_EDGE + 1));
+      if (accept_full_ready[first_id] !== 1'b1 || accept_regional_ready[first_id] !== 1'b1)
+        fail($sformatf("%s: readies %b (full) and %b (regional) in the first cycle", name,
+                       accept_full_ready[first_id], accept_regional_ready[first_id]));
+      expect_answer(first_id, "unknown", name);
+      expect_answer(second_id, "unknown", name);
+      case_done(name, errors_before);
+    end
+
+    // R17 every slot holds a 64-cluster event, the largest packet of 34
+    // words. All are read in full with regional reads mixed in, and no trigger
+    // is skipped.
+    errors_before = errors;
+    tags.delete();
+    patterns.delete();
+    for (int index = 0; index < 128; index++) begin
+      tags.push_back(7'((5 * index + 3) % 128));
+      patterns.push_back('1);
+    end
+    store_events(tags, patterns);
+    wait_core(10);
+    ring_read(ADDR_STATUS, value, "every slot held");
+    if (value[7:0] != 8'd0)
+      fail($sformatf("R17 %0d free slots with every slot held", value[7:0]));
+    regional_reads = 0;
+    foreach (tags[index]) begin
+      while (read_requests.size() >= 2)
+        core_step();
+      read_event(1'b0, tags[index], 4'hf, "R17 largest packet");
+      if (index % 8 == 4 && index + 20 < 128) begin
+        read_event(1'b1, tags[index + 20], 4'($urandom_range(1, 15)), "R17 regional read");
+        regional_reads++;
+      end
+    end
+    wait_reads(2000000.0);
+    note($sformatf("R17 128 full reads of 34 words and %0d regional reads answered",
+                   regional_reads));
+    ring_read(ADDR_SKIPPED, value, "R17 skipped triggers");
+    if (value != 16'd0 || model.skipped_count != 16'd0)
+      fail($sformatf("R17 %0d triggers skipped", value));
+    case_done("R17 every slot holds a largest packet, all read with regional reads mixed in",
+              errors_before);
+    check_counters("R17 every slot free again");
   endtask
 
   // ==========================================================================
@@ -2450,8 +3145,9 @@ module rdo_core_tb;
   // ==========================================================================
 
   // Each run has a process of its own, which keeps the compiled bench small.
-  localparam string TESTS[11] = '{"workload", "latency", "edges", "triggers", "bcr", "core_reset",
-                                  "link_reset", "ring_reset", "config", "dense", "random"};
+  localparam string TESTS[12] = '{"workload", "latency", "edges", "triggers", "bcr", "core_reset",
+                                  "link_reset", "ring_reset", "config", "dense", "priority",
+                                  "random"};
 
   event start_test;
   bit   test_done = 1'b0;
@@ -2476,6 +3172,7 @@ module rdo_core_tb;
   `RUN(ring_reset)
   `RUN(config)
   `RUN(dense)
+  `RUN(priority)
   `RUN(random)
 
   `undef RUN
@@ -2504,7 +3201,17 @@ module rdo_core_tb;
     core_tracking     = 1'b0;
     crossing_count    = 0;
     reads_answered    = 1'b0;
-    read_active       = 1'b0;
+    read_count        = 0;
+    last_read_id      = -1;
+    offered_id        = -1;
+    offered_refused   = 1'b0;
+    refused_offers    = 0;
+    exact_id          = -1;
+    exact_lookup      = -1;
+    exact_done        = 1'b0;
+    slot_release_cycle = -1;
+    copy_tag          = '0;
+    copy_decided      = -100;
     trigger_active    = 1'b0;
     triggers_taken    = 0;
     trigger_noise     = 1'b1;
@@ -2513,6 +3220,7 @@ module rdo_core_tb;
     foreach (tag_busy[tag]) begin
       tag_busy[tag]        = 0;
       trigger_pending[tag] = 0;
+      refused_tags[tag]    = 0;
     end
     crossing_hits     = '0;
     foreach (early_samples[crossing])

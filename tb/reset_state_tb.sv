@@ -56,38 +56,40 @@ module reset_state_tb;
   logic         scan_en    = 1'b0;
   logic [7:0]   scan_in    = '0;
   wire          trig_ready;
-  wire          rd_ready;
+  wire          rd_full_ready;
+  wire          rd_regional_ready;
   wire          ring_out;
   wire  [3:0]   lane_out;
   wire          fwd_clk;
   wire  [7:0]   scan_out;
 
   rdo_core dut (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .link_clk    (link_clk),
-    .link_rst_n  (link_rst_n),
-    .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n),
-    .hit_in      (hit_in),
-    .trig_valid  (trig_valid),
-    .trig_tag    (trig_tag),
-    .trig_bcr    (trig_bcr),
-    .trig_ready  (trig_ready),
-    .rd_valid    (rd_valid),
-    .rd_regional (rd_regional),
-    .rd_tag      (rd_tag),
-    .rd_quarter  (rd_quarter),
-    .rd_ready    (rd_ready),
-    .ring_in     (ring_in),
-    .ring_out    (ring_out),
-    .lane_out    (lane_out),
-    .fwd_clk     (fwd_clk),
-    .chip_id     (chip_id),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .link_clk          (link_clk),
+    .link_rst_n        (link_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .hit_in            (hit_in),
+    .trig_valid        (trig_valid),
+    .trig_tag          (trig_tag),
+    .trig_bcr          (trig_bcr),
+    .trig_ready        (trig_ready),
+    .rd_valid          (rd_valid),
+    .rd_regional       (rd_regional),
+    .rd_tag            (rd_tag),
+    .rd_quarter        (rd_quarter),
+    .rd_full_ready     (rd_full_ready),
+    .rd_regional_ready (rd_regional_ready),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out),
+    .lane_out          (lane_out),
+    .fwd_clk           (fwd_clk),
+    .chip_id           (chip_id),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
   );
 
   // ==========================================================================
@@ -157,8 +159,10 @@ module reset_state_tb;
     if (core_known) begin
       if ($isunknown(trig_ready))
         report("trig_ready is unknown");
-      if ($isunknown(rd_ready))
-        report("rd_ready is unknown");
+      if ($isunknown(rd_full_ready))
+        report("rd_full_ready is unknown");
+      if ($isunknown(rd_regional_ready))
+        report("rd_regional_ready is unknown");
     end
   end
 
@@ -181,7 +185,7 @@ module reset_state_tb;
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    if (core_known && !core_rst_n && (trig_ready || rd_ready))
+    if (core_known && !core_rst_n && (trig_ready || rd_full_ready || rd_regional_ready))
       report("a ready output is high during the core reset");
   end
 
@@ -197,9 +201,10 @@ module reset_state_tb;
   // Ready outputs after the core release
   // ==========================================================================
 
-  int core_edges      = 0;
-  int rd_ready_edges   = -1;
-  int trig_ready_edges = -1;
+  int core_edges           = 0;
+  int full_ready_edges     = -1;
+  int regional_ready_edges = -1;
+  int trig_ready_edges     = -1;
 
   always @(posedge core_clk) begin
     if (core_rst_n)
@@ -207,8 +212,10 @@ module reset_state_tb;
   end
 
   always @(negedge core_clk) begin
-    if (rd_ready === 1'b1 && rd_ready_edges < 0)
-      rd_ready_edges = core_edges;
+    if (rd_full_ready === 1'b1 && full_ready_edges < 0)
+      full_ready_edges = core_edges;
+    if (rd_regional_ready === 1'b1 && regional_ready_edges < 0)
+      regional_ready_edges = core_edges;
     if (trig_ready === 1'b1 && trig_ready_edges < 0)
       trig_ready_edges = core_edges;
   end
@@ -242,9 +249,9 @@ module reset_state_tb;
     @(negedge core_clk);
     trig_valid = 1'b0;
 
-    wait (rd_ready === 1'b1);
+    wait (rd_regional_ready === 1'b1);
     @(negedge core_clk);
-    read_taken  = rd_ready;
+    read_taken  = rd_regional_ready;
     rd_valid    = 1'b1;
     rd_regional = 1'b1;
     rd_quarter  = 4'b1111;
@@ -267,9 +274,12 @@ module reset_state_tb;
 
   initial begin
     #RUN_END;
-    if (rd_ready_edges < RD_READY_EDGES || rd_ready_edges > RD_READY_EDGES + 1)
-      report($sformatf("rd_ready rose at core edge %0d after the release, not %0d",
-                       rd_ready_edges, RD_READY_EDGES));
+    if (full_ready_edges < RD_READY_EDGES || full_ready_edges > RD_READY_EDGES + 1)
+      report($sformatf("rd_full_ready rose at core edge %0d after the release, not %0d",
+                       full_ready_edges, RD_READY_EDGES));
+    if (regional_ready_edges < RD_READY_EDGES || regional_ready_edges > RD_READY_EDGES + 1)
+      report($sformatf("rd_regional_ready rose at core edge %0d after the release, not %0d",
+                       regional_ready_edges, RD_READY_EDGES));
     if (trig_ready_edges < TRIG_READY_EDGES || trig_ready_edges > TRIG_READY_EDGES + 1)
       report($sformatf("trig_ready rose at core edge %0d after the release, not %0d",
                        trig_ready_edges, TRIG_READY_EDGES));
@@ -279,7 +289,8 @@ module reset_state_tb;
       report("the read after the core release was not taken");
     if (!start_seen)
       report("no start code reached lane 0 after the read");
-    $display("rd_ready rose at core edge %0d, trig_ready at %0d", rd_ready_edges, trig_ready_edges);
+    $display("rd_full_ready rose at core edge %0d, rd_regional_ready at %0d, trig_ready at %0d",
+             full_ready_edges, regional_ready_edges, trig_ready_edges);
     if (errors == 0)
       $display("RESET-SIM PASS");
     else

@@ -39,7 +39,8 @@ module scan_shift_tb;
   logic [7:0] scan_in  = '0;
   wire  [7:0] scan_out;
   wire        trig_ready;
-  wire        rd_ready;
+  wire        rd_full_ready;
+  wire        rd_regional_ready;
   wire        ring_out;
   wire  [3:0] lane_out;
   wire        fwd_clk;
@@ -47,31 +48,32 @@ module scan_shift_tb;
   // In test mode each reset synchronizer passes its pin through, so with
   // the pins released no shifted 0 may reset a domain.
   rdo_core dut (
-    .core_clk    (core_clk),
-    .core_rst_n  (1'b1),
-    .link_clk    (link_clk),
-    .link_rst_n  (1'b1),
-    .ring_clk    (ring_clk),
-    .ring_rst_n  (1'b1),
-    .hit_in      (256'd0),
-    .trig_valid  (1'b0),
-    .trig_tag    (7'd0),
-    .trig_bcr    (1'b0),
-    .trig_ready  (trig_ready),
-    .rd_valid    (1'b0),
-    .rd_regional (1'b0),
-    .rd_tag      (7'd0),
-    .rd_quarter  (4'd0),
-    .rd_ready    (rd_ready),
-    .ring_in     (1'b0),
-    .ring_out    (ring_out),
-    .lane_out    (lane_out),
-    .fwd_clk     (fwd_clk),
-    .chip_id     (4'd0),
-    .test_mode   (1'b1),
-    .scan_en     (1'b1),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .core_clk          (core_clk),
+    .core_rst_n        (1'b1),
+    .link_clk          (link_clk),
+    .link_rst_n        (1'b1),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (1'b1),
+    .hit_in            (256'd0),
+    .trig_valid        (1'b0),
+    .trig_tag          (7'd0),
+    .trig_bcr          (1'b0),
+    .trig_ready        (trig_ready),
+    .rd_valid          (1'b0),
+    .rd_regional       (1'b0),
+    .rd_tag            (7'd0),
+    .rd_quarter        (4'd0),
+    .rd_full_ready     (rd_full_ready),
+    .rd_regional_ready (rd_regional_ready),
+    .ring_in           (1'b0),
+    .ring_out          (ring_out),
+    .lane_out          (lane_out),
+    .fwd_clk           (fwd_clk),
+    .chip_id           (4'd0),
+    .test_mode         (1'b1),
+    .scan_en           (1'b1),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
   );
 
   // ==========================================================================

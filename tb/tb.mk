@@ -7,7 +7,7 @@
 
 BENCH_DIR    := build/bench
 BENCH_TESTS  := workload latency edges triggers bcr core_reset link_reset ring_reset config \
-                dense random
+                dense priority random
 BENCH_SEED   := 1
 BENCH_PERIOD := 8.333
 UPSET_SEED   := 3
@@ -27,7 +27,7 @@ bench_plusargs = +test=$(1) $$( [ $(1) = random ] && echo +seed=$(BENCH_SEED) ) 
 
 need_sim_run = $(if $(value SIM_RUN),,$(error SIM_RUN is not defined, tools/tools.mk defines it))
 
-.PHONY: bench bench-sim bench-upset
+.PHONY: bench bench-sim bench-upset queue-depth-case
 
 # ============================================================================
 # Verilator
@@ -72,3 +72,11 @@ bench-upset:
 	$(call bench_verdict,$$log,upset); \
 	grep -h '^R10' $$log; \
 	exit $$status
+
+# ============================================================================
+# Elaboration case
+# ============================================================================
+
+# QUEUE_DEPTH 32 cannot hold a largest packet, so elaboration must stop
+queue-depth-case:
+	tests/cases/queue_depth_32.sh $(BENCH_DIR)/queue_depth
