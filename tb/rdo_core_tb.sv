@@ -1481,6 +1481,21 @@ module rdo_core_tb;
     case_done(name, errors_before);
   endtask
 
+  // SKIPPED over the ring, against its value at the start of a case
+  task automatic expect_skipped(input logic [15:0] start, input int count, input string name);
+    logic [15:0] value;
+
+    wait_triggers();
+    wait_reads();
+    if (model.skipped_count != start + 16'(count))
+      fail($sformatf("%s: the model counts %0d skipped triggers, %0d expected", name,
+                     16'(model.skipped_count - start), count));
+    ring_read(ADDR_SKIPPED, value, name);
+    if (value != start + 16'(count))
+      fail($sformatf("%s: SKIPPED advanced by %0d, %0d expected", name, 16'(value - start),
+                     count));
+  endtask
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -1759,6 +1774,26 @@ module rdo_core_tb;
     trigger_pending[tag]++;
   endfunction
 
+  // trig_tag shows the tag with trig_valid low, from phase 1 of the crossing
+  // to phase 0 of the next
+  function automatic void tag_without_trigger(input logic [6:0] tag, input longint crossing);
+    trigger_request_t request;
+
+    request = '{valid: 1'b0, tag: tag, bcr: 1'b0, crossing: crossing, from_phase: 1,
+                pulse: 1'b0};
+    trigger_requests.push_back(request);
+  endfunction
+
+  // One hit in every 32-strip word, so that both words of each quarter hold data
+  function automatic logic [255:0] every_word_hits();
+    logic [255:0] hits;
+
+    hits = random_clusters(2);
+    for (int word = 0; word < 8; word++)
+      hits[32 * word + $urandom_range(31)] = 1'b1;
+    return hits;
+  endfunction
+
   // Stores one event with test_mode held over its copy writes, the low words
   // only or both. The trigger is taken in phase 0 of crossing t, and the
   // copy writes at the ends of phases 0 and 1 of crossing t+1.
@@ -1834,6 +1869,13 @@ module rdo_core_tb;
     logic [6:0]   sweep_tags[$];
     logic [255:0] sweep_patterns[$];
     int           sweep_ids[$];
+    bit           skip_first[$];
+    logic [15:0]  skipped_start;
+    logic [6:0]   read_tag;
+    int           read_id;
+    int           second_id;
+    int           last_id;
+    string        kind;
 
     ones        = '1;
     hit_mode    = 1;
@@ -1875,6 +1917,43 @@ module rdo_core_tb;
     wait_reads();
     case_done("R3 back-to-back triggers in every crossing", errors_before);
 
+    // Trigger and a read of its tag in the same cycle or up to three cycles
+    // later, with the scheduler idle. Every word of the event holds hits, so
+    // a read that starts before the copy ends shows a stale word.
+    for (int regional = 0; regional < 2; regional++) begin
+      errors_before = errors;
+      skipped_start = model.skipped_count;
+      kind = regional ? "regional" : "full";
+      for (int offset = 0; offset <= 3; offset++) begin
+        tag    = 7'(80 + 4 * regional + offset);
+        source = crossing_count + 4;
+        target = source + model.effective_latency();
+        plan_event(source, every_word_hits());
+        trigger_at(tag, target);
+        read_event(regional == 1, tag, 4'hf, "read near its own trigger",
+                   phase0_cycle(target) + offset);
+        read_id = last_read_id;
+        wait_triggers();
+        new_crossing = model.crossing[tag];
+        wait_reads();
+        name = $sformatf("C3, C4 %s read %0d cycles after its trigger", kind, offset);
+        if (accept_cycle[read_id] != trigger_cycle[tag] + offset)
+          fail($sformatf("%s: read taken %0d cycles after the trigger", name,
+                         accept_cycle[read_id] - trigger_cycle[tag]));
+        for (int word = 0; word < 8; word++)
+          if (model.stored[tag][32 * word +: 32] == '0)
+            fail($sformatf("%s: word %0d of the event is empty", name, word));
+        expect_answer(read_id, "event", name, new_crossing);
+        if (regional == 1) begin
+          read_event(1'b0, tag, 4'hf, "full read after the regional read");
+          wait_reads();
+        end
+      end
+      expect_skipped(skipped_start, 0, name);
+      case_done($sformatf("C3, C4 trigger and a %s read of its tag 0 to 3 cycles later %s", kind,
+                          "return its event, both words of each quarter"), errors_before);
+    end
+
     // A read that waits keeps the stored event when its tag is triggered again
     errors_before = errors;
     hit_mode = 0;
@@ -1896,21 +1975,62 @@ module rdo_core_tb;
     case_done("R4 S1 tag triggered again while its read waits: event A, then the skip",
               errors_before);
 
+    // Stored tag triggered again with a regional read in the trigger's cycle,
+    // then two full reads and a last read of either kind
+    hit_mode    = 1;
+    hit_density = 20;
+    for (int last = 0; last < 2; last++) begin
+      errors_before = errors;
+      skipped_start = model.skipped_count;
+      tag  = 7'(88 + last);
+      kind = last ? "regional" : "full";
+      store_events('{tag}, '{random_clusters(6)});
+      old_crossing = model.crossing[tag];
+      target = crossing_count + 3;
+      trigger_at(tag, target);
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), "regional read in the trigger's cycle",
+                 phase0_cycle(target));
+      regional_id = last_read_id;
+      wait_triggers();
+      wait_reads();
+      name = $sformatf("C5 last read %s", kind);
+      if (accept_cycle[regional_id] != trigger_cycle[tag])
+        fail($sformatf("%s: regional read taken %0d cycles after the trigger", name,
+                       accept_cycle[regional_id] - trigger_cycle[tag]));
+      read_event(1'b0, tag, 4'hf, "first full read after the skip");
+      full_id = last_read_id;
+      read_event(1'b0, tag, 4'hf, "second full read after the skip");
+      second_id = last_read_id;
+      wait_reads();
+      read_event(last == 1, tag, 4'hf, "last read after the skip");
+      last_id = last_read_id;
+      wait_reads();
+      expect_answer(regional_id, "event", {name, ", regional read"}, old_crossing);
+      expect_answer(full_id, "event", {name, ", first full read"}, old_crossing);
+      expect_answer(second_id, "skipped", {name, ", second full read"});
+      expect_answer(last_id, "unknown", {name, ", last read"});
+      expect_skipped(skipped_start, 1, name);
+      case_done($sformatf("C5 trigger on a stored tag with a regional read in its cycle, %s %s",
+                          "two full reads and a last read", kind), errors_before);
+    end
+
     // R18 regional read R and full read F of one event, F taken in cycle 0.
     // With the scheduler idle F is looked up in cycle 2, so only R at -1 goes
     // first. With the scheduler busy building a full packet, R goes first at
     // every offset. Busy with a regional packet, the high queue has no room
-    // when the scheduler frees, and F goes first.
+    // when the scheduler frees, and F goes first. R at +2 runs once on a
+    // plain event and once after a skipped trigger.
     hit_mode = 1;
     hit_density = 20;
-    offsets = '{-1, 0, 1, 2};
+    offsets    = '{-1, 0, 1, 2, 2};
+    skip_first = '{0, 0, 0, 0, 1};
     busy_kinds = '{"idle", "busy with a full packet", "busy with a regional packet"};
     foreach (busy_kinds[busy]) begin
       errors_before = errors;
       foreach (offsets[index]) begin
         tag = 7'(60 + index);
         store_events('{tag, 7'd66}, '{random_clusters(6), ones});
-        skipped = offsets[index] == 2;
+        skipped = skip_first[index];
         if (skipped) begin
           trigger_at(tag);
           wait_triggers();
@@ -1938,8 +2058,12 @@ module rdo_core_tb;
         read_event(1'b0, 7'd66, 4'hf, "drain");
         wait_reads();
       end
-      case_done($sformatf("R18 regional read at -1, 0, +1 and +2 cycles from the full read, %s",
-                          busy_kinds[busy]), errors_before);
+      if (busy == 0)
+        case_done({"C7 regional read at -1, +1 and +2 cycles from the full read with the ",
+                   "scheduler idle, also at 0 and at +2 after a skip"}, errors_before);
+      else
+        case_done($sformatf("R18 regional read at -1, 0, +1 and +2 cycles from the full read, %s",
+                            busy_kinds[busy]), errors_before);
     end
 
     // R18 trigger of the tag 0 to 4 cycles after F, which is taken in cycle 0
@@ -1977,10 +2101,11 @@ module rdo_core_tb;
     case_done("R18 trigger decided before, in and after the lookup of the full read of its tag",
               errors_before);
 
-    // R18 regional read after the tag is triggered again past F's lookup, in
-    // the cycle of that trigger or three cycles later. It returns the new
-    // event, and F the old one.
+    // Tag triggered again in cycle 4 from F, so that the trigger is decided in
+    // F's release cycle, and a regional read in the cycle of that trigger or
+    // three cycles later. R returns the new event, and F the old one.
     errors_before = errors;
+    skipped_start = model.skipped_count;
     for (int delay = 0; delay <= 3; delay += 3) begin
       tag = 7'(76 + delay);
       store_events('{tag}, '{random_clusters(5)});
@@ -2008,8 +2133,99 @@ module rdo_core_tb;
       read_event(1'b0, tag, 4'hf, "freed tag");
       wait_reads();
     end
-    case_done("R18 regional read after the tag is triggered again past the full read's lookup",
-              errors_before);
+    expect_skipped(skipped_start, 0, "C1");
+    case_done({"C1 trigger in the release cycle of the full read, regional read in its cycle ",
+               "or three cycles later gets the new event"}, errors_before);
+
+    // The same with the trigger and R swept over the phase 0 cycles up to six
+    // crossings after F. R in cycle 0 would meet F at the port, so it waits
+    // one cycle there. Decided up to F's lookup the trigger is skipped, and
+    // later it is stored, so R never answers with an unknown tag.
+    errors_before = errors;
+    skipped_start = model.skipped_count;
+    hit_mode    = 2;
+    hit_density = 3;
+    sweep_tags.delete();
+    sweep_patterns.delete();
+    for (int offset = 0; offset <= 18; offset++) begin
+      sweep_tags.push_back(7'(100 + offset));
+      sweep_patterns.push_back(random_clusters(4));
+    end
+    store_events(sweep_tags, sweep_patterns);
+    foreach (sweep_tags[offset]) begin
+      tag    = sweep_tags[offset];
+      target = crossing_count + 8;
+      old_crossing = model.crossing[tag];
+      read_event(1'b0, tag, 4'hf, "F before the sweep trigger", phase0_cycle(target) - offset);
+      full_id = last_read_id;
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), "R with the sweep trigger",
+                 phase0_cycle(target) + (offset == 0 ? 1 : 0));
+      regional_id = last_read_id;
+      lookup_order(full_id, regional_id);
+      trigger_at(tag, target);
+      wait_triggers();
+      new_crossing = model.crossing[tag];
+      wait_reads();
+      name = $sformatf("C1 sweep, trigger %0d cycles after F", offset);
+      if (accept_cycle[full_id] != trigger_cycle[tag] - offset ||
+          accept_cycle[regional_id] != trigger_cycle[tag] + (offset == 0 ? 1 : 0))
+        fail($sformatf("%s: F taken %0d and R %0d cycles from the trigger", name,
+                       accept_cycle[full_id] - trigger_cycle[tag],
+                       accept_cycle[regional_id] - trigger_cycle[tag]));
+      expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+      if (offset < 2)
+        expect_answer(regional_id, "skipped", {name, ", R"});
+      else
+        expect_answer(regional_id, "event", {name, ", R"}, new_crossing);
+      read_event(1'b0, tag, 4'hf, "full read after the sweep");
+      next_id = last_read_id;
+      wait_reads();
+      expect_answer(next_id, offset < 2 ? "skipped" : "event", {name, ", next full read"});
+    end
+    expect_skipped(skipped_start, 2, "C1 sweep");
+    case_done({"C1 trigger and regional read at every phase 0 cycle up to six crossings after ",
+               "the full read, skipped or the new event"}, errors_before);
+
+    // First trigger in cycle -1, F in cycle 0 looked up during that copy, and
+    // the second trigger one crossing after the first. F waits for the second
+    // copy of the tag as well and reads the first event from its own slot.
+    errors_before = errors;
+    skipped_start = model.skipped_count;
+    tag    = 7'd120;
+    source = crossing_count + 4;
+    target = source + model.effective_latency();
+    plan_event(source, random_clusters(6));
+    hit_plan[source + 1] = random_clusters(6);
+    hit_plan[source + 2] = '0;
+    trigger_at(tag, target);
+    trigger_at(tag, target + 1);
+    read_event(1'b0, tag, 4'hf, "F during the copy", phase0_cycle(target) + 1);
+    full_id = last_read_id;
+    read_event(1'b1, tag, 4'hf, "R with the second trigger", phase0_cycle(target + 1));
+    regional_id = last_read_id;
+    lookup_order(full_id, regional_id);
+    while (trigger_pending[tag] > 1)
+      core_step();
+    old_crossing = model.crossing[tag];
+    wait_triggers();
+    new_crossing = model.crossing[tag];
+    wait_reads();
+    name = "C8";
+    if (trigger_crossing_of[tag] != target + 1 ||
+        accept_cycle[full_id] != trigger_cycle[tag] - 2 ||
+        accept_cycle[regional_id] != trigger_cycle[tag])
+      fail($sformatf("%s: F taken %0d and R %0d cycles from the second trigger", name,
+                     accept_cycle[full_id] - trigger_cycle[tag],
+                     accept_cycle[regional_id] - trigger_cycle[tag]));
+    expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+    expect_answer(regional_id, "event", {name, ", R"}, new_crossing);
+    read_event(1'b0, tag, 4'hf, "second event");
+    next_id = last_read_id;
+    wait_reads();
+    expect_answer(next_id, "event", {name, ", full read of the second event"}, new_crossing);
+    expect_skipped(skipped_start, 0, name);
+    case_done({"C8 full read looked up during the copy of its event, tag triggered again one ",
+               "crossing later, regional read gets the second event"}, errors_before);
     hit_mode = 0;
     check_counters("R18 slot count");
 
@@ -2018,6 +2234,7 @@ module rdo_core_tb;
     // read answers skipped, and a regional read keeps the mark for the one
     // after it. Each entry has logic of its own, so all 128 are swept.
     errors_before = errors;
+    skipped_start = model.skipped_count;
     sweep_tags.delete();
     sweep_patterns.delete();
     for (int index = 0; index < 128; index++) begin
@@ -2050,8 +2267,9 @@ module rdo_core_tb;
     wait_reads();
     foreach (sweep_ids[index])
       expect_answer(sweep_ids[index], "skipped", "read after a skip in the lookup cycle");
-    case_done("trigger decided in the lookup cycle of the full read of its tag, every tag",
-              errors_before);
+    expect_skipped(skipped_start, 128, "C6");
+    case_done({"C6 trigger decided in the lookup cycle of the full read of its tag, then a ",
+               "regional read (odd tags) or a full read (even tags), every tag"}, errors_before);
     check_counters("slot count after the lookup cycle sweep");
 
     // 200 triggers at the crossing rate with the link saturated
@@ -2159,6 +2377,105 @@ module rdo_core_tb;
     end
     case_done("trigger with no free slot, after the lookup of its full read, before the release",
               errors_before);
+
+    // Every tag stored. A trigger decided before the release of the full
+    // read F finds no slot, and the mark it leaves is answered by a regional
+    // read and by a second full read, whose lookup cycle sees a trigger that
+    // then takes the freed slot.
+    hit_mode    = 2;
+    hit_density = 3;
+    for (int offset = 2; offset <= 4; offset++) begin
+      errors_before = errors;
+      skipped_start = model.skipped_count;
+      tag    = tags[20 + offset];
+      target = crossing_count + 4;
+      old_crossing = model.crossing[tag];
+      read_event(1'b0, tag, 4'hf, "first full read", phase0_cycle(target) - offset);
+      full_id = last_read_id;
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), "regional read with a skipped trigger",
+                 phase0_cycle(target));
+      regional_id = last_read_id;
+      lookup_order(full_id, regional_id);
+      trigger_at(tag, target);
+      wait_triggers();
+      wait_reads();
+      name = $sformatf("C2 trigger %0d cycles after F", offset);
+      if (accept_cycle[full_id] != trigger_cycle[tag] - offset ||
+          accept_cycle[regional_id] != trigger_cycle[tag])
+        fail($sformatf("%s: F taken %0d and R %0d cycles from the trigger", name,
+                       accept_cycle[full_id] - trigger_cycle[tag],
+                       accept_cycle[regional_id] - trigger_cycle[tag]));
+
+      target = crossing_count + 4;
+      read_event(1'b0, tag, 4'hf, "second full read", phase0_cycle(target) - 1);
+      second_id = last_read_id;
+      read_event(1'b1, tag, 4'($urandom_range(1, 15)), "regional read of the new event",
+                 phase0_cycle(target));
+      last_id = last_read_id;
+      lookup_order(second_id, last_id);
+      trigger_at(tag, target);
+      wait_triggers();
+      new_crossing = model.crossing[tag];
+      wait_reads();
+      if (accept_cycle[second_id] != trigger_cycle[tag] - 1 ||
+          accept_cycle[last_id] != trigger_cycle[tag])
+        fail($sformatf("%s: second F taken %0d and R %0d cycles from its trigger", name,
+                       accept_cycle[second_id] - trigger_cycle[tag],
+                       accept_cycle[last_id] - trigger_cycle[tag]));
+      expect_answer(full_id, "event", {name, ", first full read"}, old_crossing);
+      expect_answer(regional_id, "skipped", {name, ", first regional read"});
+      expect_answer(second_id, "skipped", {name, ", second full read"});
+      expect_answer(last_id, "event", {name, ", last regional read"}, new_crossing);
+      if (model.free_slots() != 0)
+        fail($sformatf("%s: %0d free slots at the end", name, model.free_slots()));
+      expect_skipped(skipped_start, 1, name);
+      case_done($sformatf("C2 every tag stored, trigger %0d cycles after the full read %s", offset,
+                          "skipped, trigger in the lookup cycle of the next full read stored"),
+                errors_before);
+    end
+
+    // One slot free for a copy of another tag, with that copy running at the
+    // lookup of F. trig_tag shows F's tag while trig_valid is low, and F must
+    // still release its slot three cycles after the lookup, in time for the
+    // trigger of its tag one crossing later.
+    errors_before = errors;
+    skipped_start = model.skipped_count;
+    tag      = tags[30];
+    read_tag = tags[31];
+    read_event(1'b0, tag, 4'hf, "slot freed for a copy");
+    wait_reads();
+    target = crossing_count + 4;
+    old_crossing = model.crossing[read_tag];
+    trigger_at(tag, target);
+    tag_without_trigger(read_tag, target);
+    trigger_at(read_tag, target + 2);
+    read_event(1'b0, read_tag, 4'hf, "F during the copy of another tag", phase0_cycle(target) + 1);
+    full_id = last_read_id;
+    wait_triggers();
+    new_crossing = model.crossing[read_tag];
+    wait_reads();
+    name = "F during the copy of another tag";
+    if (accept_cycle[full_id] != trigger_cycle[tag] + 1 ||
+        trigger_cycle[read_tag] != trigger_cycle[tag] + 6)
+      fail($sformatf("%s: F taken %0d and the trigger of its tag %0d cycles from the copy", name,
+                     accept_cycle[full_id] - trigger_cycle[tag],
+                     trigger_cycle[read_tag] - trigger_cycle[tag]));
+    expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+    read_event(1'b0, read_tag, 4'hf, "tag stored again after the release");
+    next_id = last_read_id;
+    wait_reads();
+    expect_answer(next_id, "event", {name, ", next read"}, new_crossing);
+    read_event(1'b0, tag, 4'hf, "event of the copy");
+    wait_reads();
+    trigger_at(tag);
+    trigger_at(read_tag);
+    wait_triggers();
+    if (model.free_slots() != 0)
+      fail($sformatf("%s: %0d free slots at the end", name, model.free_slots()));
+    expect_skipped(skipped_start, 0, name);
+    case_done("full read looked up during the copy of another tag frees its slot on time",
+              errors_before);
+    hit_mode = 0;
 
     // Slot 59 alone free below slot 80, and free slots above it
     freed_slots = '{59, 85, 101, 126};
