@@ -8,12 +8,10 @@ open_stage $::env(FLOW_INPUT) 1
 
 set block [ord::get_db_block]
 
-# Extracted parasitics of the final stage, or those of sign-off when given
-set spef $result_dir/6_final.spef
-if {[info exists ::env(FLOW_ECO_SPEF)] && $::env(FLOW_ECO_SPEF) ne ""} {
-    set spef $::env(FLOW_ECO_SPEF)
+# Extracted parasitics of the final stage, one file for each corner
+foreach corner $corners {
+    read_spef -corner $corner $result_dir/6_final_$corner.spef
 }
-read_spef $spef
 report_clock_slack "before the ECO"
 
 # ==== Snapshot ==============================================================
@@ -94,7 +92,5 @@ save_stage 7_eco
 write_def     $result_dir/7_eco.def
 write_verilog $result_dir/7_eco.v
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $result_dir/7_eco.spef
-read_spef  $result_dir/7_eco.spef
+write_corner_parasitics 7_eco
 report_clock_slack "after the ECO"

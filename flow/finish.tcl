@@ -34,11 +34,7 @@ write_abstract_lef     -bloat_occupied_layers $result_dir/6_final.lef
 
 # ==== Parasitics ============================================================
 
-# The kit's extraction rules hold one process corner, so one SPEF serves the
-# slow and the fast corner alike.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $result_dir/6_final.spef
-read_spef  $result_dir/6_final.spef
+write_corner_parasitics 6_final
 
 report_clock_latency -corner slow
 report_clock_latency -corner fast

@@ -21,7 +21,7 @@ FLOW_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 R := $(FLOW_RESULTS)
 
-FLOW_VIEW_CORNERS := slow typ fast
+FLOW_VIEWS := $(foreach corner,slow typ fast,func_$(corner)) $(foreach corner,slow fast,shift_$(corner))
 
 .PHONY: floorplan pdn place cts route final flow eco picture check-floorplan flow-clean flow-always
 
@@ -40,7 +40,7 @@ pdn:       $(R)/2_pdn.odb
 place:     $(R)/3_place.odb
 cts:       $(R)/4_cts.odb
 route:     $(R)/5_route.odb
-final:     $(R)/6_final.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(R)/6_final_$(corner).lib) $(R)/6_shift.rpt
+final:     $(R)/6_final.gds $(foreach view,$(FLOW_VIEWS),$(R)/6_final_$(view).lib) $(R)/6_shift.rpt
 eco:       $(R)/7_eco.gds
 flow:      final $(R)/place.png $(R)/final.png
 
@@ -75,14 +75,21 @@ $(R)/7_eco.odb: $(R)/6_final.odb flow-always
 	@$(FLOW_RUN) $@ $(R)/7_eco.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/eco.tcl $(FLOW_ECO_EDITS) -- \
 	    env FLOW_INPUT=$< $(FLOW_PNR) flow/eco.tcl
 
-# Each timing view is written in a session of its own corner
-$(R)/6_final_%.lib: $(R)/6_final.odb flow-always
-	@$(FLOW_RUN) $@ $(R)/6_views_$*.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/views.tcl -- \
-	    env FLOW_CORNERS=$* $(FLOW_PNR) flow/views.tcl
+# Each timing view is written in a session of its own mode and corner, from
+# the netlist and the parasitics of that corner
+$(R)/6_final_func_%.lib: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/6_views_func_$*.log $(R)/6_final.v $(R)/6_final_$*.spef $(FLOW_COMMON) flow/views.tcl -- \
+	    env FLOW_CORNERS=$* FLOW_VIEW_MODE=func $(FLOW_PNR) flow/views.tcl
+
+$(R)/6_final_shift_%.lib: $(R)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(R)/6_views_shift_$*.log $(R)/6_final.v $(R)/6_final_$*.spef $(FLOW_COMMON) $(FLOW_SHIFT_SDC) \
+	    flow/views.tcl -- env FLOW_CORNERS=$* FLOW_VIEW_MODE=shift $(FLOW_PNR) flow/views.tcl
+
+.PRECIOUS: $(R)/6_final_func_%.lib $(R)/6_final_shift_%.lib
 
 # Shift mode is timed in a session of its own, with its own case analysis
 $(R)/6_shift.rpt: $(R)/6_final.odb flow-always
-	@$(FLOW_RUN) $@ $(R)/6_shift.log $< $(R)/6_final.spef $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/shift.tcl -- \
+	@$(FLOW_RUN) $@ $(R)/6_shift.log $< $(R)/6_final_slow.spef $(R)/6_final_fast.spef $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/shift.tcl -- \
 	    env FLOW_INPUT=$< $(FLOW_PNR) flow/shift.tcl
 
 # ============================================================================

@@ -124,10 +124,55 @@ proc time_reset_release {} {
     }
 }
 
+# The platform's wire settings give each via 2 ohms, a tenth of the kit's
+# figure, so the cut layers take the technology LEF's resistance back, as
+# sign-off extracts.
 proc set_parasitics {} {
     source $::platform/setRC.tcl
+    set file [open $::platform/lef/sg13g2_tech.lef]
+    set cut 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\M} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $file
     set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
     flow_hook parasitics
+}
+
+# The kit's rules hold the nominal process only. Each corner gets a copy of
+# the nominal SPEF whose capacitance unit carries the corner's factor, the
+# maximum at slow and the minimum at fast, as sign-off scales its extraction.
+proc write_corner_parasitics {name} {
+    set nominal $::result_dir/$name.spef
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $nominal
+    foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
+        set source [open $nominal]
+        set target [open $::result_dir/${name}_$corner.spef w]
+        set scaled 0
+        while {!$scaled && [gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set scaled 1
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        if {!$scaled} {
+            error "$nominal has no capacitance unit"
+        }
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::result_dir/${name}_$corner.spef
+    }
 }
 
 proc open_stage {database tree_built} {

@@ -12,7 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SHIFT_SDC)
 flow_hook constraints
 set_parasitics
-read_spef $result_dir/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $result_dir/6_final_$corner.spef
+}
 
 utl::teeStringBegin
 report_clock_slack "shift mode, extracted"

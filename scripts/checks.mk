@@ -20,14 +20,10 @@ SCAN_CHAINS      ?= $(sort $(wildcard $(CHECK_RESULTS)/scan_chain_*.txt))
 TMR_NETLIST   ?= $(FINAL_NETLIST)
 RESET_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CHECK_SYNTH))
 
-# The kit's extraction rules hold one process corner. Each timing corner
-# scales that nominal extraction to the sign-off RC corners, maximum RC at
-# slow and minimum RC at fast, which lie about 11% off nominal.
-FINAL_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
-SPEF_SLOW     ?= $(CHECKS_DIR)/spef/rdo_core_slow.spef
-SPEF_FAST     ?= $(CHECKS_DIR)/spef/rdo_core_fast.spef
-RC_SCALE_slow := 1.11
-RC_SCALE_fast := 0.89
+# Parasitics of the slow (maximum RC) and fast (minimum RC) corners, as the
+# flow writes them
+SPEF_SLOW     ?= $(CHECK_RESULTS)/6_final_slow.spef
+SPEF_FAST     ?= $(CHECK_RESULTS)/6_final_fast.spef
 
 # The layout tool runs the timing and DEF scripts. Yosys elaborates the RTL
 # for the register count, because synthesis writes out no RTL hierarchy.
@@ -87,12 +83,7 @@ tmr-count: $(CHECKS_DIR)/tmr/rtl.json
 # Clock trees and lane skew
 # ============================================================================
 
-$(CHECKS_DIR)/spef/rdo_core_%.spef: $(wildcard $(FINAL_SPEF)) scripts/spef_corner.py
-	$(call check_inputs,$(FINAL_SPEF),make flow writes it)
-	@mkdir -p $(@D)
-	@python3 scripts/spef_corner.py $(FINAL_SPEF) $(RC_SCALE_$*) $@ || { rm -f $@; exit 1; }
-
-clock-report: $(SPEF_SLOW) $(SPEF_FAST)
+clock-report:
 	$(call check_inputs,$(FINAL_NETLIST) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist and SPEF)
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@$(call check_log,$(call corner_env,slow) $(CHECK_PNR) scripts/clock_report.tcl,$(CHECKS_DIR)/clocks/slow.txt,20,CLOCK-REPORT); \
@@ -104,7 +95,7 @@ clock-report: $(SPEF_SLOW) $(SPEF_FAST)
 # Wire lengths of the lane paths come from the routed DEF
 SKEW_DEF ?= $(CHECK_RESULTS)/6_final.def
 
-skew-table: $(SPEF_SLOW) $(SPEF_FAST)
+skew-table:
 	$(call check_inputs,$(FINAL_NETLIST) $(SKEW_DEF) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist with its DEF and SPEF)
 	@mkdir -p $(CHECKS_DIR)/skew
 	@$(call lane_arrivals,slow)
