@@ -18,6 +18,7 @@ include flow/flow.mk
 include tb/tb.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -61,24 +62,6 @@ signoff: flow signoff/$(TOP)_sources.toml
 # The README's picture, reduced from the flow's picture of the routed block
 doc/layout.png: $(FLOW_RESULTS)/final.png
 	convert $< -resize 1200x -colors 64 $@
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF := $(BUILD)/handoff
-
-handoff: flow skew-table
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.lef $(HANDOFF)/$(TOP).lef
-	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final_$$corner.lib $(HANDOFF)/$(TOP)_$$corner.lib; done
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
-	cp $(CHECKS_DIR)/skew_table.rst $(HANDOFF)/
-	ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/*
