@@ -19,6 +19,7 @@ include tb/tb.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
