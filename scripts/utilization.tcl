@@ -251,12 +251,12 @@ if {abs($explained - $move) > 1e-6} {
 }
 
 if {abs($move) > $notable_move} {
-    set named [list [list "the synthesized netlist" [expr {$synthesized_utilization - $start_figure}]]]
+    set named [list [list "the synthesized netlist with plain flops" [expr {$synthesized_utilization - $start_figure}]]]
     foreach {key label} $causes {
         lappend named [list $label [expr {$change($key) / $core_area}]]
     }
     set named [lsort -real -decreasing -index 2 [lmap entry $named {list {*}$entry [expr {abs([lindex $entry 1])}]}]]
-    puts [format "NOTE: utilization %.1f%% lies %s points from the start of %.0f%%, mostly from %s" \
+    puts [format "NOTE: utilization %.1f%% lies %s points from the start of %.0f%%, the largest parts being %s" \
               [expr {100.0 * $utilization}] [points $move] [expr {100.0 * $start_figure}] \
               [join [lmap entry [lrange $named 0 2] {format "%s (%s)" [lindex $entry 0] [points [lindex $entry 1]]}] ", "]]
 }
