@@ -12,15 +12,15 @@ rdo_core Design Review
 The plan of rdo_core was reviewed twice against the requirements alone.
 Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
-Findings R1 to R16 come from the review before design work and S1 to S5 from
-the second review. The plan was corrected for each of them, except where the
-table says otherwise, and the rdo_core Specification states the corrected
-behaviour. Later work that changes the architecture is reviewed in the same
-way.
+Findings R1 to R16 come from the review before design work, S1 to S5 from
+the second review, and R17 to R19 from the review of the plan as amended at
+the RTL freeze. The plan was corrected for each of them, and the rdo_core
+Specification states the corrected behaviour. Later work that changes the
+architecture is reviewed in the same way.
 
-The status below is that of run 04, the full sign-off of the routed layout:
-every test and run named in the table passed there, and a finding is closed
-when all of its tests passed. S4 stays open for the reason given in its row.
+The status below is that of run 06, the full sign-off of the layout with one
+ready per read kind: every test and run named in the table passed there, and
+a finding is closed when all of its tests passed.
 
 A finding is high when it loses or corrupts data or misses a target of the
 specification, medium when it does so only under a rare case or costs a
@@ -232,15 +232,13 @@ The findings are listed below.
      - A full read of a dense event stalled the builder when the low queue
        was full, for over 4 us at 125 ns a word, and a regional read waited
        behind it although the high queue was empty.
-     - Partly fixed. A full read starts only when the low queue has room for
-       a largest packet of 34 words, so QUEUE_DEPTH is at least 34, and a
-       waiting regional read goes first. One rd_ready still serves both kinds
-       of read, and a regional read is not accepted while the full-read
-       request queue is full. A second ready output would change the port
-       list, which must first be agreed with the service strip, so this part
-       stays open.
-     - test=dense, test=workload
-     - open
+     - Fixed. A full read starts only when the low queue has room for a
+       largest packet of 34 words, and a waiting regional read goes first.
+       Each kind of read has its own registered ready (rd_full_ready and
+       rd_regional_ready), which counts only its own request queue, so a
+       regional read is taken while the full-read queue is full.
+     - test=priority, test=core_reset, test=dense, test=workload
+     - closed
    * - S5
      - medium
      - When a regional read left out the neighbouring quarter, the edge copy
@@ -250,4 +248,40 @@ The findings are listed below.
      - Fixed. Each read loads all four slices from the whole event, and only
        the selected quarters are scanned.
      - test=edges
+     - closed
+   * - R17
+     - high
+     - A largest full packet is 34 words. With QUEUE_DEPTH at the planned 32,
+       or at 16, which the requirements allow, the low packet queue never
+       has room for one, so no full read starts, no slot is freed, and after
+       128 triggers every trigger is skipped.
+     - QUEUE_DEPTH is 34, and elaboration stops with an error below 34.
+     - elaboration case with QUEUE_DEPTH 32, test=priority with every slot
+       holding a 64-cluster event
+     - closed
+   * - R18
+     - medium
+     - A full read accepted in cycle 0 and a regional read of the same tag in
+       cycle 1: the full read is looked up before the regional read reaches
+       its queue and frees the slot, and the regional read answers as never
+       triggered although regional reads were to go first. A regional read
+       of a tag triggered again after its full read could also be answered
+       as never triggered.
+     - The outcome is set by the tag table entry when the regional read is
+       looked up. A full read clears the entry in its lookup cycle, and the
+       rdo_core Interface, section 4.1, gives the boundary in cycles from
+       the pins.
+     - test=triggers with reads at -1, +1 and +2 cycles and after a new
+       trigger, make model
+     - closed
+   * - R19
+     - low
+     - Once the outline is fixed, utilization is a result of the netlist. A
+       check that expects exactly 52% fails after any change that adds
+       cells.
+     - The die and core are set by their coordinates in the flow settings,
+       and the floorplan check holds the layout to them. Utilization is
+       recorded for each layout, and a move of more than one point from 52%
+       is reported with its cause.
+     - floorplan check, utilization script, run 06
      - closed

@@ -29,54 +29,54 @@ domain.
 
 The ports are listed below by interface.
 
-===============  ===  =====  ========  ===============  ========================
-Port             Dir  Width  Clock     Budget           Meaning
-===============  ===  =====  ========  ===============  ========================
-hit_in           in   256    core_clk  3.0 ns in        discriminator outputs,
-                                                        strip s on bit s
-core_clk         in   1                                 core clock, 120 MHz
-core_rst_n       in   1                asynchronous     core domain reset,
-                                                        active low
-trig_valid       in   1      core_clk  4.2 ns in        trigger request
-trig_tag         in   7      core_clk  4.2 ns in        tag of the trigger
-trig_bcr         in   1      core_clk  4.2 ns in        bunch counter reset
-trig_ready       out  1      core_clk  4.2 ns out       high in phase 0 of each
-                                                        crossing
-rd_valid         in   1      core_clk  4.2 ns in        read request
-rd_regional      in   1      core_clk  4.2 ns in        1 regional, 0 full
-rd_tag           in   7      core_clk  4.2 ns in        tag to read
-rd_quarter       in   4      core_clk  4.2 ns in        bit q selects quarter
-                                                        q (strips 64q to
-                                                        64q+63) of a regional
-                                                        read
-rd_full_ready    out  1      core_clk  4.2 ns out       a full read can be
-                                                        accepted
-rd_regional_     out  1      core_clk  4.2 ns out       a regional read can be
-ready                                                   accepted
-ring_clk         in   1                                 ring clock, 10 MHz
-ring_rst_n       in   1                asynchronous     ring domain reset,
-                                                        active low
-ring_in          in   1      ring_clk  45 ns in         ring frames from the
-                                                        previous chip
-ring_out         out  1      ring_clk  45 ns out        ring frames to the next
-                                                        chip
-chip_id          in   4                static           position of the chip on
-                                                        the ring
-link_clk         in   1                                 link clock, 80 MHz,
-                                                        from the hub
-link_rst_n       in   1                asynchronous     link domain reset,
-                                                        active low
-lane_out         out  4      fwd_clk   window +/-0.35   8b/10b lanes to the hub
-                                       ns at the pin
-fwd_clk          out  1                                 forwarded clock,
-                                                        link_clk gated
-test_mode        in   1                static           1 in scan test
-scan_en          in   1                static in func   1 to shift the chains
-scan_in          in   8      chain     10 ns in,        chain inputs
-                             clock     shift
-scan_out         out  8      chain     10 ns out,       chain outputs
-                             clock     shift
-===============  ===  =====  ========  ===============  ========================
+=================  ===  =====  ========  ===============  ========================
+Port               Dir  Width  Clock     Budget           Meaning
+=================  ===  =====  ========  ===============  ========================
+hit_in             in   256    core_clk  3.0 ns in        discriminator outputs,
+                                                          strip s on bit s
+core_clk           in   1                                 core clock, 120 MHz
+core_rst_n         in   1                asynchronous     core domain reset,
+                                                          active low
+trig_valid         in   1      core_clk  4.2 ns in        trigger request
+trig_tag           in   7      core_clk  4.2 ns in        tag of the trigger
+trig_bcr           in   1      core_clk  4.2 ns in        bunch counter reset
+trig_ready         out  1      core_clk  4.2 ns out       high in phase 0 of each
+                                                          crossing
+rd_valid           in   1      core_clk  4.2 ns in        read request
+rd_regional        in   1      core_clk  4.2 ns in        1 regional, 0 full
+rd_tag             in   7      core_clk  4.2 ns in        tag to read
+rd_quarter         in   4      core_clk  4.2 ns in        bit q selects quarter
+                                                          q (strips 64q to
+                                                          64q+63) of a regional
+                                                          read
+rd_full_ready      out  1      core_clk  4.2 ns out       a full read can be
+                                                          accepted
+rd_regional_ready  out  1      core_clk  4.2 ns out       a regional read can be
+                                                          accepted
+ring_clk           in   1                                 ring clock, 10 MHz
+ring_rst_n         in   1                asynchronous     ring domain reset,
+                                                          active low
+ring_in            in   1      ring_clk  45 ns in         ring frames from the
+                                                          previous chip
+ring_out           out  1      ring_clk  45 ns out        ring frames to the next
+                                                          chip
+chip_id            in   4                static           position of the chip on
+                                                          the ring
+link_clk           in   1                                 link clock, 80 MHz,
+                                                          from the hub
+link_rst_n         in   1                asynchronous     link domain reset,
+                                                          active low
+lane_out           out  4      fwd_clk   window +/-0.35   8b/10b lanes to the hub
+                                         ns at the pin
+fwd_clk            out  1                                 forwarded clock,
+                                                          link_clk gated
+test_mode          in   1                static           1 in scan test
+scan_en            in   1                static in func   1 to shift the chains
+scan_in            in   8      chain     10 ns in,        chain inputs
+                               clock     shift
+scan_out           out  8      chain     10 ns out,       chain outputs
+                               clock     shift
+=================  ===  =====  ========  ===============  ========================
 
 Chains 0 to 5 are clocked by core_clk, chain 6 by link_clk and chain 7 by
 ring_clk. The hub samples lane_out on the falling edge of fwd_clk, and

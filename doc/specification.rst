@@ -874,9 +874,11 @@ netlist (make tmr-count).
 ------------
 
 The outline is about 5:1, east to west, at a starting utilization of 52% of
-cells and macros over the core. The floorplan script derives it from the
-synthesized netlist, counting every flop at the area of its scan twin. The
-areas below are those of the synthesis at QUEUE_DEPTH 34.
+cells and macros over the core. It was sized from the synthesized netlist,
+counting every flop at the area of its scan twin, and is frozen since the RTL
+freeze. The flow settings give the die and the core by their coordinates, so
+utilization is now a result of each netlist. The areas below are those of the
+synthesis at QUEUE_DEPTH 34 that sized it.
 
 =============================================  ================  ============
 Item                                           Size (um)         Area (um2)
@@ -891,8 +893,10 @@ At 52% the core needs about 3,790,000 um2. The core is 4,284.96 by 858.06 um
 (3,676,750 um2, an aspect ratio of 5.0), inside a die of 4,305.12 by
 880.74 um with a margin of 10.08 um. The plan's figure of 3,960 by 790 um
 rested on an estimate of 650,000 um2 of cells, which the tag table and the
-packet queues exceed (see the first synthesis record). After placement,
-repair and the clock tree the utilization is 56%.
+packet queues exceed (see the first synthesis record). For the netlist with
+one ready per read kind, the floorplan starts at 51.8%, and placement, repair
+and the clock tree bring the routed block to 55.8% (run 06). The utilization
+script reports a move of more than one point from 52% with its causes.
 
 The heights of the bands follow from the outline and the macros. The macro
 rows take 191.3 + 137.0 = 328.3 um. The hit band is 100 um high, the south

@@ -19,29 +19,29 @@ estimate of 31,000 cells. The area was 1,843,279 um2, of which 985,476 um2 are
 the eight SRAM macros. The second run, which keeps the units apart, gave the
 counts below (its total of 48,732 differs slightly from the flat run).
 
-==============================================  =======  ==========
-Unit                                            Cells    Area (um2)
-==============================================  =======  ==========
-tag_table                                       14,516     248,518
-packet_queue, high and low                      14,616     262,479
-cluster_slice (four)                             4,446      63,162
-config_regs                                      3,106      65,219
-cluster_fifo (four)                              3,000      50,554
-hit_stage                                        2,865      57,494
-link_fifo                                        1,268      23,435
-free_list                                          869      13,669
-event_buffer with four 256x32 macros               786     402,929
-latency_pipeline with four 512x64 macros           632     618,967
-encoder_8b10b (four)                               441       3,918
-request_queue (two)                                399       6,938
-rdo_core top (reset synchronizers, ready flags)    350       4,048
-link_tx                                            344       6,755
-packet_builder                                     324       5,553
-config_ring                                        271       5,186
-read_scheduler                                     201       4,029
-crossing_timer                                     159       3,482
-link_arbiter                                       139       2,691
-==============================================  =======  ==========
+===============================================  =======  ==========
+Unit                                             Cells    Area (um2)
+===============================================  =======  ==========
+tag_table                                        14,516     248,518
+packet_queue, high and low                       14,616     262,479
+cluster_slice (four)                              4,446      63,162
+config_regs                                       3,106      65,219
+cluster_fifo (four)                               3,000      50,554
+hit_stage                                         2,865      57,494
+link_fifo                                         1,268      23,435
+free_list                                           869      13,669
+event_buffer with four 256x32 macros                786     402,929
+latency_pipeline with four 512x64 macros            632     618,967
+encoder_8b10b (four)                                441       3,918
+request_queue (two)                                 399       6,938
+rdo_core top (reset synchronizers, ready flags)     350       4,048
+link_tx                                             344       6,755
+packet_builder                                      324       5,553
+config_ring                                         271       5,186
+read_scheduler                                      201       4,029
+crossing_timer                                      159       3,482
+link_arbiter                                        139       2,691
+===============================================  =======  ==========
 
 2 Cause and decision
 ====================
