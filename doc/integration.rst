@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst   Notes for placing rdo_core in the chip
+.. integration.rst   Datasheet of rdo_core for chip integration
 .. ----------------------------------------------------------------------------
 
 ==========================
@@ -11,18 +11,127 @@ rdo_core Integration Notes
 
 rdo_core is a hard block of the readout chip, placed between the analog front
 end on its north side and the service strip on its south side, with the hub
-link leaving at its east end. It is hardened flat on IHP SG13G2 and handed over
-as GDS, LEF, Liberty at the slow and fast corners, a netlist, SPEF, and the
-constraints of both modes. Its behaviour at the ports is given in the rdo_core
-Interface and its design in the rdo_core Specification.
+link leaving at its east end. It is hardened flat on IHP SG13G2. Its behaviour
+at the ports is given in the rdo_core Interface and its design in the rdo_core
+Specification.
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply pins.
-TopMetal2 is left to the chip. The outline follows from the synthesized area at
-52% utilization and an aspect ratio of 5:1. The die is 4,305.12 by 880.74 um,
-with a core of 4,284.96 by 858.06 um and a margin of 10.08 um on each side
-(Specification, section 15). The LEF of each release gives the exact figure.
+The outline is fixed. The die is 4,305.12 by 880.74 um with its origin at the
+south-west corner, and the core is 4,284.96 by 858.06 um inside it, from
+(10.08, 11.34) to (4,295.04, 869.40) um. Signals use Metal1 to Metal5, and the
+supply pins are on TopMetal1. TopMetal2 is left to the chip, and the block
+draws nothing on it.
 
-2 Supply
+2 Views
+=======
+
+make handoff builds every view into one folder from the routed layout, checks
+them and writes a manifest with the mode, the corner, the commit and a
+checksum of each file. It fails when a view is missing or a check fails. The
+views are listed below.
+
+==================================  =====  ==========  ==========================
+File                                Mode   Corner      Content
+==================================  =====  ==========  ==========================
+rdo_core.gds                                           merged layout, the one
+                                                       that DRC and LVS passed
+rdo_core.lef                                           abstract with pins,
+                                                       obstructions and antenna
+                                                       figures
+rdo_core.v                                             routed netlist
+rdo_core_func_{slow,typ,fast}.lib   func   all three   timing views
+rdo_core_shift_{slow,fast}.lib      shift  slow, fast  timing views
+rdo_core_{slow,typ,fast}.spef              all three   parasitics
+rdo_core_func_{corner}.sdc          func   each        constraints
+rdo_core_shift_{corner}.sdc         shift  each        constraints
+rdo_core_lane_skew.rst              func   slow, fast  lane skew table
+==================================  =====  ==========  ==========================
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.2 V, 25 C,
+nominal RC) and fast (1.32 V, -40 C, minimum RC). Each timing view is written
+in a session of its own corner from the parasitics of that corner, so that the
+fast view does not carry the slow clock-to-output. The views are written from
+the constraints without their driving cells, because a driving cell would be
+counted into every arc. A check compares each func view at slow and fast
+with flat timing of the routed block, port by port (section 11).
+
+The LEF carries, on every signal pin, the gate area of the inputs and diodes
+that the pin's net reaches inside the block and the diffusion area of the
+driver of each output, so that the chip can check antennas across the
+boundary. It has obstructions over Metal1 to Metal5 and TopMetal1, with the
+pins and supply straps cut out, and no shape on TopMetal2.
+
+3 Pins
+======
+
+Each signal pin lies on the edge that faces its neighbour. The tables below
+are generated from the LEF of the layout that passed sign-off.
+
+.. include:: integration_pins.rst
+
+4 Clocks
+========
+
+The block has three clock inputs and one forwarded clock output. They are
+asynchronous to each other, and the chip must keep them in separate clock
+groups. The entry points and the tree figures of the routed block are listed
+below (run 07, from the extracted parasitics of each corner).
+
+========  =====  ==============  =============  ======================  ======================
+Clock     Edge   Position (um)   Period         Insertion slow / fast   Skew slow / fast
+========  =====  ==============  =============  ======================  ======================
+core_clk  south  x = 2,088.96    8.333 ns       1.727 / 0.766 ns        0.522 / 0.256 ns
+link_clk  east   y = 367.08      12.5 ns        0.444 / 0.195 ns        0.013 / 0.009 ns
+ring_clk  south  x = 1,056.96    100 ns         0.569 / 0.256 ns        0.003 / 0.002 ns
+========  =====  ==============  =============  ======================  ======================
+
+Insertion is the mean arrival at the sinks and skew the spread over all of
+them, the SRAM clock pins included. The core_clk figures count the
+latency-pipeline SRAMs, whose clock pins are reached earliest (1.297 ns at the
+slow corner) on purpose, because their read data are the longest paths. The
+limits are 2.7 ns and 0.6 ns for core_clk and 3.5 ns and 0.5 ns for link_clk.
+In the shift mode all three clocks run at 40 ns from the tester over the same
+trees.
+
+fwd_clk and lane_out[3:0] leave the east edge from one branch of the link_clk
+tree. Each lane changes within 0.35 ns of the rising edge of fwd_clk at the
+block pins, and lane-to-lane skew there is at most 0.5 ns. The hub samples on
+the falling edge. The window holds at the block pins only, so the chip must
+route the five nets from the east pins to their pads with matched length and
+load. Each of the five pins drives 50 fF. The lane skew table gives each
+lane's path and its rise and fall arrivals at both corners.
+
+fwd_clk stops low while link_rst_n is asserted and restarts with the first
+idle word after it. A pad or receiver on the hub side must tolerate a stopped
+forwarded clock.
+
+5 Constraints
+=============
+
+Port budgets count from the mean clock arrival at the port registers of the
+routed block. The committed constraints (constraints/rdo_core_func.sdc and
+constraints/rdo_core_shift.sdc) compute that arrival in the timer from the
+layout being timed, with a procedure of the sign-off command, and they are
+what the flow and the sign-off read. The hand-off constraints stand alone.
+
+The hand-off constraints are one file for each mode at each corner
+(rdo_core_func_slow.sdc and so on). They hold the same clocks, exceptions,
+loads and budgets as the committed files but read no other file. For each
+clock they give the early and late arrival at the port register nearest the
+mean arrival, measured on the routed block at that corner, and every budget
+counts from those numbers: an input budget is added to the arrival, and an
+output budget ends there. The clocks are set propagated, because the numbers
+hold only for the built tree. Timed with the block's netlist and parasitics
+at the same corner, each file gives every port the slack that the committed
+constraints give, within 1 ps, which make handoff checks.
+
+The hand-off constraints let the block be timed alone, against the budgets
+of the specification, without the sign-off command. At the chip level the
+block is timed from its Liberty view, whose arcs carry the clock insertion
+delay, or flat from its netlist and SPEF under the chip's own constraints.
+The committed constraints need the sign-off command's procedure and are not
+meant for the chip flow.
+
+6 Supply
 ========
 
 The block has one supply net pair, VDD and VSS, at 1.2 V nominal. The standard
@@ -31,137 +140,64 @@ all joined to it. The supply pins are TopMetal1 straps that run north to south
 over the whole height of the block, 2.2 um wide, with a VDD strap every
 50.4 um and a VSS strap between each pair.
 
-The chip feeds the block from its TopMetal2 straps, which run east to
-west. The block's drop budget assumes the values below.
+The chip must feed the block from TopMetal2 straps that run east to west over
+it, 100 um apart for each net, with a via stack at each crossing of a
+TopMetal2 strap with a TopMetal1 strap of the same net. The block's static
+drop of 0.057% (run 07, worst rail) is computed with the supply applied at exactly those
+crossings. The drop limit of 3% per rail is shared between the levels, and the
+block keeps to 1.5%, which leaves 1.5% (18 mV) to the chip. A wider TopMetal2
+pitch, or a region of the block without TopMetal2 straps, raises the block's
+drop and must be agreed before the chip grid is drawn.
 
-=================================================  ==========================
-Assumption                                         Value
-=================================================  ==========================
-TopMetal2 strap pitch over the block, each net     100 um
-feeds                                              a via stack at each
-                                                   crossing of a TopMetal2
-                                                   strap with a TopMetal1
-                                                   strap of the same net
-static IR drop inside the block, each rail         1.5% (18 mV)
-static IR drop left to the chip, each rail         1.5% (18 mV)
-=================================================  ==========================
-
-With the 100 um pitch no point of a TopMetal1 strap is more than 50 um from a
-feed. A wider TopMetal2 pitch, or a region of the block without TopMetal2
-straps, raises the block's drop and must be agreed before the chip grid is
-drawn.
-
-3 Pins
-======
-
-Each signal pin lies on the edge that faces its neighbour. The pin groups are
-listed below, from west to east on the north and south edges and from south to
-north on the east edge.
-
-=====  ======  =================================================================
-Edge   Layer   Pins in order
-=====  ======  =================================================================
-north  Metal4  hit_in[0] to hit_in[255] in strip order, 64 pins evenly spread
-               over each quarter of the width west of the link end
-south  Metal4  chip_id[0] to chip_id[3], ring_in, ring_clk, ring_rst_n,
-               ring_out, centred at the boundary of quarters 0 and 1
-south  Metal4  trig_valid, trig_tag[0] to trig_tag[6], trig_bcr, trig_ready,
-               test_mode, scan_en, core_rst_n, core_clk, rd_valid, rd_regional,
-               rd_tag[0] to rd_tag[6], rd_quarter[0] to rd_quarter[3],
-               rd_ready, centred at the boundary of quarters 1 and 2
-south  Metal4  scan_in[7:0] and scan_out[7:0], beside the ends of their chains
-east   Metal3  link_rst_n, link_clk, then lane_out[0], lane_out[1], fwd_clk,
-               lane_out[2], lane_out[3], centred on the central band
-=====  ======  =================================================================
-
-The pins of each south group are 3.84 um apart and the east pins 5.04 um
-apart, with one empty place between link_clk and lane_out[0]. The scan pin
-positions are fixed when the chains are stitched, and the LEF of each release
-gives them.
-
-4 Timing Views and Constraints
-==============================
-
-The block is timed in two modes, each with a constraints file. They are
-listed below.
-
-=====  ==============================  =======================================
-Mode   Constraints                     Setting
-=====  ==============================  =======================================
-func   constraints/rdo_core_func.sdc   test_mode and scan_en 0, clocks and
-                                       port budgets of the functional mode
-shift  constraints/rdo_core_shift.sdc  test_mode and scan_en 1, all three
-                                       clocks at 40 ns, each port 10 ns in
-                                       and out
-=====  ==============================  =======================================
-
-The Liberty views are made at the slow corner (1.08 V, 125 C) and the fast
-corner (1.32 V, -40 C for the cells) from the routed block with its extracted
-parasitics. Port budgets count from the mean clock arrival at the port
-registers, and the views include that insertion delay. core_clk, link_clk and
-ring_clk are asynchronous to each other, and the chip must keep them in
-separate clock groups. Both constraint files source the sign-off command's
-``sdc.tcl`` (installed under ``/opt/signoff``) for the procedure
-``at_mean_arrival``, which places each port budget at the mean clock arrival
-of the layout that is timed. A chip flow without that command must give the
-port delays against its own clock arrival instead.
-
-5 Forwarded Clock and Lanes
-===========================
-
-fwd_clk and lane_out[3:0] leave the block on the east edge from one branch of
-the link_clk tree. Each lane changes within 0.35 ns of the rising edge of
-fwd_clk at the block pins, and lane-to-lane skew there is at most 0.5 ns. The
-hub samples on the falling edge of fwd_clk. The window holds at the block pins
-only. The chip must therefore route the five nets from the east pins to their
-pads with matched length and load, and its mismatch must fit in what the hub
-allows beyond the block's window. Each of the five pins drives 50 fF.
-
-fwd_clk stops low while link_rst_n is asserted and restarts with the first
-idle word after it. A pad or receiver on the hub side must tolerate a stopped
-forwarded clock.
-
-6 Resets
-========
+7 Resets, Test Mode and Scan
+============================
 
 Each of the three domains has an active-low reset pin. A reset is asserted
-asynchronously and released through a synchronizer in its domain, and the
+asynchronously and released through a synchronizer in its domain, so the
 domain clock must run for the block to leave reset. The resets can be
 asserted alone and in any order, and the rdo_core Interface, section 9, gives
 what each does at the ports. core_rst_n resets the configuration, and the ring
 controller must write the configuration again after each core reset.
 
-A ring reset of one chip cuts any frame that passes through it, and the chips
-further along the ring can execute the rest of that frame with zeros in place
-of the bits cut. The ring controller must send no frame while any ring reset of
-the module is asserted, and must leave at least 46 idle bits on the ring after
-it, because a chip takes a frame only after that many zero bits once its ring
-reset ends.
+test_mode and scan_en must be held at 0 in the functional mode. The scan
+mode is entered with test_mode at 1 and the three resets held asserted. With
+test_mode at 1 each reset synchronizer passes its pin through, and scan_en at
+1 shifts the chains at up to 25 MHz. The block has eight chains: chains 0 to
+5 on core_clk, chain 6 on link_clk and chain 7 on ring_clk, each between its
+scan_in and scan_out pin on the south edge. No chain crosses a clock domain,
+so no lockup latch is needed. Each scan port has 10 ns in and out against the
+clock of its chain in the shift mode.
 
-7 Service Strip
+8 Service Strip
 ===============
 
 The service strip must drive the trigger port in step with trig_ready, which is
 high in one cycle of each crossing. A trigger offered in any other cycle is
 ignored. It aligns the crossing number with trig_bcr once per orbit (3,564
 crossings). The trigger and read ports carry 4.2 ns of input and output budget
-each. trig_ready and rd_ready are therefore registered and cannot depend on the
-request of the same cycle.
+each, so every ready is a register that cannot depend on the request of the
+same cycle.
 
-One rd_ready serves regional and full reads. While the full-read request queue
-is full, a regional read is not accepted either. A separate ready for regional
-reads would need a change of the port list.
+The read port has one ready for each kind of read. A regional read is taken
+when rd_valid, rd_regional and rd_regional_ready are high, and a full read when
+rd_valid and rd_full_ready are high with rd_regional low. A request offered
+while the ready of its own kind is low is ignored and must be offered again.
+Each ready counts only its own request queue of four, so regional reads are
+taken while the full-read queue is full. A full read takes its tag out of the
+tag table in its lookup cycle, and a regional read of the same tag is answered
+from the table as it stands at the regional read's lookup. The rdo_core
+Interface, section 4.1, gives the boundary in cycles from the pins.
 
-A tag can be triggered as a new event only after the packet of its full read
-has been built. A trigger that comes earlier finds the tag still valid and is
-reported as skipped by the next read of the tag.
+A tag can be triggered again as a new event once its full read has been
+looked up, two cycles after the read is accepted with the scheduler idle. A
+trigger decided earlier finds the tag valid and is reported as skipped by the
+next read of the tag.
 
-8 Hub Decoder
+9 Hub Decoder
 =============
 
 The hub decoder must follow the packet format of the rdo_core Specification,
-section 8.
-The rules below are the ones most easily missed.
+section 8. The rules below are the ones most easily missed.
 
 * K28.5 is the only comma on the lanes, and the decoder must align each lane
   on it only. The start code K27.7, the end code K29.7 and the abort code
@@ -186,3 +222,71 @@ The rules below are the ones most easily missed.
   regional and full reads.
 * Each lane keeps a separate running disparity, and lane k carries byte k of
   the word.
+
+10 Configuration Ring
+=====================
+
+The ten chips of a module share one ring on ring_clk (10 MHz). A frame is 47
+bits, sent most significant bit first after at least one idle bit: start bit,
+chip id (4), write (1), address (8), write data (16), read data (16) and
+status (1). ring_out is ring_in delayed by one ring_clk cycle. The chip whose
+chip_id[3:0] equals the chip id field executes the frame and replaces the read
+data and status fields as the frame passes, and the status bit is 1 only when
+the access was executed (rdo_core Specification, section 11). An access takes
+at least 48 ring cycles (4.8 us), and a frame leaves the tenth chip ten ring
+cycles after it enters the first.
+
+chip_id[3:0] are straps. They must be tied on the chip or the module before
+any reset is released and must not change while the block runs, because they
+are compared without a synchronizer. The ring input and output have 45 ns of
+budget against ring_clk.
+
+A ring reset of one chip cuts any frame that passes through it, and the chips
+further along the ring can execute the rest of that frame with zeros in place
+of the bits cut. The ring controller must send no frame while any ring reset of
+the module is asserted, and must leave at least 46 idle bits on the ring after
+it, because a chip takes a frame only after that many zero bits once its ring
+reset ends.
+
+11 Checks of the Views and Their Limits
+=======================================
+
+The checks that make handoff runs on the views, and their results for the
+release, are listed below.
+
+=============================  ===========================================================
+Check                          Result (run 07)
+=============================  ===========================================================
+LEF antenna figures            316 signal pins, each figure equal to the one recomputed
+                               from the routed design
+LEF check                      256 pins north, 53 south (Metal4), 7 east (Metal3),
+                               hit_in in strip order, supply on TopMetal1 only,
+                               obstructions on Metal1 to Metal5 and TopMetal1, nothing on
+                               TopMetal2, gate area 0.109 to 1.451 um2 on 299 inputs,
+                               diffusion area 0.677 to 1.414 um2 on 17 outputs
+view check, func slow          1,247 figures of 316 ports, worst +9.0 ps
+                               (hit_in[205] hold), limit 30 ps
+view check, func fast          1,247 figures of 316 ports, worst +3.0 ps
+                               (chip_id[2] setup), limit 30 ps
+hand-off constraints           625 port slacks in func and 628 in shift at each
+                               corner, equal to the committed constraints' within
+                               0.01 ps
+lane skew table                slow -0.064 to +0.081 ns, fast -0.032 to +0.032 ns
+                               against +/-0.35 ns, lane-to-lane skew 0.080 / 0.034 ns
+=============================  ===========================================================
+
+make handoff checks the func views only. The shift views were compared with
+flat timing once by hand, with the same scripts on a development layout of
+the same flow, and agreed within 9.0 ps.
+
+The views do not cover the items below.
+
+* The SRAM built-in self-test ports are tied off inside the block, and the
+  views have no test access to them.
+* The kit's extra DRC rules and its density rules were not run, because the
+  sign-off command leaves them out above 10,000 cells. Metal fill and density
+  are left to the chip.
+* The power figure of 92.8 mW (run 07) is an estimate, from the simulated sustained
+  workload with the extracted parasitics at the typical corner.
+* The views model the block in the func and shift modes only. The capture
+  cycle of scan test, with test_mode at 1 and scan_en at 0, is not timed.
