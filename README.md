@@ -7,69 +7,71 @@ triggered crossing into an event buffer of four 256x32 two-port SRAMs that
 holds 128 events, finds clusters on request in four slices, and sends them to
 the module's hub chip as tagged packets over four 8b/10b lanes with a
 forwarded clock. Configuration arrives on a daisy-chained register ring. The
-block is one flat level of about 44,000 cells and eight SRAMs, hardened as a
-long strip of 4.4 by 0.88 mm between the analog front end (north) and the
+block is one flat level of about 43,000 cells and eight SRAMs, hardened as a
+long strip of 4.3 by 0.88 mm between the analog front end (north) and the
 service strip (south), with the link at the east end.
 
 ![rdo_core after routing](doc/layout.png)
 
-The picture shows the routed block of run 05 (drawn by flow/picture.tcl and
-reduced by `make doc/layout.png`): the hit pins along the north edge, the latency pipeline macros
-below them, the central band, the event buffer macros facing it from the
-south, and the link at the east end.
+The picture shows the routed block of run 07 (drawn by flow/picture.tcl and
+reduced by `make doc/layout.png`): the hit pins along the north edge, the
+latency pipeline macros below them, the central band, the event buffer macros
+facing it from the south, and the link at the east end.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in run 05, `make signoff` from a clean checkout of commit 5088617,
-by the sign-off command
-(`signoff run signoff/rdo_core.toml`) and by the project's own checks.
+measured in run 07, `make signoff` from a clean checkout of commit 00bad8e,
+by the sign-off command (`signoff run signoff/rdo_core.toml`) and by the
+project's own checks.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.19 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 05 |
-| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.349 ns (lane window against fwd_clk, fast) | sign-off, run 05 |
-| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.112 ns (shift, fast) | sign-off, run 05 |
-| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.75 / 0.49 ns slow, 0.72 / 0.20 ns fast | clock report, run 05 |
-| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.53 / 0.011 ns slow, 0.22 / 0.004 ns fast | clock report, run 05 |
-| Port registers from the mean clock arrival | 500 ps (with macros) | 75 ps | sign-off clocks, run 05 |
-| Clock pin slew, typical | 150 ps | 64 ps | sign-off clocks, run 05 |
-| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.158 to -0.003 ns slow, -0.072 to -0.004 ns fast | lane skew table, run 05 |
-| Lane-to-lane skew | 0.5 ns | 0.156 ns slow, 0.068 ns fast | lane skew table, run 05 |
-| Static IR drop per rail (block share of 3%) | 1.5% | 0.055%, fed at the assumed TopMetal2 crossings | sign-off ir, run 05 |
-| Link use on the sustained workload | >= 95% | 100% | testbench, run 05 |
-| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 05 |
-| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), sized at 52%, 56% after routing | sign-off placement, run 05 |
-| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, no signal wire above Metal5 | sign-off routing, run 05 |
-| Cells | about 31,000 (estimate), at most 62,000 | 43,843 synthesized | synthesis, run 05 |
-| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 05 |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 05 |
-| Mutants caught, all and control | 85% and 70% | 90% and 90% | sign-off, run 05 |
-| Power on the sustained workload (estimate, typical corner) | none | 92.9 mW | sign-off power, run 05 |
+| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.200 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 07 |
+| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.265 ns (lane window against fwd_clk, slow) | sign-off, run 07 |
+| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.141 ns (fast) | sign-off, run 07 |
+| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.727 / 0.522 ns slow, 0.766 / 0.256 ns fast | clock report, run 07 |
+| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.444 / 0.013 ns slow, 0.195 / 0.009 ns fast | clock report, run 07 |
+| Port registers from the mean clock arrival | 500 ps (with macros) | 73 ps | sign-off clocks, run 07 |
+| Clock pin slew, typical | 150 ps | 63 ps | sign-off clocks, run 07 |
+| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.064 to +0.081 ns slow, -0.032 to +0.032 ns fast | lane skew table, run 07 |
+| Lane-to-lane skew | 0.5 ns | 0.080 ns slow, 0.034 ns fast | lane skew table, run 07 |
+| Static IR drop per rail (block share of 3%) | 1.5% | 0.057%, fed at the assumed TopMetal2 crossings | sign-off ir, run 07 |
+| Link use on the sustained workload | >= 95% | 100% | testbench, run 07 |
+| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 07 |
+| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | testbench, run 07 |
+| Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | sign-off goals, run 07 |
+| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 51.8% at the floorplan, 55.8% after routing | utilization script, run 07 |
+| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | sign-off routing and LEF check, run 07 |
+| Cells | about 31,000 (estimate), at most 62,000 | 43,202 synthesized | synthesis, run 07 |
+| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 07 |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 07 |
+| Mutants caught, all and control | 85% and 70% | 90% and 100% | sign-off, run 07 |
+| Timing views against flat timing | 30 ps | 9.0 ps slow, 3.0 ps fast | view check, run 07 |
+| Power on the sustained workload (estimate, typical corner) | none | 92.8 mW | sign-off power, run 07 |
 
-Run 05 ended SIGNOFF PASS with 30 checks passed, and the project's checks
-passed on the same layout; its record is
-[runs/05_release.rst](runs/05_release.rst). Run 04, the first full sign-off
-that passed, gave the same figures, which are kept in
-[runs/signoff.csv](runs/signoff.csv). The power
-figure rests on the kit's SRAM views and on activity without cell delays, so
-it is an estimate.
+Run 07 ended SIGNOFF PASS with 28 checks passed, and the project's checks and
+`make handoff` passed on the same layout; its record is
+[runs/07_views.rst](runs/07_views.rst), and its figures are kept in
+[runs/signoff.csv](runs/signoff.csv) for the record check of later runs.
+Run 06 ([runs/06_read_ready.rst](runs/06_read_ready.rst)) gives the figures
+that moved against run 05 with the read port change. The power figure rests
+on the kit's SRAM views and on activity without cell delays, so it is an
+estimate.
 
 ## State
 
-The block is signed off: `make signoff` from a clean checkout (run 05) gave
-SIGNOFF PASS in both modes at the slow, typical and fast corners, and the
-project's own checks passed on the same layout. The RTL is frozen at commit 037aec8; a later RTL change
-needs a reason from a report, a review or a failing test, named in its commit
-message.
+The block is signed off: `make signoff` from a clean checkout gave SIGNOFF
+PASS in both modes at the slow, typical and fast corners, and the project's
+own checks passed on the same layout. The RTL was frozen at commit 037aec8.
+One change followed, for review cases S4, R17 and R18 (commit ee1f0dd): one
+ready per read kind, a full read's tag entry cleared at its lookup, and an
+elaboration check on QUEUE_DEPTH. The outline is fixed by its coordinates
+since then.
 
 What stays open, or was not checked:
 
-- One rd_ready serves both kinds of read, so a regional read is not accepted
-  while the full-read request queue is full (review case S4 in
-  [doc/design_review.rst](doc/design_review.rst)). A second ready output
-  changes the port list, which needs the service strip's agreement.
-- The synthesized cell count is 43,843, about 41% over the plan's estimate,
+- The synthesized cell count is 43,202, about 39% over the plan's estimate,
   because of the tag table and the packet queues in flip-flops
   ([runs/01_first_synthesis.rst](runs/01_first_synthesis.rst)). QUEUE_DEPTH
   is 34, the smallest depth that holds one largest packet.
@@ -79,23 +81,32 @@ What stays open, or was not checked:
   command leaves them out above 10,000 cells.
 - The IR drop figure assumes the chip's TopMetal2 straps every 100 um for
   each net ([doc/integration.rst](doc/integration.rst)).
-- The flow times setup pessimistically (the router's sign-off prediction slows
-  late paths by 15% for the clock gate), so the SRAM clock pins are held
-  earlier than sign-off needs.
+- The flow's SPEF has 3.4% more capacitance than sign-off's extraction
+  (median over nets), and the flow times setup pessimistically, so the SRAM
+  clock pins are held earlier than sign-off needs. The core_clk skew of
+  0.522 ns at slow includes those early SRAM clocks.
+- A regional read waits for a full packet already on the link, so under load
+  its latency is not bounded by the 425 ns target (4,169 ns measured with a
+  largest full packet in progress).
+- The shift views are compared with flat timing only by hand, not by
+  `make handoff`.
 
 ## Use
 
-The test command of CI is `make ci`: the function checks of the sign-off
-command with coverage and mutants, the flow through global placement, the equivalence of
-the placed netlist with the RTL, the early sign-off check on the placed DEF,
-and the floorplan check. Other targets:
+The test command of CI is `make ci`. It runs the function checks of the
+sign-off command with coverage and mutants, the flow through global
+placement, the equivalence of the placed netlist with the RTL, the early
+sign-off check on the placed DEF and the floorplan check, each in turn, and
+prints how many passed and failed. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, `build/synth/rdo_core.v` |
 | `make flow` | the layout flow to GDS, views and picture in `build/flow/` |
 | `make signoff` | the flow, the whole sign-off command and the project's checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, constraints and skew table in `build/handoff/` |
+| `make handoff` | GDS, checked LEF, Liberty of both modes, netlist, SPEF and stand-alone constraints for each corner, skew table and pin table in `build/handoff/`, with a manifest |
+| `make views`, `make view-check`, `make handoff-sdc` | the timing views, their check against flat timing, and the hand-off constraints |
+| `make pin-table` | the pin table of the integration notes, from the LEF |
 | `make bench`, `make bench-sim`, `make bench-upset` | the testbench in Verilator and in the simulator, and the upset test |
 | `make project-checks` | triplicated register count, reset and scan shift simulations, clock report, lane skew table, utilization |
 | `make model` | the Murphi models of the slot protocol (needs the Debian package rumur) |
