@@ -22,7 +22,7 @@ SLOW_MACROS  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
-.PHONY: synth synth-units eqcheck tools-inputs
+.PHONY: synth synth-units eqcheck equivalence tools-inputs
 
 # ============================================================================
 # Synthesis
@@ -69,6 +69,9 @@ synth-units: $(SYNTH_DIR)/inputs.sha256
 # off both sides and scan_en is held low in the job.
 PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 EQ_DIR         := $(BUILD)/eq
+
+# The project's name for the step, which CI calls
+equivalence: eqcheck
 
 eqcheck: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
