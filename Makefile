@@ -25,7 +25,7 @@ include scripts/handoff.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function place eqcheck early check-floorplan
+CI_STEPS := function place equivalence early check-floorplan
 
 # Every step runs, and the count is that of the steps that passed or failed
 ci:
