@@ -13,57 +13,62 @@ service strip (south), with the link at the east end.
 
 ![rdo_core after routing](doc/layout.png)
 
-The picture shows the routed block of run 07 (drawn by flow/picture.tcl and
-reduced by `make doc/layout.png`): the hit pins along the north edge, the
-latency pipeline macros below them, the central band, the event buffer macros
-facing it from the south, and the link at the east end.
+The picture shows the routed block of release 1.0 (run 08), drawn by
+flow/picture.tcl and reduced by `make doc/layout.png`: the hit pins along
+the north edge, the latency pipeline macros below them, the central band,
+the event buffer macros facing it from the south, and the link at the east
+end.
 
 ## Targets and results
 
-The table below gives each target of the specification against the figure
-measured in run 07, `make signoff` from a clean checkout of commit 00bad8e,
-by the sign-off command (`signoff run signoff/rdo_core.toml`) and by the
-project's own checks.
+Release 1.0 is commit 4435d5c, tagged `1.0`. The table below gives each
+target of the specification against the figure measured in run 08, the
+release run: `make signoff` from a clean checkout of that commit, then
+`make handoff` and `signoff run signoff/rdo_core.toml --release`. The
+figures come from the sign-off command and from the project's own checks.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.200 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 07 |
-| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.265 ns (lane window against fwd_clk, slow) | sign-off, run 07 |
-| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.141 ns (fast) | sign-off, run 07 |
-| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.727 / 0.522 ns slow, 0.766 / 0.256 ns fast | clock report, run 07 |
-| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.444 / 0.013 ns slow, 0.195 / 0.009 ns fast | clock report, run 07 |
-| Port registers from the mean clock arrival | 500 ps (with macros) | 73 ps | sign-off clocks, run 07 |
-| Clock pin slew, typical | 150 ps | 63 ps | sign-off clocks, run 07 |
-| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.064 to +0.081 ns slow, -0.032 to +0.032 ns fast | lane skew table, run 07 |
-| Lane-to-lane skew | 0.5 ns | 0.080 ns slow, 0.034 ns fast | lane skew table, run 07 |
-| Static IR drop per rail (block share of 3%) | 1.5% | 0.057%, fed at the assumed TopMetal2 crossings | sign-off ir, run 07 |
-| Link use on the sustained workload | >= 95% | 100% | testbench, run 07 |
-| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 07 |
-| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | testbench, run 07 |
-| Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | sign-off goals, run 07 |
-| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 51.8% at the floorplan, 55.8% after routing | utilization script, run 07 |
-| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | sign-off routing and LEF check, run 07 |
-| Cells | about 31,000 (estimate), at most 62,000 | 43,202 synthesized | synthesis, run 07 |
-| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 07 |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 07 |
-| Mutants caught, all and control | 85% and 70% | 90% and 100% | sign-off, run 07 |
-| Timing views against flat timing | 30 ps | 9.0 ps slow, 3.0 ps fast | view check, run 07 |
-| Power on the sustained workload (estimate, typical corner) | none | 92.8 mW | sign-off power, run 07 |
+| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.200 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 08 |
+| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.265 ns (lane window against fwd_clk, slow) | sign-off, run 08 |
+| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.141 ns (fast) | sign-off, run 08 |
+| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.727 / 0.522 ns slow, 0.766 / 0.256 ns fast | clock report, run 08 |
+| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.444 / 0.013 ns slow, 0.195 / 0.009 ns fast | clock report, run 08 |
+| Port registers from the mean clock arrival | 500 ps (with macros) | 73 ps | sign-off clocks, run 08 |
+| Clock pin slew, typical | 150 ps | 63 ps | sign-off clocks, run 08 |
+| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.064 to +0.081 ns slow, -0.032 to +0.032 ns fast | lane skew table, run 08 |
+| Lane-to-lane skew | 0.5 ns | 0.080 ns slow, 0.034 ns fast | lane skew table, run 08 |
+| Static IR drop per rail (block share of 3%) | 1.5% | 0.057%, fed at the assumed TopMetal2 crossings | sign-off ir, run 08 |
+| Link use on the sustained workload | >= 95% | 100% | testbench, run 08 |
+| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 08 |
+| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | testbench, run 08 |
+| Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | sign-off goals, run 08 |
+| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 51.8% at the floorplan, 55.8% after routing | utilization script, run 08 |
+| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | sign-off routing and LEF check, run 08 |
+| Cells | about 31,000 (estimate), at most 62,000 | 43,202 synthesized | synthesis, run 08 |
+| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 08 |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 08 |
+| Mutants caught, all and control | 85% and 70% | 90% and 100% | sign-off, run 08 |
+| Timing views against flat timing | 30 ps | 9.0 ps slow, 3.0 ps fast | view check, run 08 |
+| Power on the sustained workload (estimate, typical corner) | none | 92.8 mW | sign-off power, run 08 |
 
-Run 07 ended SIGNOFF PASS with 28 checks passed, and the project's checks and
-`make handoff` passed on the same layout; its record is
-[runs/07_views.rst](runs/07_views.rst), and its figures are kept in
-[runs/signoff.csv](runs/signoff.csv) for the record check of later runs.
-Run 06 ([runs/06_read_ready.rst](runs/06_read_ready.rst)) gives the figures
-that moved against run 05 with the read port change. The power figure rests
-on the kit's SRAM views and on activity without cell delays, so it is an
+Run 08 ended SIGNOFF PASS with 30 checks passed, the lock and record checks
+included, and `signoff run --release` on the same layout also gave SIGNOFF
+PASS with nothing open. The project's checks and `make handoff` passed; the
+record is [runs/08_release.rst](runs/08_release.rst). Its figures equal
+those of run 07 ([runs/07_views.rst](runs/07_views.rst)), which wrote
+[runs/signoff.csv](runs/signoff.csv). Run 06
+([runs/06_read_ready.rst](runs/06_read_ready.rst)) gives the figures that
+moved against run 05 with the read port change. The power figure rests on
+the kit's SRAM views and on activity without cell delays, so it is an
 estimate.
 
 ## State
 
-The block is signed off: `make signoff` from a clean checkout gave SIGNOFF
-PASS in both modes at the slow, typical and fast corners, and the project's
-own checks passed on the same layout. The RTL was frozen at commit 037aec8.
+The block is signed off and released as 1.0: `make signoff` from a clean
+checkout of commit 4435d5c gave SIGNOFF PASS in both modes at the slow,
+typical and fast corners, the release bars passed, and the project's own
+checks and the hand-off checks passed on the same layout. The RTL was frozen at commit 037aec8.
 One change followed, for review cases S4, R17 and R18 (commit ee1f0dd): one
 ready per read kind, a full read's tag entry cleared at its lookup, and an
 elaboration check on QUEUE_DEPTH. The outline is fixed by its coordinates
