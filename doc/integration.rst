@@ -68,13 +68,18 @@ are generated from the LEF of the layout that passed sign-off.
 
 .. include:: integration_pins.rst
 
+The scan pins are moved to the ends of their chains when the chains are
+stitched, so some of them lie between the pins of the core port group.
+scan_out[7] lies at 2,105.28 um, 0.96 um from rd_tag[1], and the chip must
+route it there.
+
 4 Clocks
 ========
 
 The block has three clock inputs and one forwarded clock output. They are
 asynchronous to each other, and the chip must keep them in separate clock
 groups. The entry points and the tree figures of the routed block are listed
-below (run 07, from the extracted parasitics of each corner).
+below, from the extracted parasitics of each corner in run 08 (release 1.0).
 
 ========  =====  ==============  =============  ======================  ======================
 Clock     Edge   Position (um)   Period         Insertion slow / fast   Skew slow / fast
@@ -143,9 +148,10 @@ over the whole height of the block, 2.2 um wide, with a VDD strap every
 The chip must feed the block from TopMetal2 straps that run east to west over
 it, 100 um apart for each net, with a via stack at each crossing of a
 TopMetal2 strap with a TopMetal1 strap of the same net. The block's static
-drop of 0.057% (run 07, worst rail) is computed with the supply applied at exactly those
-crossings. The drop limit of 3% per rail is shared between the levels, and the
-block keeps to 1.5%, which leaves 1.5% (18 mV) to the chip. A wider TopMetal2
+drop of 0.057% on the worst rail (run 08) is computed with the supply applied
+at exactly those crossings. The drop limit of 3% per rail is shared between
+the levels, and the block keeps to 1.5%, which leaves 1.5% (18 mV) to the
+chip. A wider TopMetal2
 pitch, or a region of the block without TopMetal2 straps, raises the block's
 drop and must be agreed before the chip grid is drawn.
 
@@ -255,7 +261,7 @@ The checks that make handoff runs on the views, and their results for the
 release, are listed below.
 
 =============================  ===========================================================
-Check                          Result (run 07)
+Check                          Result (run 08)
 =============================  ===========================================================
 LEF antenna figures            316 signal pins, each figure equal to the one recomputed
                                from the routed design
@@ -286,7 +292,7 @@ The views do not cover the items below.
 * The kit's extra DRC rules and its density rules were not run, because the
   sign-off command leaves them out above 10,000 cells. Metal fill and density
   are left to the chip.
-* The power figure of 92.8 mW (run 07) is an estimate, from the simulated sustained
-  workload with the extracted parasitics at the typical corner.
+* The power figure of 92.8 mW (run 08) is an estimate, from the simulated
+  sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The capture
   cycle of scan test, with test_mode at 1 and scan_en at 0, is not timed.

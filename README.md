@@ -95,6 +95,14 @@ What stays open, or was not checked:
   largest full packet in progress).
 - The shift views are compared with flat timing only by hand, not by
   `make handoff`.
+- The scan pins are moved to their chain ends after stitching, and
+  scan_out[7] lands inside the read port's pin group, 0.96 um from
+  rd_tag[1] ([doc/integration.rst](doc/integration.rst), section 3).
+- The testbench's reference model frees a full read's slot three cycles
+  earlier than the block when the read also waits for a second copy of its
+  tag (case C8 of the specification's model checking). No case runs that with
+  every slot held, where the difference would change an answer.
+- The capture cycle of scan test (test_mode 1, scan_en 0) is not timed.
 
 ## Use
 
