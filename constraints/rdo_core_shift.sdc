@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rdo_core_shift.sdc   Scan shift mode constraints of rdo_core
+# rdo_core_shift.sdc   Scan test constraints of rdo_core, shift and capture
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
@@ -8,7 +8,8 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ============================================================================
 
-# Each domain shifts its own chains from the tester at 25 MHz
+# The tester drives all three clocks at 25 MHz from one timing generator, with
+# their rising edges together at the pins, so they are timed as related clocks
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name link_clk -period 40.0 [get_ports link_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -43,8 +44,6 @@ set_load 0.050 [get_ports {lane_out[*] fwd_clk}]
 # Test mode bypasses the reset synchronizers, holds the SRAMs disabled and
 # opens the fwd_clk gate
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
 # core_clk ports
@@ -95,6 +94,20 @@ set_output_delay {*}$ring_outside -max 10.0 $ring_outputs
 set_output_delay {*}$ring_outside -min  0.0 $ring_outputs
 
 # ============================================================================
+# Scan enable
+# ============================================================================
+
+# scan_en is left free, so that shift (scan_en 1) and capture (scan_en 0) are
+# both timed. It selects the scan input of every flop, so it is an input of
+# each domain.
+set_input_delay  {*}$core_outside -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min  0.0 [get_ports scan_en]
+set_input_delay  {*}$link_outside -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$link_outside -min  0.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min  0.0 -add_delay [get_ports scan_en]
+
+# ============================================================================
 # Static inputs
 # ============================================================================
 
@@ -105,27 +118,24 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {chip_id[*]}]
 set_false_path -hold -from [get_ports {chip_id[*]}]
 
 # ============================================================================
-# Clock domain crossings
+# Paths between domains
 # ============================================================================
 
-# No chain crosses a domain, but the functional paths between the domains
-# stay in the netlist. They keep the bounds of functional mode, which the
-# layout meets there.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-# Hold has no meaning between asynchronous clocks
+# Setup between domains is the plain one-period check, since data from another
+# domain is launched at a shift edge and taken at a capture pulse at least one
+# tester period later.
+
+# A capture cycle pulses one clock only, so no edge launches data into one
+# domain and captures it in another. At the shift edges that the clocks share,
+# every flop takes its scan input.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-
-# Functional link to core paths, bounded as in functional mode
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-# Hold has no meaning between asynchronous clocks
+# Same capture rule, link_clk into core_clk
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
-
-# Functional ring to core paths, bounded as in functional mode
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold has no meaning between asynchronous clocks
+# Same capture rule, ring_clk into core_clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# Functional core to ring paths, bounded as in functional mode
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Hold has no meaning between asynchronous clocks
+# Same capture rule, core_clk into ring_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Same capture rule, scan_en timed on link_clk into ring_clk flops
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks ring_clk]
+# Same capture rule, scan_en timed on ring_clk into link_clk flops
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks link_clk]

@@ -71,7 +71,8 @@ lane_out           out  4      fwd_clk   window +/-0.35   8b/10b lanes to the hu
 fwd_clk            out  1                                 forwarded clock,
                                                           link_clk gated
 test_mode          in   1                static           1 in scan test
-scan_en            in   1                static in func   1 to shift the chains
+scan_en            in   1      each      static in func,  1 to shift the chains,
+                               clock     10 ns in, shift  0 to capture
 scan_in            in   8      chain     10 ns in,        chain inputs
                                clock     shift
 scan_out           out  8      chain     10 ns out,       chain outputs

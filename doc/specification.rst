@@ -64,17 +64,19 @@ and hold at the slow and fast corners.
 2.2 Modes
 ---------
 
-Two modes are signed off. They differ as shown below.
+Two modes are signed off. They differ as shown below. The scan test mode
+keeps the name shift, and it times both the shift and the capture cycles of
+the tester (section 18.2).
 
 =====  =========  =======  =================================================
 Mode   test_mode  scan_en  Clocks and port budgets
 =====  =========  =======  =================================================
 func   0          0        as in section 2.1, port budgets as in the
                            rdo_core Interface, section 2
-shift  1          1        core_clk, link_clk and ring_clk at 40 ns (25
+shift  1          free     core_clk, link_clk and ring_clk at 40 ns (25
                            MHz) from the tester, same uncertainties, each
                            port 10 ns in and out against the clock of its
-                           domain
+                           domain, scan_en against all three
 =====  =========  =======  =================================================
 
 Each clock domain has separate scan chains. No shift path crosses domains, and
@@ -1019,6 +1021,9 @@ its share assumes, are given in the rdo_core Integration Notes, section 2.
 18 Scan
 =======
 
+18.1 Chains
+-----------
+
 Scan flops replace all flops of the netlist after the floorplan, and the
 chains are stitched by location after the first global placement. Each clock
 domain has chains of its own, as listed below, and no chain ends on the first
@@ -1038,3 +1043,46 @@ into the macros, and the reset synchronizers are bypassed (section 2.3).
 The SRAM BIST pins are tied inactive, A_DLY and B_DLY are tied to 1, and the
 bit masks are tied on. The scan shift simulation (make scan-sim) shifts
 patterns of 0s and 1s through all chains.
+
+18.2 Test procedure
+-------------------
+
+The tester drives core_clk, link_clk and ring_clk from one timing generator at
+40 ns, with their rising edges together at the pins. It holds test_mode at 1
+and the three reset pins high throughout a pattern, which is applied in three
+steps.
+
+1. Load. scan_en is 1, and the three clocks pulse together once for each bit
+   of the longest chain.
+2. Capture. scan_en is 0. In one capture cycle exactly one of the three clocks
+   pulses once, and the other two stay low. A pattern can hold up to three
+   capture cycles, one for each clock, each at least one period after the one
+   before.
+3. Unload. scan_en is 1 again, and the chains shift out while the next pattern
+   shifts in.
+
+scan_en changes at most 10 ns after a clock edge, like every other port of the
+mode. The constraints of the shift mode leave scan_en free and time the paths
+below, which follow from this procedure.
+
+========================  =====================  ==============================
+Path                      Setup                  Hold
+========================  =====================  ==============================
+flop to scan input,       one period             same edge
+same domain
+flop to functional        one period             same edge
+input, same domain
+flop of one domain to a   one period             none, because no capture
+flop of another                                  edge serves two domains, and
+                                                 at the shared shift edges
+                                                 every flop takes its scan
+                                                 input
+scan_en to every flop     10 ns in, against the  same edge, 0 ns in
+                          clock of each domain
+========================  =====================  ==============================
+
+Data between domains is launched at a shift or capture edge of one clock and
+taken at a capture pulse of another at least one period later, so the plain
+one-period setup check covers it. A functional path inside a domain meets the
+same edge in capture as in the functional mode, and its hold must close at the
+fast corner in both modes.

@@ -98,17 +98,14 @@ proc read_constraints {tree_built} {
 
 # The functional constraints hold scan_en at 0, which leaves every shift path
 # (scan flop to the next scan input) without hold repair. The flow frees it,
-# so that both inputs of each scan flop are timed and repaired. Sign-off
-# still times each mode with its own case analysis.
+# so that both inputs of each scan flop, and scan_en itself, are timed and
+# repaired. Sign-off still times each mode with its own case analysis.
 proc release_scan_enable {} {
     set port [get_ports scan_en]
     unset_case_analysis $port
     set outside [at_mean_arrival core_clk]
     set_input_delay {*}$outside -max $::flow(scan_enable_delay) $port
     set_input_delay {*}$outside -min 0.0 $port
-    # The tester holds scan_en steady across every clock edge of a shift or
-    # capture, so the hold of its own fan-out is not repaired.
-    set_false_path -hold -from $port
 }
 
 # Each reset pin reaches the first flops of its own synchronizer directly,
