@@ -13,11 +13,13 @@ HANDOFF_SDC_DIR := $(VIEWS_RESULTS)/handoff_sdc
 VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS_RESULTS)/6_final_func_$(corner).lib) \
               $(foreach corner,slow fast,$(VIEWS_RESULTS)/6_final_shift_$(corner).lib)
 
-# Each func view is checked at these corners. VIEW_LIB_slow or VIEW_LIB_fast
-# puts another view in its place.
-VIEW_CHECK_CORNERS := slow fast
-VIEW_CHECK_LIMIT   := 30
-view_lib            = $(or $(VIEW_LIB_$(1)),$(VIEWS_RESULTS)/6_final_func_$(1).lib)
+# The views checked against flat timing of their own mode. VIEW_LIB_func_slow
+# and the like put another view in the place of one.
+VIEW_CHECK_VIEWS := func_slow func_fast shift_slow shift_fast
+VIEW_CHECK_LIMIT := 30
+view_lib          = $(or $(VIEW_LIB_$(1)),$(VIEWS_RESULTS)/6_final_$(1).lib)
+view_sdc          = $(if $(filter shift_%,$(1)),$(FLOW_SHIFT_SDC),$(FLOW_SDC))
+view_corner       = $(lastword $(subst _, ,$(1)))
 
 HANDOFF_SDC_FILES := $(foreach mode,func shift,$(foreach corner,slow typ fast,\
                          $(HANDOFF_SDC_DIR)/rdo_core_$(mode)_$(corner).sdc))
@@ -37,23 +39,25 @@ views: $(VIEW_FILES)
 # View check
 # ============================================================================
 
-# Flat port timing of the routed block at one corner
+# Flat port timing of the routed block in one mode at one corner
 $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_RESULTS)/6_final.odb flow-always
-	@$(FLOW_RUN) $@ $(VIEW_CHECK_DIR)/flat_$*.log $(VIEWS_RESULTS)/6_final.v $(VIEWS_RESULTS)/6_final_$*.spef \
-	    $(FLOW_SDC) scripts/view_flat.tcl scripts/block_session.tcl -- \
-	    env BLOCK_CORNER=$* BLOCK_NETLIST=$(VIEWS_RESULTS)/6_final.v BLOCK_SPEF=$(VIEWS_RESULTS)/6_final_$*.spef \
-	    BLOCK_OUTPUT=$@ VIEW_SDC=$(FLOW_SDC) $(VIEW_STA) scripts/view_flat.tcl
+	@$(FLOW_RUN) $@ $(VIEW_CHECK_DIR)/flat_$*.log $(VIEWS_RESULTS)/6_final.v \
+	    $(VIEWS_RESULTS)/6_final_$(call view_corner,$*).spef $(call view_sdc,$*) \
+	    scripts/view_flat.tcl scripts/block_session.tcl -- \
+	    env BLOCK_CORNER=$(call view_corner,$*) BLOCK_NETLIST=$(VIEWS_RESULTS)/6_final.v \
+	    BLOCK_SPEF=$(VIEWS_RESULTS)/6_final_$(call view_corner,$*).spef \
+	    BLOCK_OUTPUT=$@ VIEW_SDC=$(call view_sdc,$*) $(VIEW_STA) scripts/view_flat.tcl
 
 # The same figures of the view, timed as the one cell of a wrapper
-$(VIEW_CHECK_DIR)/view_%.txt: $(VIEWS_RESULTS)/6_final_func_%.lib flow-always
+$(VIEW_CHECK_DIR)/view_%.txt: $(VIEWS_RESULTS)/6_final_%.lib flow-always
 	@$(FLOW_RUN) $@ $(VIEW_CHECK_DIR)/view_$*.log $(call view_lib,$*) $(VIEWS_RESULTS)/6_final.v \
-	    $(FLOW_SDC) scripts/view_flat.tcl -- \
-	    env BLOCK_CORNER=$* BLOCK_NETLIST=$(VIEWS_RESULTS)/6_final.v VIEW_LIB=$(call view_lib,$*) \
-	    BLOCK_OUTPUT=$@ VIEW_SDC=$(FLOW_SDC) $(VIEW_STA) scripts/view_flat.tcl
+	    $(call view_sdc,$*) scripts/view_flat.tcl -- \
+	    env BLOCK_CORNER=$(call view_corner,$*) BLOCK_NETLIST=$(VIEWS_RESULTS)/6_final.v VIEW_LIB=$(call view_lib,$*) \
+	    BLOCK_OUTPUT=$@ VIEW_SDC=$(call view_sdc,$*) $(VIEW_STA) scripts/view_flat.tcl
 
-view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).txt $(VIEW_CHECK_DIR)/view_$(corner).txt)
+view-check: $(foreach view,$(VIEW_CHECK_VIEWS),$(VIEW_CHECK_DIR)/flat_$(view).txt $(VIEW_CHECK_DIR)/view_$(view).txt)
 	@python3 scripts/view_check.py --limit $(VIEW_CHECK_LIMIT) --table $(VIEW_CHECK_DIR)/table.txt \
-	    $(foreach corner,$(VIEW_CHECK_CORNERS),func_$(corner)=$(call view_lib,$(corner)),$(VIEW_CHECK_DIR)/flat_$(corner).txt,$(VIEW_CHECK_DIR)/view_$(corner).txt)
+	    $(foreach view,$(VIEW_CHECK_VIEWS),$(view)=$(call view_lib,$(view)),$(VIEW_CHECK_DIR)/flat_$(view).txt,$(VIEW_CHECK_DIR)/view_$(view).txt)
 
 # ============================================================================
 # Hand-off constraints

@@ -5,7 +5,7 @@
 
 # usage: view_late_output.py GOOD.lib BAD.lib [PORT [PS]]
 # Every value of the late rising_edge arc of PORT (by default trig_ready)
-# grows by PS (default 50). make view-check with VIEW_LIB_slow pointing at
+# grows by PS (default 50). make view-check with VIEW_LIB_func_slow pointing at
 # the result must fail.
 
 import re
