@@ -456,7 +456,11 @@ second trigger over the phase 0 cycles from the acceptance of the full read
 to six crossings later, and the answer must then be skipped or the new event,
 and not an unknown tag. Clearing the pending copy with the low words instead
 of the high words also passes, which shows one cycle of margin in the
-high-word clear.
+high-word clear. C8 is also run with every slot held, where the two events
+of A take the last two free slots. The full read of A then waits for both
+copies, and its slot is released at the end of cycle 10. A trigger of another
+tag decided in cycle 9 is therefore skipped, and one decided in cycle 12 is
+stored.
 
 In the models, three tags share two slots, so a tag without an event can also
 find every slot held when its own full read is looked up. A trigger of that

@@ -163,6 +163,13 @@ package rdo_model_pkg;
     longint            taken_cycle[TAGS];
     int                used_slots;
 
+    // Pending copy and held slot
+    logic [6:0]        copy_tag;
+    longint            copy_decided;
+    logic [6:0]        held_tag;
+    longint            held_start;
+    longint            release_cycle;
+
     // Crossings, indexed by a count that only grows
     logic [STRIPS-1:0] word_at[1024];
     logic [STRIPS-1:0] previous_sample;
@@ -198,6 +205,11 @@ package rdo_model_pkg;
         taken_cycle[tag]  = -1;
       end
       used_slots      = 0;
+      copy_tag        = '0;
+      copy_decided    = -100;
+      held_tag        = '0;
+      held_start      = -1;
+      release_cycle   = -1;
       foreach (word_at[index])
         word_at[index] = '0;
       previous_sample = '0;
@@ -311,9 +323,27 @@ package rdo_model_pkg;
         stored[tag]       = unwritten[tag] ? '0 : word_at[history_index(source)];
         skip_mark[tag]    = 1'b0;
         skip_pending[tag] = 1'b0;
+        if (cycle >= 0)
+          copy_started(tag, cycle);
         return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // Copy pending in a cycle
+    function bit copy_pending(input logic [6:0] tag, input longint cycle);
+      return tag == copy_tag && cycle > copy_decided && cycle <= copy_decided + 3;
+    endfunction
+
+    // A full read still waiting for the copy of its tag waits for a new copy
+    // of the tag as well, so port B and the slot release move behind it.
+    function void copy_started(input logic [6:0] tag, input longint cycle);
+      copy_tag     = tag;
+      copy_decided = cycle;
+      if (release_cycle >= 0 && tag == held_tag && copy_pending(tag, held_start)) begin
+        held_start    = cycle + 4;
+        release_cycle = held_start + 3;
+      end
     endfunction
 
     // A copy whose writes were held off in test mode leaves the strips given
@@ -374,6 +404,22 @@ package rdo_model_pkg;
 
     function void release_slot();
       used_slots = used_slots - 1;
+    endfunction
+
+    // The slot is freed at the end of held_start + 3, by the edge that loads
+    // the high words into the pin registers.
+    function void hold_slot(input logic [6:0] tag, input longint cycle);
+      held_tag      = tag;
+      held_start    = copy_pending(tag, cycle) ? copy_decided + 4 : cycle;
+      release_cycle = held_start + 3;
+    endfunction
+
+    // Held slot release
+    function void release_due(input longint cycle);
+      if (release_cycle >= 0 && release_cycle <= cycle) begin
+        release_slot();
+        release_cycle = -1;
+      end
     endfunction
 
     // Lookup and release at once, for a read whose lookup cycle is not known

@@ -243,13 +243,10 @@ module rdo_core_tb;
   int                refused_offers;
   int                refused_tags[128];
 
-  // Read with a known lookup cycle, and the slot release that follows it
+  // Read with a known lookup cycle
   int                exact_id;
   longint            exact_lookup;
   bit                exact_done;
-  longint            slot_release_cycle;
-  logic [6:0]        copy_tag;
-  longint            copy_decided;
 
   // Each read by its id
   longint            offer_cycle[int];
@@ -375,20 +372,14 @@ module rdo_core_tb;
     // from the next cycle on.
     if (exact_id >= 0 && !exact_done && exact_lookup <= core_cycle + 1)
       exact_lookup_now();
-    if (slot_release_cycle >= 0 && slot_release_cycle <= core_cycle) begin
-      model.release_slot();
-      slot_release_cycle = -1;
-    end
+    model.release_due(core_cycle);
 
     // Trigger port, decided in the next cycle
     if (core_tracking && core_phase == 0) begin
       if (trig_bcr === 1'b1)
         model.bunch_reset_now();
       if (trig_valid === 1'b1) begin
-        if (model.trigger(trig_tag, core_cycle + 1)) begin
-          copy_tag     = trig_tag;
-          copy_decided = core_cycle + 1;
-        end
+        void'(model.trigger(trig_tag, core_cycle + 1));
         triggers_taken++;
         trigger_cycle[trig_tag]       = core_cycle;
         trigger_crossing_of[trig_tag] = crossing_count;
@@ -467,23 +458,15 @@ module rdo_core_tb;
     end
   endfunction
 
-  // Answers a read from the model and keeps the packet for it. Port B starts
-  // in the lookup cycle, or after the copy of the same tag, which is pending
-  // from the cycle after its decision to phase 1 of the next crossing. The
-  // slot is released three cycles after that start.
+  // Model answer of a read
   function automatic void resolve(input read_record_t record, input longint cycle);
     link_word_t words[$];
-    longint     start;
 
     if (model.lookup(record.regional, record.tag, record.quarters, cycle, words)) begin
-      if (cycle < 0) begin
+      if (cycle < 0)
         model.release_slot();
-      end else begin
-        start = cycle;
-        if (record.tag == copy_tag && cycle > copy_decided && cycle <= copy_decided + 3)
-          start = copy_decided + 4;
-        slot_release_cycle = start + 3;
-      end
+      else
+        model.hold_slot(record.tag, cycle);
     end
     resolved_words[record.id] = words;
   endfunction
@@ -884,7 +867,6 @@ module rdo_core_tb;
       core_reset_time   = $realtime;
       core_reset_window = 1'b1;
       exact_id          = -1;
-      slot_release_cycle = -1;
       resolved_words.delete();
       looked_up_after.delete();
       order_stated.delete();
@@ -1876,6 +1858,9 @@ module rdo_core_tb;
     int           second_id;
     int           last_id;
     string        kind;
+    logic [6:0]   other_tag;
+    int           other_id;
+    longint       release_seen;
 
     ones        = '1;
     hit_mode    = 1;
@@ -2475,6 +2460,98 @@ module rdo_core_tb;
     expect_skipped(skipped_start, 0, name);
     case_done("full read looked up during the copy of another tag frees its slot on time",
               errors_before);
+
+    // C8 with every slot held
+    // F waits for both copies of its tag and frees its slot at the end of
+    // cycle 10, so a trigger of another tag is skipped when decided in cycle 9
+    // and stored when decided in cycle 12.
+    for (int delay = 8; delay <= 11; delay += 3) begin
+      errors_before = errors;
+      skipped_start = model.skipped_count;
+      tag       = tags[40];
+      other_tag = tags[41];
+      read_event(1'b0, tag, 4'hf, "slot freed for C8 with every slot held");
+      read_event(1'b0, other_tag, 4'hf, "slot freed for C8 with every slot held");
+      wait_reads();
+
+      source = crossing_count + 4;
+      target = source + model.effective_latency();
+      plan_event(source, random_clusters(6));
+      hit_plan[source + 1] = random_clusters(6);
+      hit_plan[source + 2] = '0;
+      trigger_at(tag, target);
+      trigger_at(tag, target + 1);
+      trigger_at(other_tag, target + (delay + 1) / 3);
+      read_event(1'b0, tag, 4'hf, "F during the copy, every slot held", phase0_cycle(target) + 1);
+      full_id = last_read_id;
+      read_event(1'b1, tag, 4'hf, "R with the second trigger, every slot held",
+                 phase0_cycle(target + 1));
+      regional_id = last_read_id;
+      lookup_order(full_id, regional_id);
+
+      while (trigger_pending[tag] > 1)
+        core_step();
+      old_crossing = model.crossing[tag];
+      while (trigger_pending[tag] > 0)
+        core_step();
+      name = $sformatf("C8 every slot held, other tag in cycle %0d", delay);
+      if (model.free_slots() != 0)
+        fail($sformatf("%s: %0d free slots after the second trigger", name, model.free_slots()));
+
+      release_seen = -1;
+      for (int step = 0; step < 40 && release_seen < 0; step++) begin
+        core_step();
+        if (model.free_slots() > 0)
+          release_seen = core_cycle;
+      end
+      wait_triggers();
+      new_crossing = model.crossing[tag];
+      wait_reads();
+
+      if (trigger_crossing_of[tag] != target + 1 ||
+          accept_cycle[full_id] != trigger_cycle[tag] - 2 ||
+          accept_cycle[regional_id] != trigger_cycle[tag] ||
+          trigger_cycle[other_tag] != accept_cycle[full_id] + delay)
+        fail($sformatf("%s: F taken %0d, R %0d and the other trigger %0d cycles from the %s",
+                       name, accept_cycle[full_id] - trigger_cycle[tag],
+                       accept_cycle[regional_id] - trigger_cycle[tag],
+                       trigger_cycle[other_tag] - trigger_cycle[tag], "second trigger"));
+      if (release_seen - accept_cycle[full_id] != 10)
+        fail($sformatf("%s: the model frees the slot of F at the end of cycle %0d, 10 expected",
+                       name, release_seen - accept_cycle[full_id]));
+
+      if (delay < 10)
+        kind = "skipped";
+      else
+        kind = "event";
+      if (model.valid[other_tag] != (delay > 10) ||
+          model.skip_mark[other_tag] != (delay < 10)) begin
+        if (model.valid[other_tag])
+          fail($sformatf("%s: the model stored the other tag's trigger, decided in cycle %0d",
+                         name, delay + 1));
+        else
+          fail($sformatf("%s: the model skipped the other tag's trigger, decided in cycle %0d",
+                         name, delay + 1));
+      end
+      expect_answer(full_id, "event", {name, ", F"}, old_crossing);
+      expect_answer(regional_id, "event", {name, ", R"}, new_crossing);
+
+      read_event(1'b0, other_tag, 4'hf, "other tag triggered near the release");
+      other_id = last_read_id;
+      read_event(1'b0, tag, 4'hf, "second event");
+      next_id = last_read_id;
+      wait_reads();
+      expect_answer(other_id, kind, {name, ", other tag"});
+      expect_answer(next_id, "event", {name, ", full read of the second event"}, new_crossing);
+      expect_skipped(skipped_start, delay < 10 ? 1 : 0, name);
+
+      store_events('{tag, other_tag}, '{patterns[40], patterns[41]});
+      if (model.free_slots() != 0)
+        fail($sformatf("%s: %0d free slots at the end", name, model.free_slots()));
+      case_done($sformatf("C8 every slot held, slot of the full read freed at the end of %s %0d %s",
+                          "cycle 10, trigger of another tag decided in cycle", delay + 1,
+                          kind == "event" ? "stored" : kind), errors_before);
+    end
     hit_mode = 0;
 
     // Slot 59 alone free below slot 80, and free slots above it
@@ -3526,9 +3603,6 @@ module rdo_core_tb;
     exact_id          = -1;
     exact_lookup      = -1;
     exact_done        = 1'b0;
-    slot_release_cycle = -1;
-    copy_tag          = '0;
-    copy_decided      = -100;
     trigger_active    = 1'b0;
     triggers_taken    = 0;
     trigger_noise     = 1'b1;
