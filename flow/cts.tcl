@@ -350,10 +350,13 @@ foreach inst $lane_cells {
     }
 }
 
+mark_added cts_tree
+
 # ==== Setup repair ==========================================================
 
 repair_timing -setup -setup_margin $flow(setup_margin)
 estimate_parasitics -placement
+mark_added cts_setup
 
 # ==== Macro clocks ==========================================================
 
@@ -423,6 +426,7 @@ foreach inst [$block getInsts] {
 # out once more.
 balance_taps
 detailed_placement
+mark_added cts_macro_clocks
 
 report_clock_latency -corner slow
 report_clock_latency -corner fast
@@ -430,7 +434,9 @@ report_clock_latency -corner fast
 # ==== Timing repair =========================================================
 
 repair_timing -setup -setup_margin $flow(setup_margin)
+mark_added cts_setup
 repair_timing -hold -hold_margin $flow(hold_margin)
+mark_added cts_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -31,6 +31,7 @@ write_verilog          $result_dir/6_final.v
 write_verilog          -include_pwr_gnd $result_dir/6_final_pg.v
 write_sdc              $result_dir/6_final.sdc
 write_abstract_lef     -bloat_occupied_layers $result_dir/6_final.lef
+write_origins          $result_dir/6_final_origins.txt
 
 # ==== Parasitics ============================================================
 

@@ -260,6 +260,7 @@ foreach port {lane_out[0] lane_out[1] lane_out[2] lane_out[3] fwd_clk} {
 buffer_ports -inputs -outputs -buffer_cell $flow(port_buffer)
 insert_buffer -net [get_nets test_mode] -buffer_cell $flow(port_buffer) \
     -buffer_name test_mode_buffer -net_name test_mode_net
+mark_added place_ports
 
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -287,6 +288,7 @@ foreach bterm [$block getBTerms] {
 
 set timing_option [expr {$flow(timing_driven) ? "-timing_driven" : ""}]
 global_placement {*}$timing_option -density $flow(place_density) -random_seed $flow(place_seed)
+mark_added place_global
 
 # ==== Macro read registers ==================================================
 
@@ -343,7 +345,9 @@ puts "read registers placed at their macro pins: $moved"
 detailed_placement
 estimate_parasitics -placement
 repair_design
+mark_added place_design
 repair_timing -setup -setup_margin $flow(setup_margin)
+mark_added place_setup
 
 detailed_placement
 improve_placement

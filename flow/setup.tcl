@@ -179,7 +179,29 @@ proc open_stage {database tree_built} {
 }
 
 proc save_stage {name} {
+    mark_added $name
     write_db $::result_dir/$name.odb
+}
+
+# ==== Cell origins ==========================================================
+
+# Each cell is marked with the step that added it, so that the repair cells
+# of the final layout can be traced to their cause.
+proc mark_added {step} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[odb::dbStringProperty_find $inst added] eq "NULL"} {
+            odb::dbStringProperty_create $inst added $step
+        }
+    }
+}
+
+proc write_origins {file} {
+    set handle [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set step [odb::dbStringProperty_find $inst added]
+        puts $handle "[$inst getName] [expr {$step eq "NULL" ? "unmarked" : [$step getValue]}]"
+    }
+    close $handle
 }
 
 # Worst setup slack at the slow corner and hold slack at both, per clock,

@@ -117,7 +117,9 @@ utilization:
 	@failed=0; \
 	for def in $(UTILIZATION_DEFS); do \
 	    report=$(CHECKS_DIR)/utilization/$$(basename $$def .def).txt; \
-	    $(call check_log,CHECK_DEF=$$def CHECK_SYNTH=$(CHECK_SYNTH) $(CHECK_PNR) scripts/utilization.tcl,$$report,24,UTILIZATION) \
+	    origins=$$(dirname $$def)/$$(basename $$def .def)_origins.txt; \
+	    [ $$(basename $$def) = 6_final.def ] || origins=; \
+	    $(call check_log,CHECK_DEF=$$def CHECK_SYNTH=$(CHECK_SYNTH) CHECK_ORIGINS=$$origins $(CHECK_PNR) scripts/utilization.tcl,$$report,40,UTILIZATION) \
 	        || failed=1; \
 	done; \
 	test $$failed -eq 0

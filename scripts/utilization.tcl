@@ -25,7 +25,10 @@ proc stop {message} {
     exit 1
 }
 
-foreach file [list $def $netlist] {
+# The final layout comes with the step that added each cell
+set origins [expr {[info exists ::env(CHECK_ORIGINS)] ? $::env(CHECK_ORIGINS) : ""}]
+
+foreach file [concat [list $def $netlist] $origins] {
     if {![file exists $file]} {
         stop "$file is missing"
     }
@@ -154,6 +157,7 @@ set causes {
     scan      "scan flops in place of plain flops"
     sizing    "cells resized by repair"
     ports     "port and lane buffers"
+    spares    "spare cells"
     repair    "repair buffers and delay cells"
     clock     "clock tree cells"
     ties      "tie cells split per pin"
@@ -181,6 +185,7 @@ proc touches_port {inst} {
     return 0
 }
 
+set repair_cells {}
 dict for {name inst} $layout {
     set master [$inst getMaster]
     set now [area $master]
@@ -197,16 +202,19 @@ dict for {name inst} $layout {
         continue
     }
     set type [$master getName]
-    if {[$master getType] eq "CORE_ANTENNACELL" || $type eq $flow(diode_cell)} {
+    if {[string match spare_* $name]} {
+        charge spares $now
+    } elseif {[$master getType] eq "CORE_ANTENNACELL" || $type eq $flow(diode_cell)} {
         charge diodes $now
     } elseif {[regexp {_tie(lo|hi)$} $type]} {
         charge ties $now
     } elseif {[dict exists $clock_cells $name]} {
         charge clock $now
-    } elseif {[touches_port $inst]} {
+    } elseif {[touches_port $inst] || [regexp {^(input|output)[0-9]+$} $name]} {
         charge ports $now
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $type]} {
         charge repair $now
+        lappend repair_cells $inst
     } else {
         charge other $now
     }
@@ -214,6 +222,173 @@ dict for {name inst} $layout {
 dict for {name master} $synthesized {
     if {![dict exists $layout $name] && ![[$db findMaster $master] isBlock]} {
         charge removed [expr {-[master_area $master]}]
+    }
+}
+
+# ==== Repair cells by cause and region ======================================
+
+# The step that added a cell and the name that the repair gave it tell the
+# cause. Buffers that timing-driven placement adds all carry one name, and
+# those are split by the sinks of the tree they belong to: over the fanout
+# limit of 8 it is a fanout tree, otherwise a long wire driven for its slew
+# and load.
+set repair_causes {
+    hold      "hold"
+    setup     "setup"
+    slew      "slew on long wires"
+    load      "capacitance on long wires"
+    length    "wire length"
+    fanout    "fanout"
+    placement "slew and load, timing-driven placement"
+    tree      "fanout, timing-driven placement"
+}
+
+proc added_by {name} {
+    if {![dict exists $::added $name]} {
+        stop "$name has no step in $::origins"
+    }
+    dict get $::added $name
+}
+
+proc added_buffer {inst} {
+    expr {![dict exists $::synthesized [plain [$inst getName]]]
+          && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]}
+}
+
+proc tree_sinks {net} {
+    if {[dict exists $::sinks $net]} {
+        return [dict get $::sinks $net]
+    }
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[added_buffer $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    incr count [tree_sinks [$out getNet]]
+                }
+            }
+        } else {
+            incr count
+        }
+    }
+    dict set ::sinks $net $count
+    return $count
+}
+
+proc tree_root {inst} {
+    while {1} {
+        set input [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+        }] 0]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![added_buffer $driver]} {
+            return $input
+        }
+        set inst $driver
+    }
+}
+
+proc repair_cause {inst} {
+    set name [plain [$inst getName]]
+    set step [added_by $name]
+    switch -regexp -- $name {
+        {^hold}       { return hold }
+        {^load_slew}  { return slew }
+        {^max_cap}    { return load }
+        {^max_length} { return length }
+        {^fanout}     { return fanout }
+    }
+    if {[string match *dlygate* [[$inst getMaster] getName]] || [string match *_hold $step]} {
+        return hold
+    }
+    if {[string match *_setup $step] || ($step eq "routed_repair" && [regexp {^(rebuffer|split|clone)} $name])} {
+        return setup
+    }
+    if {$step eq "place_global"} {
+        return [expr {[tree_sinks [tree_root $inst]] > 8 ? "tree" : "placement"}]
+    }
+    if {[string match *_design $step]} {
+        return [expr {[tree_sinks [tree_root $inst]] > 8 ? "fanout" : "slew"}]
+    }
+    stop "$name ([[$inst getMaster] getName]) was added by $step under no known cause"
+}
+
+# Bands from north to south between the macro rows, and the link region east
+# of the last macro
+proc repair_region {inst} {
+    lassign [inst_centre $inst] x y
+    if {$x > $::macro_east} {
+        return link
+    }
+    foreach {region bottom} [list hit $::lp_top latency $::lp_bottom central $::eb_top buffer $::eb_bottom] {
+        if {$y > $bottom} {
+            return $region
+        }
+    }
+    return south
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set repair_regions {hit latency central buffer south link}
+if {$origins ne ""} {
+    set added {}
+    set handle [open $origins]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 2} {
+            stop "line of $origins reads '$line'"
+        }
+        dict set added [plain [lindex $line 0]] [lindex $line 1]
+    }
+    close $handle
+
+    set lp_top 0.0
+    set lp_bottom 1e9
+    set eb_top 0.0
+    set eb_bottom 1e9
+    set macro_east 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set top    [ord::dbu_to_microns [$box yMax]]
+        set bottom [ord::dbu_to_microns [$box yMin]]
+        set macro_east [expr {max($macro_east, [ord::dbu_to_microns [$box xMax]])}]
+        if {[[$inst getMaster] getName] eq $flow(lp_master)} {
+            set lp_top    [expr {max($lp_top, $top)}]
+            set lp_bottom [expr {min($lp_bottom, $bottom)}]
+        } else {
+            set eb_top    [expr {max($eb_top, $top)}]
+            set eb_bottom [expr {min($eb_bottom, $bottom)}]
+        }
+    }
+
+    set sinks {}
+    foreach key [dict keys $repair_causes] {
+        foreach region $repair_regions {
+            set repair_count($key,$region) 0
+            set repair_area($key,$region)  0.0
+        }
+    }
+    foreach inst $repair_cells {
+        set key    [repair_cause $inst]
+        set region [repair_region $inst]
+        incr repair_count($key,$region)
+        set repair_area($key,$region) [expr {$repair_area($key,$region) + [area [$inst getMaster]]}]
     }
 }
 
@@ -260,5 +435,41 @@ if {abs($move) > $notable_move} {
               [expr {100.0 * $utilization}] [points $move] [expr {100.0 * $start_figure}] \
               [join [lmap entry [lrange $named 0 2] {format "%s (%s)" [lindex $entry 0] [points [lindex $entry 1]]}] ", "]]
 }
+if {$origins ne ""} {
+    puts "Repair buffers and delay cells by cause and region (cells, um2)"
+    puts ""
+    puts [format "%-38s %s %13s" "Cause" [join [lmap region $repair_regions {format %13s $region}]] "total"]
+    set column_count {}
+    set column_area  {}
+    foreach region $repair_regions {
+        dict set column_count $region 0
+        dict set column_area  $region 0.0
+    }
+    set all_count 0
+    set all_area  0.0
+    foreach {key label} $repair_causes {
+        set row_count 0
+        set row_area  0.0
+        set cells {}
+        foreach region $repair_regions {
+            lappend cells [format %13s [format "%d %.0f" $repair_count($key,$region) $repair_area($key,$region)]]
+            incr row_count $repair_count($key,$region)
+            set row_area [expr {$row_area + $repair_area($key,$region)}]
+            dict incr column_count $region $repair_count($key,$region)
+            dict set column_area $region [expr {[dict get $column_area $region] + $repair_area($key,$region)}]
+        }
+        puts [format "%-38s %s %13s" $label [join $cells] [format "%d %.0f" $row_count $row_area]]
+        incr all_count $row_count
+        set all_area [expr {$all_area + $row_area}]
+    }
+    puts [format "%-38s %s %13s" "total" \
+              [join [lmap region $repair_regions {format %13s [format "%d %.0f" [dict get $column_count $region] [dict get $column_area $region]]}]] \
+              [format "%d %.0f" $all_count $all_area]]
+    puts ""
+    if {$all_count != $count(repair)} {
+        stop "the causes hold $all_count repair cells, not $count(repair)"
+    }
+}
+
 puts [format "UTILIZATION PASS: %.2f%% of the core in %s, standard cells %.2f%%" \
           [expr {100.0 * $utilization}] [file tail $def] [expr {100.0 * $cell_area / $core_area}]]
