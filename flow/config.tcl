@@ -6,7 +6,8 @@ set design_top                rdo_core
 
 # ==== Session ===============================================================
 
-set flow(threads)             8
+# Pinned, so that a run repeats exactly; FLOW_THREADS serves side runs
+set flow(threads)             [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set flow(dont_use)            {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

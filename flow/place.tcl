@@ -132,15 +132,15 @@ global_connect
 
 # ==== Bands =================================================================
 
-# The hit and strip mask registers stay in the band under the hit pins, and
-# the trigger, read and ring port registers in the band along the south
-# pins. Both are inclusive regions, so other cells may share them.
-proc band_region {name bottom top insts} {
+# The hit and strip mask registers stay in the band under the hit pins, the
+# trigger, read and ring port registers in the band along the south pins, and
+# the link domain east of the last macros. All are inclusive regions, so other
+# cells may share them.
+proc band_region {name west bottom east top insts} {
     set block  [ord::get_db_block]
-    set core   [$block getCoreArea]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
+    odb::dbBox_create $region $west $bottom $east $top
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
@@ -211,11 +211,60 @@ proc with_fanin_cone {registers} {
     dict keys $members
 }
 
+# Logic whose inputs all come from band cells, such as the votes of the
+# triplicated strip mask, joins the band as well. Left out, the votes sat in
+# the channel mouths beside the latency pipeline macros, and three wires a
+# mask bit ran there through the macro corners.
+proc with_fanout_logic {members} {
+    set found {}
+    foreach inst $members {
+        dict set found $inst 1
+    }
+    set queue $members
+    while {[llength $queue]} {
+        set inst  [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach out [$inst getITerms] {
+            set net [$out getNet]
+            if {![$out isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal] || [dict exists $found $cell]
+                    || [regexp {^sg13g2_s?df} [[$cell getMaster] getName]] || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                set inside 1
+                foreach input [$cell getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                        continue
+                    }
+                    set drivers [lmap iterm [[$input getNet] getITerms] {
+                        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+                    }]
+                    if {[llength $drivers] != 1 || ![dict exists $found [lindex $drivers 0]]} {
+                        set inside 0
+                        break
+                    }
+                }
+                if {$inside} {
+                    dict set found $cell 1
+                    lappend queue $cell
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
 set halo [ord::microns_to_dbu $flow(macro_halo)]
-set lp_top    0
-set eb_bottom [$core yMax]
+set lp_top     0
+set eb_bottom  [$core yMax]
+set macro_east 0
 foreach inst $macros {
     set box [$inst getBBox]
+    set macro_east [expr {max($macro_east, [$box xMax])}]
     switch [[$inst getMaster] getName] \
         $flow(lp_master) { set lp_top    [expr {max($lp_top, [$box yMax])}] } \
         $flow(eb_master) { set eb_bottom [expr {min($eb_bottom, [$box yMin])}] }
@@ -225,7 +274,8 @@ set hit_registers [lmap inst [$block getInsts] {
     if {![regexp {^u_(hit_stage|config_regs\.g_mask)} [$inst getName]]} continue
     set inst
 }]
-band_region hit_band [expr {$lp_top + $halo}] [$core yMax] [with_fanin_cone $hit_registers]
+band_region hit_band [$core xMin] [expr {$lp_top + $halo}] [$core xMax] [$core yMax] \
+    [with_fanout_logic [with_fanin_cone $hit_registers]]
 
 set south_ports {}
 foreach bterm [$block getBTerms] {
@@ -239,7 +289,14 @@ foreach inst [$block getInsts] {
         lappend south_registers $inst
     }
 }
-band_region south_band [$core yMin] [expr {$eb_bottom - $halo}] [lsort -unique $south_registers]
+band_region south_band [$core xMin] [$core yMin] [$core xMax] [expr {$eb_bottom - $halo}] \
+    [lsort -unique $south_registers]
+
+# Nothing else holds the link domain at the east end, and a placement that
+# drew it 3 mm west stretched the link_clk tree to 1.2 ns and took the lanes
+# out of their window against fwd_clk.
+band_region link_region [expr {$macro_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
+    [with_fanin_cone [clocked_flops link_clk]]
 
 # ==== First placement and chains ============================================
 
