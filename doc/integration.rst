@@ -68,10 +68,22 @@ are generated from the LEF of the layout that passed sign-off.
 
 .. include:: integration_pins.rst
 
-The scan pins are moved to the ends of their chains when the chains are
-stitched, so some of them lie between the pins of the core port group.
-scan_out[7] lies at 2,105.28 um, 0.96 um from rd_tag[1], and the chip must
-route it there.
+The tables above come from the LEF of release 1.0, in which the scan pins lay
+at the ends of their chains, some of them among the core ports. From the next
+layout on, the scan pins stand in one group for each clock domain, outside the
+core and ring port groups, on Metal4 at a pitch of 3.84 um, and each chain has
+its scan_in and then its scan_out. Their positions are listed below
+(rdo_core Specification, section 15.3). make pin-table writes the tables again
+from the LEF of that layout.
+
+==========================  ========  ===================================
+Pins                        Clock     Position (um)
+==========================  ========  ===================================
+scan_in[7], scan_out[7]     ring_clk  2,027.52 and 2,031.36
+scan_in[n], scan_out[n]     core_clk  2,154.24 + 7.68 n and
+(n = 0 to 5)                          2,158.08 + 7.68 n
+scan_in[6], scan_out[6]     link_clk  4,218.24 and 4,222.08
+==========================  ========  ===================================
 
 4 Clocks
 ========
@@ -296,3 +308,31 @@ The views do not cover the items below.
   sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The capture
   cycle of scan test, with test_mode at 1 and scan_en at 0, is not timed.
+
+12 Spare Cells
+==============
+
+The block contains 74 clusters of spare cells for metal-only changes, 666
+cells of 8,996 um2 in all (0.93% of the standard-cell area). Each cluster
+holds a two-input NAND, a two-input NOR, an inverter, a buffer, a two-input
+multiplexer, an and-or-invert gate (sg13g2_a21oi_1) and a flop with reset
+(sg13g2_dfrbp_1), with one tie-low and one tie-high cell that hold all their
+inputs. Their outputs are open, and the flop is held in reset with its clock
+pin tied low. The spares are in no scan chain and on no clock net. The
+clusters are spread over the block as listed below.
+
+=======================================  ========  ========
+Region                                   Grid      Clusters
+=======================================  ========  ========
+hit band, under the hit pins             1 x 11    11
+central band, between the macro rows     2 x 21    42
+south band, along the south pins         1 x 11    11
+link region, east of the macros          5 x 2     10
+=======================================  ========  ========
+
+Each spare is named spare_<region>_<row>_<column>_<cell> (for example
+spare_central_1_20_mux2), with row 0 at the south and column 0 at the west of
+its region. The tie cells of a cluster are named in the same way
+(spare_central_1_20_tielo and spare_central_1_20_tiehi), and so are their nets
+(spare_central_1_20_low and spare_central_1_20_high). The rdo_core
+Specification, section 15.4, gives the cells, the grid and the regions.

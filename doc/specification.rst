@@ -937,6 +937,105 @@ The core_clk pins and the trigger and read ports sit at the boundary of
 quarters 1 and 2, under the channel that carries the clock trunk, and the ring
 pins at the boundary of quarters 0 and 1.
 
+15.3 South pins
+---------------
+
+The south edge holds five groups of pins on Metal4, each at a pitch of
+3.84 um. The core port group (trigger and read ports, core_clk, core_rst_n,
+test_mode and scan_en) is centred on the boundary of quarters 1 and 2, and the
+ring group (chip_id, ring_in, ring_clk, ring_rst_n and ring_out) on the
+boundary of quarters 0 and 1. The scan pins of each clock domain form a group
+of their own, in which each chain has its scan_in and then its scan_out, in
+chain order from the west. A scan group placed beside another group starts
+two pitches from it. The groups are listed below from west to east.
+
+=============  ====  ======  ====================  ======================
+Group          Pins  Chains  Span (um)             Position
+=============  ====  ======  ====================  ======================
+ring ports     8             1,037.76 to 1,064.64  centred at 1,051.32
+ring_clk scan  2     7       2,027.52 to 2,031.36  west of the core ports
+core ports     29            2,039.04 to 2,146.56  centred at 2,092.56
+core_clk scan  12    0 to 5  2,154.24 to 2,196.48  east of the core ports
+link_clk scan  2     6       4,218.24 to 4,222.08  under the link logic
+=============  ====  ======  ====================  ======================
+
+The core_clk group lies in the channel between event buffer macros 1 and 2,
+under the middle of the block, so that the six chains reach both ends with at
+most 2.2 mm of travel. The link_clk flops are placed east of the last macros,
+between x = 4,201 and 4,286 um, and the link_clk group lies under them. The
+config_ring flops are placed near the core ports (x = 1,938 to 2,174 um),
+because config_ring works with config_regs near the middle of the block, so
+the ring_clk group lies west of the core ports and not beside the ring ports.
+
+Positions are snapped to the 0.48 um track grid. The floorplan check (make
+check-floorplan) fails when a pin of another group lies between the first and
+last pin of a group, or when a group reaches more than half a track beyond the
+span given above.
+
+15.4 Spare cells
+----------------
+
+Clusters of spare cells allow metal-only changes. They are inserted after the
+timing-driven global placement and before legalization, once the scan chains
+are stitched, so no spare is in a chain. Each cluster contains the cells
+below, 32.16 um of one row before legalization.
+
+==============  =====================  ===========  ==========
+Cell            Function               Inputs tied  Area (um2)
+==============  =====================  ===========  ==========
+sg13g2_nand2_1  two-input NAND         low          7.26
+sg13g2_nor2_1   two-input NOR          low          7.26
+sg13g2_inv_1    inverter               low          5.44
+sg13g2_buf_1    buffer                 high         7.26
+sg13g2_mux2_1   two-input multiplexer  high         18.14
+sg13g2_a21oi_1  and-or-invert          high         9.07
+sg13g2_dfrbp_1  flop with reset        low          52.62
+sg13g2_tielo    tie low                             7.26
+sg13g2_tiehi    tie high                            7.26
+cluster                                             121.56
+==============  =====================  ===========  ==========
+
+The two tie cells are shared by the cluster. The low tie holds eight inputs and
+the high tie seven, within the library's fanout limit of 8. The flop is held in
+reset, and its data and clock pins are tied low, so it is on no clock net and
+no clock tree reaches it. Every output is left open. The gates and the tie
+cells are set dont_touch. The flop is not, because the tree builder stops on a
+dont_touch flop.
+
+The clusters stand on a grid in each of four regions. A region's grid has as
+many rows and columns as keep neighbouring clusters at most one pitch apart,
+with one cluster centred in each cell of the grid. The central band and the
+link region hold the densest logic and take half the pitch of the others. The
+link region is the full height of the core east of the macro halos, from
+x = 4,058.56 um, and the three bands end at its west edge. The regions are
+listed below, with the grid as rows by columns.
+
+=======  ========================  ==========  =======  ========
+Region   Extent (um)               Pitch (um)  Grid     Clusters
+=======  ========================  ==========  =======  ========
+hit      y = 777.90 to 869.40      400         1 x 11   11
+central  y = 217.01 to 562.56      200         2 x 21   42
+south    y = 11.34 to 56.04        400         1 x 11   11
+link     x = 4,058.56 to 4,295.04  200         5 x 2    10
+total                                                   74
+=======  ========================  ==========  =======  ========
+
+When the spares are inserted, the design holds 50,139 cells of 967,248 um2,
+with the buffers of the timing-driven placement. A share of 1% of that area
+is 9,672 um2, or 80 clusters. The grid gives 74 clusters, which are 666 cells
+(1.33% of the cell count) and 8,996 um2 (0.93% of the standard-cell area).
+
+Each spare is named spare_<region>_<row>_<column>_<cell>, where row 0 is the
+south row and column 0 the west column of its region, and the cell is named
+without its sg13g2\_ prefix and \_1 suffix (for example spare_central_1_20_mux2
+and spare_central_1_20_tielo). The tie nets are named
+spare_<region>_<row>_<column>_low and \_high. A cluster in the hit band or the
+south band joins that band's placement group, so that legalization keeps it
+there. The floorplan check counts the complete clusters of each region
+against the table above. It fails when a spare lies outside its region, has
+an input that is not tied within its cluster, drives a net, or lies on a clock
+net or in a scan chain, and when a cell that drives nothing has no spare name.
+
 16 Clocking
 ===========
 
@@ -1028,10 +1127,17 @@ its share assumes, are given in the rdo_core Integration Notes, section 2.
 18.1 Chains
 -----------
 
-Scan flops replace all flops of the netlist after the floorplan, and the
-chains are stitched by location after the first global placement. Each clock
-domain has chains of its own, as listed below, and no chain ends on the first
-stage of a synchronizer.
+Scan flops replace all flops of the netlist after the floorplan. Each clock
+domain has chains of its own, as listed below, which start and end at the
+domain's scan pin group (section 15.3), and no pin moves after stitching. The
+flops of a domain are split into sectors of equal count about a point above
+the group at the foot of the central band, so that every sector opens onto the
+band. Each chain leaves its scan_in through one half of its sector and returns
+to its scan_out through the other, in bands of 20 um of distance from its
+pins, each swept across the half. The chains are stitched after the first
+global placement and stitched again on the timing-driven placement, which
+moves flops by up to 2 mm, and no chain begins or ends on the first stage of a
+synchronizer.
 
 ======  ========  ===================================
 Chain   Clock     Content

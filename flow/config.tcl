@@ -61,7 +61,17 @@ set flow(scan_chains) {
     link_clk  {6}
     ring_clk  {7}
 }
-set flow(scan_column)         60.0
+
+# West pin of each clock's scan pin group on the south edge, in um. A group
+# holds scan_in and scan_out of each of its chains, in chain order.
+set flow(scan_pin_west) {
+    ring_clk  2027.52
+    core_clk  2154.24
+    link_clk  4218.24
+}
+
+# Width of the distance bands that a chain sweeps, um
+set flow(scan_band)           20.0
 set flow(sync_first_stage)    {(^|\.)stage1(\[[0-9]+\])?(\$|$)}
 set flow(scan_enable_delay)   4.2
 
@@ -73,6 +83,29 @@ set flow(port_buffer)         sg13g2_buf_2
 set flow(place_density)       0.62
 set flow(place_seed)          1
 set flow(timing_driven)       1
+
+# ==== Spare cells ===========================================================
+
+# Each cluster holds the cells below, with every input tied to the level
+# given. The split keeps each tie within the fanout limit of 8.
+set flow(spare_cells) {
+    sg13g2_nand2_1   0
+    sg13g2_nor2_1    0
+    sg13g2_inv_1     0
+    sg13g2_buf_1     1
+    sg13g2_mux2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_dfrbp_1   0
+}
+set flow(spare_ties)          {0 sg13g2_tielo 1 sg13g2_tiehi}
+
+# Largest distance between clusters in each region, um
+set flow(spare_pitch) {
+    hit      400.0
+    central  200.0
+    south    400.0
+    link     200.0
+}
 
 # ==== Clock tree ============================================================
 

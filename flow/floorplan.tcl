@@ -124,8 +124,8 @@ for {set strip 0} {$strip < 256} {incr strip} {
 }
 
 # South edge: core ports centred on core_clk under the trunk channel, ring
-# ports under the west channel. Scan pins start evenly spread and move to
-# their chain ends after stitching.
+# ports under the west channel, and each clock's scan pins in a group of
+# their own
 set south_groups [list \
     [expr {$core_x + 2 * $quarter_width}] {
         trig_valid trig_tag[0] trig_tag[1] trig_tag[2] trig_tag[3] trig_tag[4] trig_tag[5]
@@ -143,10 +143,14 @@ foreach {centre names} $south_groups {
         set x [expr {$x + $flow(pin_spacing)}]
     }
 }
-for {set chain 0} {$chain < 8} {incr chain} {
-    set x [expr {$core_x + ($chain + 0.25) * $core_width / 8.0}]
-    put_pin "scan_in\[$chain\]"  $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_y0
-    put_pin "scan_out\[$chain\]" $flow(pin_layer_vertical) [snap [expr {$x + $core_width / 16.0}] $flow(track_x_pitch)] $die_y0
+
+foreach {clock x} $flow(scan_pin_west) {
+    foreach chain [dict get $flow(scan_chains) $clock] {
+        foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            put_pin $name $flow(pin_layer_vertical) [snap $x $flow(track_x_pitch)] $die_y0
+            set x [expr {$x + $flow(pin_spacing)}]
+        }
+    }
 }
 
 # East edge: the lanes around fwd_clk, link clock and reset below them

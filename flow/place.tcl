@@ -393,6 +393,156 @@ foreach macro $macros {
 }
 puts "read registers placed at their macro pins: $moved"
 
+# ==== Chains on the final placement =========================================
+
+# The timing-driven placement starts afresh and moves flops up to 2 mm from
+# where the first placement put them, so the chains are stitched again.
+scan_stitch_chains
+
+# ==== Spare cells ===========================================================
+
+# A cluster stands at each point of a grid over each region, for metal-only
+# changes. Gates and ties are dont_touch. The flop is left free, because
+# the tree builder stops on a dont_touch flop, and its clock pin is tied,
+# so no tree reaches it. The chains are already stitched and leave it out.
+set link_west 0
+set lp_bottom [$core yMax]
+set eb_top    0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set link_west [expr {max($link_west, [$box xMax] + $halo)}]
+    switch [[$inst getMaster] getName] \
+        $flow(lp_master) { set lp_bottom [expr {min($lp_bottom, [$box yMin])}] } \
+        $flow(eb_master) { set eb_top    [expr {max($eb_top, [$box yMax])}] }
+}
+set spare_regions [list \
+    hit     [$core xMin] [expr {$lp_top + $halo}]    $link_west   [$core yMax] \
+    central [$core xMin] [expr {$eb_top + $halo}]    $link_west   [expr {$lp_bottom - $halo}] \
+    south   [$core xMin] [$core yMin]                $link_west   [expr {$eb_bottom - $halo}] \
+    link    $link_west   [$core yMin]                [$core xMax] [$core yMax]]
+
+proc master_area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+proc signal_pins {inst direction} {
+    lmap iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} continue
+        set iterm
+    }
+}
+
+set cell_count 0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        incr cell_count
+        set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+    }
+}
+
+proc add_spare {prefix master row x} {
+    set label [regsub {^sg13g2_} [regsub {_1$} [$master getName] {}] {}]
+    set inst [odb::dbInst_create [ord::get_db_block] $master ${prefix}_$label]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set gates {}
+foreach {name level} $flow(spare_cells) {
+    lappend gates [[ord::get_db] findMaster $name] $level
+}
+set ties {}
+foreach {level name} $flow(spare_ties) {
+    lappend ties [[ord::get_db] findMaster $name] $level
+}
+set cluster_width 0
+set cluster_area  0.0
+foreach {master level} [concat $ties $gates] {
+    set cluster_width [expr {$cluster_width + [$master getWidth]}]
+    set cluster_area  [expr {$cluster_area + [master_area $master]}]
+}
+
+set clusters 0
+foreach {region x0 y0 x1 y1} $spare_regions {
+    set pitch   [ord::microns_to_dbu [dict get $flow(spare_pitch) $region]]
+    set columns [expr {int(ceil(double($x1 - $x0) / $pitch))}]
+    set rows    [expr {int(ceil(double($y1 - $y0) / $pitch))}]
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$x0 + round(($column + 0.5) * ($x1 - $x0) / $columns)}]
+            set y [expr {$y0 + round(($row + 0.5) * ($y1 - $y0) / $rows)}]
+            set left [expr {$x - $cluster_width / 2}]
+            set home NULL
+            foreach cell_row [$block getRows] {
+                set box [$cell_row getBBox]
+                if {$y >= [$box yMin] && $y < [$box yMax] && $left >= [$box xMin] && $left + $cluster_width <= [$box xMax]} {
+                    set home $cell_row
+                    break
+                }
+            }
+            if {$home eq "NULL"} {
+                error "spares: no row holds a cluster at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+            }
+            set left [expr {[$box xMin] + ($left - [$box xMin]) / $site_width * $site_width}]
+            set prefix spare_${region}_${row}_${column}
+
+            # A cluster in a band joins the band's group, or legalization
+            # moves it out of the band.
+            set band NULL
+            foreach group [$block getGroups] {
+                if {[$group getRegion] eq "NULL"} {
+                    continue
+                }
+                foreach area [[$group getRegion] getBoundaries] {
+                    if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                        set band $group
+                    }
+                }
+            }
+
+            set levels  {}
+            set members {}
+            foreach {master level} $ties {
+                set inst [add_spare $prefix $master $home $left]
+                set net  [odb::dbNet_create $block ${prefix}_[expr {$level ? "high" : "low"}]]
+                [lindex [signal_pins $inst OUTPUT] 0] connect $net
+                $inst setDoNotTouch 1
+                dict set levels $level $net
+                lappend members $inst
+                incr left [$master getWidth]
+            }
+            foreach {master level} $gates {
+                set inst [add_spare $prefix $master $home $left]
+                lappend members $inst
+                foreach iterm [signal_pins $inst INPUT] {
+                    $iterm connect [dict get $levels $level]
+                }
+                if {![regexp {^sg13g2_s?df} [$master getName]]} {
+                    $inst setDoNotTouch 1
+                }
+                incr left [$master getWidth]
+            }
+            if {$band ne "NULL"} {
+                foreach inst $members {
+                    $band addInst $inst
+                }
+            }
+            incr clusters
+        }
+    }
+    puts "spares $region: $rows x $columns clusters"
+}
+set spare_count [expr {$clusters * [llength [concat $ties $gates]] / 2}]
+set spare_area  [expr {$clusters * $cluster_area}]
+puts [format "spares: %d clusters, %d cells (%.2f%% of %d), %.0f um2 (%.2f%% of %.0f um2)" $clusters \
+          $spare_count [expr {100.0 * $spare_count / $cell_count}] $cell_count \
+          $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+mark_added place_spares
+
 # ==== Legalization and repair ===============================================
 
 # The global placer lets some band registers stray, and legalization then

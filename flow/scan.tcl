@@ -107,25 +107,76 @@ proc inst_centre {inst} {
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through columns of one slice, north in even columns and south
-# in odd ones, so that both ends of the chain lie at the south edge.
-proc serpentine {flops} {
-    set placed [lmap inst $flops {list $inst {*}[inst_centre $inst]}]
-    set xs [lmap entry $placed {lindex $entry 1}]
-    set west [tcl::mathfunc::min {*}$xs]
-    set east [tcl::mathfunc::max {*}$xs]
-    set columns [expr {max(2, 2 * round(($east - $west) / (2.0 * $::flow(scan_column))))}]
-    set width [expr {max(1.0, ($east - $west) / $columns)}]
-    set keyed {}
-    foreach entry $placed {
-        lassign $entry inst x y
-        set column [expr {min($columns - 1, int(($x - $west) / $width))}]
-        set key [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $key $inst]
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Angle 0 points east and pi west. Flops below the centre keep counting
+# round from their side, so that those south-west of it sort after the
+# west and those south-east before the east.
+proc polar {inst centre} {
+    lassign [inst_centre $inst] x y
+    lassign $centre centre_x centre_y
+    set pi [expr {acos(-1)}]
+    set angle [expr {atan2($y - $centre_y, $x - $centre_x)}]
+    if {$angle < -$pi / 2} {
+        set angle [expr {$angle + 2 * $pi}]
     }
-    set keyed [lsort -real -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    lmap entry $keyed {lindex $entry 2}
+    list $inst [expr {hypot($x - $centre_x, $y - $centre_y)}] $angle
+}
+
+# One leg of a loop: bands of distance from the chain's pins, each swept
+# across the half sector. The band next to the other half meets it at the
+# join.
+proc sweep {entries outward join_high} {
+    set bands {}
+    foreach entry $entries {
+        dict lappend bands [expr {int([lindex $entry 1] / $::flow(scan_band))}] $entry
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$outward} {
+        set keys [lreverse $keys]
+    }
+    set count [llength $keys]
+    set order {}
+    set index 0
+    foreach key $keys {
+        set steps [expr {$outward ? $count - 1 - $index : $index}]
+        set rising [expr {($steps % 2 == 0) == ($outward == $join_high)}]
+        set band [lsort -real -index 2 [expr {$rising ? "-increasing" : "-decreasing"}] [dict get $bands $key]]
+        lappend order {*}[lmap entry $band {lindex $entry 0}]
+        incr index
+    }
+    return $order
+}
+
+# A chain leaves its scan_in through the half of its sector on that pin's
+# side and comes back to its scan_out through the other half, so that it
+# starts and ends next to its pins.
+proc fan_loop {flops centre pins west_first} {
+    lassign $pins pin_x pin_y
+    set entries [lmap inst $flops {
+        lassign [inst_centre $inst] x y
+        list $inst [expr {hypot($x - $pin_x, $y - $pin_y)}] [lindex [polar $inst $centre] 2]
+    }]
+    set angles [lsort -real [lmap entry $entries {lindex $entry 2}]]
+    set middle [lindex $angles [expr {[llength $angles] / 2}]]
+    set west {}
+    set east {}
+    foreach entry $entries {
+        if {[lindex $entry 2] >= $middle} {
+            lappend west $entry
+        } else {
+            lappend east $entry
+        }
+    }
+    if {$west_first} {
+        concat [sweep $west 1 0] [sweep $east 0 1]
+    } else {
+        concat [sweep $east 1 1] [sweep $west 0 0]
+    }
 }
 
 # A chain must not begin or end on a synchronizer's first stage: swap such
@@ -152,6 +203,99 @@ proc keep_sync_off_ends {chain} {
     return $chain
 }
 
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# Buffers and inverters that drive nothing after the chains come apart go,
+# back to a net that is kept or still has a load.
+proc prune_dangling {name keep} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [$net getName] ni $keep && [llength [$net getBTerms]] == 0} {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            lappend drivers [$iterm getInst]
+        }
+        if {![llength $drivers]} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [lindex $drivers 0]
+        if {[llength $drivers] != 1 || ![is_repeater $inst] || [$inst isDoNotTouch]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# The first call joins each scan_in and scan_out to its chain. A later call
+# takes the chains apart again, keeping the buffers of the scan ports, and
+# returns the nets that start each chain and the pins that its end drives.
+proc scan_unhook_chains {} {
+    set block [ord::get_db_block]
+    set ends {}
+    if {[info exists ::stitched_chains]} {
+        set loose {}
+        dict for {number chain} $::stitched_chains {
+            set source [port_net "scan_in\[$number\]"]
+            set loads [lmap iterm [$source getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }]
+            if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set source [[[[lindex $loads 0] getInst] findITerm X] getNet]
+            }
+            set sink [$block findBTerm "scan_out\[$number\]"]
+            foreach iterm [[$sink getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                    set sink [[$iterm getInst] findITerm A]
+                }
+            }
+            foreach iterm [concat [lmap inst $chain {$inst findITerm SCD}] [list $sink]] {
+                lappend loose [[$iterm getNet] getName]
+                $iterm disconnect
+            }
+            dict set ends $number [list $source $sink]
+        }
+        set keep [lmap entry [dict values $ends] {[lindex $entry 0] getName}]
+        foreach name $loose {
+            prune_dangling $name $keep
+        }
+        return $ends
+    }
+
+    # The RTL ties scan_out low; the tie goes and the last flop drives the port.
+    foreach {clock numbers} $::flow(scan_chains) {
+        foreach number $numbers {
+            set port [$block findBTerm "scan_out\[$number\]"]
+            set tied [$port getNet]
+            $port disconnect
+            if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+                set iterms [$tied getITerms]
+                if {[llength $iterms] == 1 && [regexp {_tie(lo|hi)$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+                }
+                if {[llength [$tied getITerms]] == 0} {
+                    odb::dbNet_destroy $tied
+                }
+            }
+            dict set ends $number [list [port_net "scan_in\[$number\]"] $port]
+        }
+    }
+    return $ends
+}
+
+# The chains of one clock share a pin group on the south edge, fixed in the
+# floorplan. They fan out from a centre above the group at the foot of the
+# central band, so that each sector opens onto the band and not onto the
+# event buffer row. Sectors hold equal counts, in pin order from the west.
 proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set twins [dict values $::flow(scan_twins)]
@@ -159,17 +303,39 @@ proc scan_stitch_chains {} {
     set stitched 0
     set chains {}
 
+    set core   [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set foot   [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < $middle} {
+            set foot [expr {max($foot, [[$inst getBBox] yMax])}]
+        }
+    }
+    set foot [expr {[ord::dbu_to_microns $foot] + $::flow(macro_halo)}]
+
     foreach {clock numbers} $::flow(scan_chains) {
-        set flops [clocked_flops $clock]
-        set flops [lsort -real -index 1 [lmap inst $flops {list $inst {*}[inst_centre $inst]}]]
+        set pins {}
+        foreach number $numbers {
+            set in_x  [lindex [pin_centre "scan_in\[$number\]"] 0]
+            set out_x [lindex [pin_centre "scan_out\[$number\]"] 0]
+            lappend pins [list $number $in_x $out_x]
+        }
+        set pins [lsort -real -index 1 $pins]
+        set xs [concat [lmap pin $pins {lindex $pin 1}] [lmap pin $pins {lindex $pin 2}]]
+        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] $foot]
+
+        set flops [lsort -real -decreasing -index 2 [lmap inst [clocked_flops $clock] {polar $inst $centre}]]
         set flops [lmap entry $flops {lindex $entry 0}]
         set total [llength $flops]
-        set count [llength $numbers]
+        set count [llength $pins]
         for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $pins $index] number in_x out_x
             set first [expr {$index * $total / $count}]
             set last  [expr {($index + 1) * $total / $count - 1}]
-            set chain [keep_sync_off_ends [serpentine [lrange $flops $first $last]]]
-            dict set chains [lindex $numbers $index] [list $clock $chain]
+            set apex  [expr {($in_x + $out_x) / 2.0}]
+            set pin_y [lindex [pin_centre "scan_in\[$number\]"] 1]
+            dict set chains $number [list $clock [keep_sync_off_ends [fan_loop [lrange $flops $first $last] \
+                [list $apex $foot] [list $apex $pin_y] [expr {$in_x <= $out_x}]]]]
         }
         incr stitched $total
     }
@@ -184,29 +350,30 @@ proc scan_stitch_chains {} {
         error "scan: [expr {$flop_count - $stitched}] flops are clocked by none of [dict keys $::flow(scan_chains)]"
     }
 
-    dict for {number entry} $chains {
-        lassign $entry clock chain
-        set previous [port_net "scan_in\[$number\]"]
+    set ends [scan_unhook_chains]
+    set ::stitched_chains {}
+    set total_wire 0.0
+    foreach number [lsort -integer [dict keys $chains]] {
+        lassign [dict get $chains $number] clock chain
+        lassign [dict get $ends $number] previous sink
         foreach inst $chain {
             [$inst findITerm SCD] connect $previous
-            [$inst findITerm SCE] connect $enable
+            if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+                [$inst findITerm SCE] connect $enable
+            }
             set previous [output_net $inst Q]
         }
+        $sink connect $previous
+        dict set ::stitched_chains $number $chain
 
-        # The RTL ties scan_out low; the tie goes and the last flop drives the port.
-        set port [$block findBTerm "scan_out\[$number\]"]
-        set tied [$port getNet]
-        $port disconnect
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            set iterms [$tied getITerms]
-            if {[llength $iterms] == 1 && [regexp {_tie(lo|hi)$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [[lindex $iterms 0] getInst]
-            }
-            if {[llength [$tied getITerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
+        # Manhattan length from scan_in through every flop to scan_out
+        set points [concat [list [pin_centre "scan_in\[$number\]"]] [lmap inst $chain {inst_centre $inst}] \
+                        [list [pin_centre "scan_out\[$number\]"]]]
+        set wire 0.0
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set wire [expr {$wire + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
         }
-        $port connect $previous
+        set total_wire [expr {$total_wire + $wire}]
 
         set file [open $::result_dir/scan_chain_$number.txt w]
         puts $file "# chain $number, $clock, scan_in\[$number\] to scan_out\[$number\], [llength $chain] flops"
@@ -214,11 +381,7 @@ proc scan_stitch_chains {} {
             puts $file [plain_name $inst]
         }
         close $file
-        puts "scan: chain $number on $clock, [llength $chain] flops"
-
-        set first_x [lindex [inst_centre [lindex $chain 0]] 0]
-        set last_x  [lindex [inst_centre [lindex $chain end]] 0]
-        place_pin -pin_name "scan_in\[$number\]"  -layer $::flow(pin_layer_vertical) -location [list $first_x 0] -force_to_die_boundary
-        place_pin -pin_name "scan_out\[$number\]" -layer $::flow(pin_layer_vertical) -location [list $last_x 0] -force_to_die_boundary
+        puts [format "scan: chain %d on %s, %d flops, %.0f um from pin to pin" $number $clock [llength $chain] $wire]
     }
+    puts [format "scan: %.0f um of chain over all chains" $total_wire]
 }

@@ -21,6 +21,10 @@ set signal_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_pin_layer  TopMetal1
 set chains_per_clock  {core_clk 6 link_clk 1 ring_clk 1}
 set east_ports        {lane_out[0] lane_out[1] lane_out[2] lane_out[3] fwd_clk link_clk link_rst_n}
+set core_ports        {^(trig_|rd_)|^(test_mode|scan_en|core_rst_n|core_clk)$}
+set ring_ports        {^(chip_id|ring_)}
+set spare_clusters    {hit 11 central 42 south 11 link 10}
+set spare_name        {^spare_([a-z]+)_([0-9]+)_([0-9]+)_([a-z0-9]+)$}
 
 # ==== Design ================================================================
 
@@ -147,6 +151,82 @@ if {$out_of_order} {
     fail "hit_in pins out of strip order at $out_of_order places"
 } else {
     pass "hit_in pins in strip order from the west end"
+}
+
+# ==== South pin groups ======================================================
+
+# Core and ring ports are centred on quarter boundaries, and each clock's
+# scan pins run east from the west pin that the flow setting plans. A pin
+# may sit half a track off its plan.
+set track [ord::microns_to_dbu [expr {$flow(track_x_pitch) / 2.0 + 0.005}]]
+set pitch [ord::microns_to_dbu $flow(pin_spacing)]
+set quarter_width [expr {([lindex $core_box 2] - [lindex $core_box 0] - $flow(east_reserve)) / 4.0}]
+
+set south {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [pin_side $bterm] eq "south"} {
+        dict set south [$bterm getName] [pin_x [$bterm getName]]
+    }
+}
+
+set groups {}
+foreach {group pattern quarter} [list "core ports" $core_ports 2 "ring ports" $ring_ports 1] {
+    set names [lmap name [dict keys $south] {
+        if {![regexp $pattern $name]} continue
+        set name
+    }]
+    set centre [ord::microns_to_dbu [expr {[lindex $core_box 0] + $quarter * $quarter_width}]]
+    set half [expr {([llength $names] - 1) * $pitch / 2}]
+    dict set groups $group [list $names [expr {$centre - $half}] [expr {$centre + $half}]]
+}
+foreach {clock west} $flow(scan_pin_west) {
+    set names {}
+    foreach chain [dict get $flow(scan_chains) $clock] {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set west [ord::microns_to_dbu $west]
+    dict set groups "$clock scan" [list $names $west [expr {$west + ([llength $names] - 1) * $pitch}]]
+}
+
+set grouped {}
+dict for {group plan} $groups {
+    lassign $plan names west east
+    lappend grouped {*}$names
+    set missing [lmap name $names {
+        if {[dict exists $south $name]} continue
+        set name
+    }]
+    if {![llength $names] || [llength $missing]} {
+        fail "south group $group: [llength $names] pins, [llength $missing] not on the south edge"
+        continue
+    }
+    set xs [lmap name $names {dict get $south $name}]
+    set first [tcl::mathfunc::min {*}$xs]
+    set last  [tcl::mathfunc::max {*}$xs]
+    set span [format "%.2f to %.2f um" [um $first] [um $last]]
+    set intruders [lmap name [dict keys $south] {
+        set x [dict get $south $name]
+        if {$name in $names || $x < $first || $x > $last} continue
+        set name
+    }]
+    if {[llength $intruders]} {
+        set shown [join [lrange [lsort -dictionary $intruders] 0 4] {, }]
+        if {[llength $intruders] > 5} {
+            append shown " and [expr {[llength $intruders] - 5}] more"
+        }
+        fail "south group $group ($span) has pins of other groups between its ends: $shown"
+    } elseif {$first < $west - $track || $last > $east + $track} {
+        fail [format "south group %s (%s) leaves its plan of %.2f to %.2f um" $group $span [um $west] [um $east]]
+    } else {
+        pass "south group $group: [llength $names] pins from $span, together and as planned"
+    }
+}
+set strays [lmap name [dict keys $south] {
+    if {$name in $grouped} continue
+    set name
+}]
+if {[llength $strays]} {
+    fail "south pins in no group: [join $strays {, }]"
 }
 
 # ==== Macros ================================================================
@@ -303,6 +383,7 @@ proc net_of_port {name} {
 
 # Clock domain of every scan flop, through buffers, inverters and gates
 set domain {}
+set clock_nets {}
 foreach clock [dict keys $chains_per_clock] {
     set queue [list [net_of_port $clock]]
     set seen {}
@@ -313,6 +394,7 @@ foreach clock [dict keys $chains_per_clock] {
             continue
         }
         dict set seen $net 1
+        dict set clock_nets $net $clock
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -390,8 +472,18 @@ proc reaches_port {net port} {
     return 0
 }
 
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 set chained {}
 set chain 0
+set scan_wire 0
+set farthest_end 0
 dict for {clock count} $chains_per_clock {
     if {[llength [dict get $flow(scan_chains) $clock]] != $count} {
         fail "flow setting gives $clock [llength [dict get $flow(scan_chains) $clock]] chains, not $count"
@@ -402,8 +494,10 @@ dict for {clock count} $chains_per_clock {
         set foreign 0
         set flop [next_flop [net_of_port "scan_in\[$chain\]"]]
         set last NULL
+        set points [list [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]]
         while {$flop ne "NULL" && ![dict exists $chained $flop]} {
             dict set chained $flop $chain
+            lappend points [centre [$flop getBBox]]
             incr length
             if {![dict exists $domain $flop] || [dict get $domain $flop] ne $clock} {
                 incr foreign
@@ -423,6 +517,12 @@ dict for {clock count} $chains_per_clock {
                     fail "chain $chain ends on synchronizer stage [plain_name $end]"
                 }
             }
+            lappend points [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
+            foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+                incr scan_wire [distance $from $to]
+            }
+            set farthest_end [expr {max($farthest_end, [distance [lindex $points 0] [lindex $points 1]],
+                                        [distance [lindex $points end-1] [lindex $points end]])}]
         }
         lappend lengths $length
     }
@@ -450,13 +550,133 @@ foreach inst [$block getInsts] {
     }
 }
 set plain_flops [llength [lmap inst [$block getInsts] {
-    if {![regexp {^sg13g2_df} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_df} [[$inst getMaster] getName]] || [regexp $spare_name [plain_name $inst]]} continue
     set inst
 }]]
 if {[llength $loose] || $plain_flops || [llength $enable_free]} {
     fail "scan: [llength $loose] flops outside every chain, $plain_flops without scan, [llength $enable_free] with a free enable"
 } else {
     pass "scan: all $flops flops in a chain, each enable connected"
+}
+pass [format "scan: %.0f um of chain from pin to pin, ends within %.0f um of their pins" [um $scan_wire] [um $farthest_end]]
+
+# ==== Spare cells ===========================================================
+
+# Regions as the flow lays its grid of clusters, in database units
+set link_west 0
+set lp_top    0
+set eb_bottom [$core yMax]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set link_west [expr {max($link_west, [$box xMax] + $halo)}]
+    switch [[$macro getMaster] getName] \
+        $flow(lp_master) { set lp_top    [expr {max($lp_top, [$box yMax])}] } \
+        $flow(eb_master) { set eb_bottom [expr {min($eb_bottom, [$box yMin])}] }
+}
+set spare_regions [dict create \
+    hit     [list [$core xMin] [expr {$lp_top + $halo}] $link_west   [$core yMax]] \
+    central [list [$core xMin] [expr {$eb_top + $halo}] $link_west   [expr {$lp_bottom - $halo}]] \
+    south   [list [$core xMin] [$core yMin]             $link_west   [expr {$eb_bottom - $halo}]] \
+    link    [list $link_west   [$core yMin]             [$core xMax] [$core yMax]]]
+
+set labels {}
+foreach name [concat [dict keys $flow(spare_cells)] [dict values $flow(spare_ties)]] {
+    lappend labels [regsub {^sg13g2_} [regsub {_1$} $name {}] {}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# A cell whose every output is open is a spare, whatever its name
+set clusters {}
+set faults {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [plain_name $inst]
+    set outputs 0
+    set driven 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                incr driven
+            }
+        }
+    }
+    if {![regexp $spare_name $name -> region row column label]} {
+        if {$outputs && !$driven} {
+            lappend faults "$name drives nothing but is not named as a spare"
+        }
+        continue
+    }
+    set prefix spare_${region}_${row}_${column}
+    if {![dict exists $spare_regions $region] || $label ni $labels
+        || [regsub {^sg13g2_} [regsub {_1$} [$master getName] {}] {}] ne $label} {
+        lappend faults "$name ([$master getName]) is no cell of the cluster plan"
+        continue
+    }
+    dict lappend clusters $region $prefix $label
+    set box [$inst getBBox]
+    lassign [dict get $spare_regions $region] x0 y0 x1 y1
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+        lappend faults "$name lies outside the $region region"
+    }
+    if {[string match tie* $label]} {
+        continue
+    }
+    if {$driven} {
+        lappend faults "$name drives a net"
+    }
+    if {[dict exists $chained $inst]} {
+        lappend faults "$name is in scan chain [dict get $chained $inst]"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$net eq "NULL"} {
+            lappend faults "$name/[[$iterm getMTerm] getName] is open"
+        } elseif {[dict exists $clock_nets $net]} {
+            lappend faults "$name/[[$iterm getMTerm] getName] is on a [dict get $clock_nets $net] net"
+        } elseif {[set tie [driver_of $net]] eq "NULL" || ![regexp "^${prefix}_tie(lo|hi)\$" [plain_name $tie]]} {
+            lappend faults "$name/[[$iterm getMTerm] getName] is not tied in its cluster"
+        }
+    }
+}
+
+set counts {}
+dict for {region plan} $spare_clusters {
+    set members {}
+    if {[dict exists $clusters $region]} {
+        foreach {prefix label} [dict get $clusters $region] {
+            dict lappend members $prefix $label
+        }
+    }
+    dict for {prefix found} $members {
+        if {[lsort $found] ne [lsort $labels]} {
+            lappend faults "$prefix holds [join [lsort $found] {, }], not [join [lsort $labels] {, }]"
+        }
+    }
+    if {[dict size $members] != $plan} {
+        lappend faults "$region region: [dict size $members] clusters, planned $plan"
+    }
+    lappend counts "$region [dict size $members]"
+}
+if {[llength $faults]} {
+    fail "spares: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
+} else {
+    pass "spares: clusters of [join $labels {, }] by region [join $counts {, }], inputs tied, outputs open, off chains and clocks"
 }
 
 # ==== Verdict ===============================================================

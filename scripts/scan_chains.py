@@ -55,7 +55,8 @@ def main():
 
     netlist = verilog_netlist.top_module(options.netlist, "rdo_core")
     masters = {instance.name: instance.master for instance in netlist.instances}
-    flops = {name for name, master in masters.items() if FLOP.match(master)}
+    # Spare flops stay out of the chains until an ECO uses them
+    flops = {name for name, master in masters.items() if FLOP.match(master) and not name.startswith("spare_")}
 
     # Every flop on exactly one chain
     failures = []
