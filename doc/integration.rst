@@ -68,22 +68,10 @@ are generated from the LEF of the layout that passed sign-off.
 
 .. include:: integration_pins.rst
 
-The tables above come from the LEF of release 1.0, in which the scan pins lay
-at the ends of their chains, some of them among the core ports. From the next
-layout on, the scan pins stand in one group for each clock domain, outside the
-core and ring port groups, on Metal4 at a pitch of 3.84 um, and each chain has
-its scan_in and then its scan_out. Their positions are listed below
-(rdo_core Specification, section 15.3). make pin-table writes the tables again
-from the LEF of that layout.
-
-==========================  ========  ===================================
-Pins                        Clock     Position (um)
-==========================  ========  ===================================
-scan_in[7], scan_out[7]     ring_clk  2,027.52 and 2,031.36
-scan_in[n], scan_out[n]     core_clk  2,154.24 + 7.68 n and
-(n = 0 to 5)                          2,158.08 + 7.68 n
-scan_in[6], scan_out[6]     link_clk  4,218.24 and 4,222.08
-==========================  ========  ===================================
+The scan pins stand in one group for each clock domain, outside the core and
+ring port groups, and each chain has its scan_in and then its scan_out
+(rdo_core Specification, section 15.3). The tables are written from the
+block's LEF by make pin-table.
 
 4 Clocks
 ========

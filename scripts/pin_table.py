@@ -201,6 +201,7 @@ class Constraints:
         clock = None
         bound = None
         value = None
+        added = False
         index = 1
         while index < len(words) - 1:
             word = words[index]
@@ -214,7 +215,9 @@ class Constraints:
                 clock = words[index]
             elif word in ("-max", "-min"):
                 bound = word[1:]
-            elif word in ("-add_delay", "-ignore_clock_latency"):
+            elif word == "-add_delay":
+                added = True
+            elif word == "-ignore_clock_latency":
                 pass
             else:
                 float(word)
@@ -226,7 +229,9 @@ class Constraints:
         direction = "in" if name == "set_input_delay" else "out"
         for port in ports:
             entry = self.entry(port)
-            entry["clock"] = clock
+            # A delay added against another clock times the port in both
+            clocks = entry["clock"].split(", ") if added and entry.get("clock") else []
+            entry["clock"] = ", ".join(clocks + [clock] if clock not in clocks else clocks)
             entry["direction"] = direction
             for side in ([bound] if bound else ["max", "min"]):
                 entry[side] = value
