@@ -79,19 +79,19 @@ block's LEF by make pin-table.
 The block has three clock inputs and one forwarded clock output. They are
 asynchronous to each other, and the chip must keep them in separate clock
 groups. The entry points and the tree figures of the routed block are listed
-below, from the extracted parasitics of each corner in run 08 (release 1.0).
+below, from the extracted parasitics of each corner in run 09 (release 1.1).
 
 ========  =====  ==============  =============  ======================  ======================
 Clock     Edge   Position (um)   Period         Insertion slow / fast   Skew slow / fast
 ========  =====  ==============  =============  ======================  ======================
-core_clk  south  x = 2,088.96    8.333 ns       1.727 / 0.766 ns        0.522 / 0.256 ns
-link_clk  east   y = 367.08      12.5 ns        0.444 / 0.195 ns        0.013 / 0.009 ns
-ring_clk  south  x = 1,056.96    100 ns         0.569 / 0.256 ns        0.003 / 0.002 ns
+core_clk  south  x = 2,088.96    8.333 ns       1.765 / 0.789 ns        0.578 / 0.292 ns
+link_clk  east   y = 367.08      12.5 ns        0.483 / 0.211 ns        0.013 / 0.010 ns
+ring_clk  south  x = 1,056.96    100 ns         0.446 / 0.194 ns        0.010 / 0.003 ns
 ========  =====  ==============  =============  ======================  ======================
 
 Insertion is the mean arrival at the sinks and skew the spread over all of
 them, the SRAM clock pins included. The core_clk figures count the
-latency-pipeline SRAMs, whose clock pins are reached earliest (1.297 ns at the
+latency-pipeline SRAMs, whose clock pins are reached earliest (1.292 ns at the
 slow corner) on purpose, because their read data are the longest paths. The
 limits are 2.7 ns and 0.6 ns for core_clk and 3.5 ns and 0.5 ns for link_clk.
 In the shift mode all three clocks run at 40 ns from the tester over the same
@@ -148,7 +148,7 @@ over the whole height of the block, 2.2 um wide, with a VDD strap every
 The chip must feed the block from TopMetal2 straps that run east to west over
 it, 100 um apart for each net, with a via stack at each crossing of a
 TopMetal2 strap with a TopMetal1 strap of the same net. The block's static
-drop of 0.057% on the worst rail (run 08) is computed with the supply applied
+drop of 0.054% on the worst rail (run 09) is computed with the supply applied
 at exactly those crossings. The drop limit of 3% per rail is shared between
 the levels, and the block keeps to 1.5%, which leaves 1.5% (18 mV) to the
 chip. A wider TopMetal2
@@ -165,14 +165,18 @@ asserted alone and in any order, and the rdo_core Interface, section 9, gives
 what each does at the ports. core_rst_n resets the configuration, and the ring
 controller must write the configuration again after each core reset.
 
-test_mode and scan_en must be held at 0 in the functional mode. The scan
-mode is entered with test_mode at 1 and the three resets held asserted. With
-test_mode at 1 each reset synchronizer passes its pin through, and scan_en at
-1 shifts the chains at up to 25 MHz. The block has eight chains: chains 0 to
-5 on core_clk, chain 6 on link_clk and chain 7 on ring_clk, each between its
-scan_in and scan_out pin on the south edge. No chain crosses a clock domain,
-so no lockup latch is needed. Each scan port has 10 ns in and out against the
-clock of its chain in the shift mode.
+test_mode and scan_en must be held at 0 in the functional mode. Scan test is
+entered with test_mode at 1 and the three reset pins held high. With
+test_mode at 1 each reset synchronizer passes its pin through, so a reset pin
+held low would hold its domain in reset. The block has eight chains: chains 0
+to 5 on core_clk, chain 6 on link_clk and chain 7 on ring_clk, each between
+its scan_in and scan_out pin on the south edge. No chain crosses a clock
+domain, so no lockup latch is needed. scan_en at 1 shifts the chains, with the
+three clocks pulsed together at up to 25 MHz, and scan_en at 0 captures. In
+one capture cycle the tester must pulse exactly one of the three clocks, as
+the rdo_core Specification, section 18.2, states, because paths between the
+domains are timed for that procedure only. Each scan port has 10 ns in and out
+against the clock of its chain, and scan_en 10 ns in against each clock.
 
 8 Service Strip
 ===============
@@ -261,7 +265,7 @@ The checks that make handoff runs on the views, and their results for the
 release, are listed below.
 
 =============================  ===========================================================
-Check                          Result (run 08)
+Check                          Result (run 09)
 =============================  ===========================================================
 LEF antenna figures            316 signal pins, each figure equal to the one recomputed
                                from the routed design
@@ -269,21 +273,24 @@ LEF check                      256 pins north, 53 south (Metal4), 7 east (Metal3
                                hit_in in strip order, supply on TopMetal1 only,
                                obstructions on Metal1 to Metal5 and TopMetal1, nothing on
                                TopMetal2, gate area 0.109 to 1.451 um2 on 299 inputs,
-                               diffusion area 0.677 to 1.414 um2 on 17 outputs
-view check, func slow          1,247 figures of 316 ports, worst +9.0 ps
-                               (hit_in[205] hold), limit 30 ps
-view check, func fast          1,247 figures of 316 ports, worst +3.0 ps
-                               (chip_id[2] setup), limit 30 ps
+                               diffusion area 0.632 to 1.414 um2 on 17 outputs
+view check, func slow          1,247 figures of 316 ports, worst +8.9 ps
+                               (hit_in[200] hold), limit 30 ps
+view check, func fast          1,247 figures of 316 ports, worst +14.1 ps
+                               (core_rst_n setup), limit 30 ps
+view check, shift slow         1,262 figures of 316 ports, worst -10.9 ps
+                               (core_rst_n setup), limit 30 ps
+view check, shift fast         1,262 figures of 316 ports, worst +3.2 ps
+                               (chip_id[0] setup), limit 30 ps
 hand-off constraints           625 port slacks in func and 628 in shift at each
                                corner, equal to the committed constraints' within
                                0.01 ps
-lane skew table                slow -0.064 to +0.081 ns, fast -0.032 to +0.032 ns
+lane skew table                slow -0.064 to +0.082 ns, fast -0.032 to +0.032 ns
                                against +/-0.35 ns, lane-to-lane skew 0.080 / 0.034 ns
 =============================  ===========================================================
 
-make handoff checks the func views only. The shift views were compared with
-flat timing once by hand, with the same scripts on a development layout of
-the same flow, and agreed within 9.0 ps.
+make handoff checks the func and shift views, each against flat timing of its
+own mode at the same corner.
 
 The views do not cover the items below.
 
@@ -292,16 +299,18 @@ The views do not cover the items below.
 * The kit's extra DRC rules and its density rules were not run, because the
   sign-off command leaves them out above 10,000 cells. Metal fill and density
   are left to the chip.
-* The power figure of 92.8 mW (run 08) is an estimate, from the simulated
+* The power figure of 92.3 mW (run 09) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.
-* The views model the block in the func and shift modes only. The capture
-  cycle of scan test, with test_mode at 1 and scan_en at 0, is not timed.
+* The views model the block in the func and shift modes only. The shift
+  views time both the shift and the capture cycle of scan test, for the
+  tester's procedure of the rdo_core Specification, section 18.2.
 
 12 Spare Cells
 ==============
 
 The block contains 74 clusters of spare cells for metal-only changes, 666
-cells of 8,996 um2 in all (0.93% of the standard-cell area). Each cluster
+cells of 8,996 um2 in all, 1.16% of the 57,604 placed cells and 0.84% of the
+standard-cell area of the routed block (run 09). Each cluster
 holds a two-input NAND, a two-input NOR, an inverter, a buffer, a two-input
 multiplexer, an and-or-invert gate (sg13g2_a21oi_1) and a flop with reset
 (sg13g2_dfrbp_1), with one tie-low and one tie-high cell that hold all their

@@ -900,9 +900,10 @@ At 52% the core needs about 3,790,000 um2. The core is 4,284.96 by 858.06 um
 880.74 um with a margin of 10.08 um. The plan's figure of 3,960 by 790 um
 rested on an estimate of 650,000 um2 of cells, which the tag table and the
 packet queues exceed (see the first synthesis record). For the netlist with
-one ready per read kind, the floorplan starts at 51.8%, and placement, repair
-and the clock tree bring the routed block to 55.8% (run 06). The utilization
-script reports a move of more than one point from 52% with its causes.
+one ready per read kind, the floorplan starts at 51.8%, and placement, repair,
+the spare cells and the clock tree bring the routed block to 55.8% (run 09).
+The utilization script reports a move of more than one point from 52% with its
+causes.
 
 The heights of the bands follow from the outline and the macros. The macro
 rows take 191.3 + 137.0 = 328.3 um. The hit band is 100 um high, the south

@@ -12,7 +12,7 @@ are the worst and total negative setup slack over every mode and corner with
 overflow is that of global routing, DRC counts the router's markers or the
 kit deck's, area is the standard cell area, and utilization is that of the
 standard cells and macros over the core at the end of the run. The figures of
-runs 03 to 08 come from the sign-off command, the others from the flow's own
+runs 03 to 09 come from the sign-off command, the others from the flow's own
 reports. A figure that a run's record does not give is marked as not
 recorded.
 
@@ -27,6 +27,7 @@ Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold
 06   06_read_ready           9c56501   full sign-off   +0.265     0         +0.140     4         0      1,066,090     55.8
 07   07_views                00bad8e   hand-off        +0.265     0         +0.141     11        0      1,064,340     55.8
 08   08_release              4435d5c   release         +0.265     0         +0.141     11        0      1,064,340     55.8
+09   09_release              e45b9d1   full sign-off   +0.265     0         +0.145     0         0      1,065,942     55.8
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
 
 Run 01 is the synthesis at QUEUE_DEPTH 48 with ideal clocks, before any
@@ -37,4 +38,6 @@ record check compares with every later run.
 
 In runs 06 to 08 the last global route left a few gcell edges over the
 adjusted capacity (4 and 11 tracks), each with free tracks left, and
-detailed routing ended with no violation.
+detailed routing ended with no violation. From run 09 on, detailed routing
+starts only with no overflow, and the column gives the overflow at that
+point.
