@@ -96,7 +96,7 @@ reason = "strap pins, fixed on the board before any reset is released"
 scheme = "other"
 modes  = ["shift"]
 from   = ["core_rst_n", "link_rst_n", "ring_rst_n"]
-reason = "in test mode each reset synchronizer passes its pin through, and the tester holds the resets while shifting"
+reason = "in test mode each reset synchronizer passes its pin through, and the tester holds the reset pins high through shift and capture"
 
 [[crossing]]
 scheme = "reset"
@@ -132,5 +132,8 @@ workload = "test=workload"
 from_ns  = "busy_window_start_ns"
 to_ns    = "busy_window_end_ns"
 
+# The kit's extra rules (272 of them) ran once on the layout of release 1.1
+# and found nothing (run 09, 155 minutes on four jobs). They stay off in
+# routine runs for their run time.
 [decks]
 extra_rules = false
