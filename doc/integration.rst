@@ -296,9 +296,10 @@ The views do not cover the items below.
 
 * The SRAM built-in self-test ports are tied off inside the block, and the
   views have no test access to them.
-* The kit's extra DRC rules and its density rules were not run, because the
-  sign-off command leaves them out above 10,000 cells. Metal fill and density
-  are left to the chip.
+* The kit's density rules were not run, and metal fill and density are left
+  to the chip. The kit's extra DRC rules, which the sign-off command leaves
+  out above 10,000 cells, were run once on the layout of release 1.1 and
+  found nothing (run 09).
 * The power figure of 92.3 mW (run 09) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The shift

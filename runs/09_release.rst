@@ -11,16 +11,27 @@ would. The RTL is unchanged. The scan test mode now times the capture cycle,
 the scan pins are placed by plan, the block carries spare cells, the
 reference model frees a slot when the specification does, global routing
 enters detailed routing with no overflow, and the hand-off checks the shift
-views. In a fresh clone of commit e45b9d1, next to the locked limits and with
-an empty build folder, ``make signoff`` was run with ``--record``, which
-rewrote runs/signoff.csv. ``make handoff`` and the sign-off command's DRC
-check with the kit's extra rules followed on the layout that it built.
+views. The run had two parts, each in a fresh clone next to the locked limits
+with an empty build folder. In a clone of commit e45b9d1, ``make signoff``
+ran with ``--record``, which rewrote runs/signoff.csv, and ``make handoff``
+and the sign-off command's DRC check with the kit's extra rules followed on
+the layout that it built. Release 1.1 is commit b8aff8a, which adds that
+record and the documents. In a clone of it, ``make signoff`` ran again, with
+the record check against the new figures, and ``make handoff`` and
+``signoff run signoff/rdo_core.toml --release`` followed side by side. Both
+clones built the same layout, byte for byte in the DEF, because the flow's
+thread count is pinned.
 
-==============================================================  ==========
-Step                                                            Wall time
-==============================================================  ==========
-``make signoff`` (synthesis, flow, sign-off, project checks)    42.3 min
-==============================================================  ==========
+==================================================================  ==========
+Step                                                                Wall time
+==================================================================  ==========
+``make signoff --record``, commit e45b9d1                           42.3 min
+``make handoff``, commit e45b9d1 (one job)                          28.9 min
+DRC with the extra rules, commit e45b9d1 (four jobs)                155.3 min
+``make signoff``, commit b8aff8a                                    34.4 min
+``make handoff``, commit b8aff8a (two jobs)                         12.0 min
+``signoff run --release``, commit b8aff8a (eight jobs)              23.0 min
+==================================================================  ==========
 
 1 Changes
 =========
@@ -71,8 +82,10 @@ left 1 to 95 edges.
 2 Sign-off
 ==========
 
-The sign-off command gave SIGNOFF PASS with 29 checks passed; the record
-check does not apply to a recording run.
+The sign-off command gave SIGNOFF PASS with 29 checks passed on commit
+e45b9d1; the record check does not apply to a recording run. On commit
+b8aff8a it gave SIGNOFF PASS with 30 checks passed, the record check
+included, and every figure the same. The lines below are from the first.
 
 ::
 
@@ -86,6 +99,10 @@ check does not apply to a recording run.
    PASS  goals        4 of 4 items passed, 0 s
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rdo_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   (commit b8aff8a)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
    setup/shift/slow    5.9265 ns, chip_id[1] to u_config_regs.rdata_reg[1]$_DFFE_PP0P_/D
    hold/shift/fast     0.14461 ns, u_event_buffer.u_tag_table.entry[18].valid$_DFFE_PP0P_/Q
@@ -140,9 +157,10 @@ in the hit band.
 3 Hand-off
 ==========
 
-``make handoff`` on the same layout assembled the views with their manifest
-and ended with HANDOFF PASS. The view check now takes the shift views too,
-each against flat timing of its own mode.
+``make handoff`` assembled the views with their manifest and ended with
+HANDOFF PASS on both commits, with the same lines, and the manifest of the
+second names commit b8aff8a for each of its 20 files. The view check now
+takes the shift views too, each against flat timing of its own mode.
 
 ::
 
@@ -157,7 +175,49 @@ each against flat timing of its own mode.
    HANDOFF-SDC PASS: 628 port slacks of rdo_core_shift_slow.sdc compared, worst difference 0.01 ps (hit_in[4] setup)
    HANDOFF PASS: build/handoff
 
-4 Repair cells
+4 Release bars
+==============
+
+``signoff run signoff/rdo_core.toml --release`` on commit b8aff8a ran every
+check again on the same layout and gave SIGNOFF PASS with 30 checks passed
+and nothing open.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 294 s
+   PASS  drc          3 of 3 items passed, 1273 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          11 of 11 items passed, 1377 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+5 The kit's extra DRC rules
+===========================
+
+The sign-off configuration turns the kit's extra rules off, and a release
+leaves them out above 10,000 cells, so they had never run on this block. The
+DRC check ran once with ``[decks] extra_rules = true`` in a copy of the
+configuration, with its own output folder, on the layout of commit e45b9d1.
+It ran 862 rules against the 590 of a routine run, so 272 extra rules, among
+them the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1), the filler rules
+of Activ, GatPoly and Metal1 to Metal5, the wide metal and slot rules, and the
+rules of devices and layers that the block does not use. It found nothing,
+and took 155 minutes on four jobs, 146 of them in the part with 179 rules.
+
+::
+
+   PASS  drc          3 of 3 items passed, 9317 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
+   Number of DRC errors for maximum rule set: 0   (each of the six parts)
+
+The configuration keeps the extra rules off in routine runs, with a comment
+that names this run.
+
+6 Repair cells
 ==============
 
 The utilization script of run 08 counted 14,346 repair buffers and delay
@@ -186,7 +246,7 @@ cells, 1,014 of them in the central band. Which nets the trees serve was not
 broken down further. These figures are the baseline for a later recovery of
 area and power, which this release does not attempt.
 
-5 Checks of the new items
+7 Checks of the new items
 =========================
 
 Each new check was seen to fail once on a bad input. The floorplan check
@@ -199,7 +259,7 @@ stage stopped on 11 edges over capacity when the Metal2 and Metal3
 adjustments were raised to 0.85 and 0.7. With the model's old slot release
 put back, the new case of test=triggers (C8 with every slot held) failed.
 
-6 Not checked
+8 Not checked
 =============
 
 The density rules were not run. The SRAM macros are black boxes to DRC and

@@ -13,66 +13,77 @@ service strip (south), with the link at the east end.
 
 ![rdo_core after routing](doc/layout.png)
 
-The picture shows the routed block of release 1.0 (run 08), drawn by
+The picture shows the routed block of release 1.1 (run 09), drawn by
 flow/picture.tcl and reduced by `make doc/layout.png`: the hit pins along
 the north edge, the latency pipeline macros below them, the central band,
 the event buffer macros facing it from the south, and the link at the east
 end.
 
+## Releases
+
+Each release is named by its commit. Tags are not kept in the repository.
+
+| Release | Commit | Run record | Verdict |
+|---|---|---|---|
+| 1.0 | 4435d5c | [runs/08_release.rst](runs/08_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed |
+| 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once |
+
 ## Targets and results
 
-Release 1.0 is commit 4435d5c, tagged `1.0`. The table below gives each
-target of the specification against the figure measured in run 08, the
-release run: `make signoff` from a clean checkout of that commit, then
-`make handoff` and `signoff run signoff/rdo_core.toml --release`. The
-figures come from the sign-off command and from the project's own checks.
+The table below gives each target of the specification against the figure
+measured in run 09, the run of release 1.1: `make signoff` from a clean
+checkout, then `make handoff` and `signoff run signoff/rdo_core.toml
+--release`. The figures come from the sign-off command and from the
+project's own checks.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.200 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 08 |
-| Setup, every clock, func and shift, three corners | slack >= 0 | worst +0.265 ns (lane window against fwd_clk, slow) | sign-off, run 08 |
-| Hold, every clock, func and shift, three corners | slack >= 0 | worst +0.141 ns (fast) | sign-off, run 08 |
-| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.727 / 0.522 ns slow, 0.766 / 0.256 ns fast | clock report, run 08 |
-| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.444 / 0.013 ns slow, 0.195 / 0.009 ns fast | clock report, run 08 |
-| Port registers from the mean clock arrival | 500 ps (with macros) | 73 ps | sign-off clocks, run 08 |
-| Clock pin slew, typical | 150 ps | 63 ps | sign-off clocks, run 08 |
-| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.064 to +0.081 ns slow, -0.032 to +0.032 ns fast | lane skew table, run 08 |
-| Lane-to-lane skew | 0.5 ns | 0.080 ns slow, 0.034 ns fast | lane skew table, run 08 |
-| Static IR drop per rail (block share of 3%) | 1.5% | 0.057%, fed at the assumed TopMetal2 crossings | sign-off ir, run 08 |
-| Link use on the sustained workload | >= 95% | 100% | testbench, run 08 |
-| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 08 |
-| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | testbench, run 08 |
-| Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | sign-off goals, run 08 |
-| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 51.8% at the floorplan, 55.8% after routing | utilization script, run 08 |
-| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | sign-off routing and LEF check, run 08 |
-| Cells | about 31,000 (estimate), at most 62,000 | 43,202 synthesized | synthesis, run 08 |
-| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 08 |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 08 |
-| Mutants caught, all and control | 85% and 70% | 90% and 100% | sign-off, run 08 |
-| Timing views against flat timing | 30 ps | 9.0 ps slow, 3.0 ps fast | view check, run 08 |
-| Power on the sustained workload (estimate, typical corner) | none | 92.8 mW | sign-off power, run 08 |
+| core_clk setup, func, slow/typ/fast, 5% OCV, 0.25 ns uncertainty | 8.333 ns, slack >= 0 | worst +1.264 ns (latency pipeline SRAM to its pin register, slow) | sign-off, run 09 |
+| Setup, every clock, func and shift (shift and capture), three corners | slack >= 0 | worst +0.265 ns (lane window against fwd_clk, slow); shift mode +5.93 ns | sign-off, run 09 |
+| Hold, every clock, func and shift (shift and capture), three corners | slack >= 0 | worst +0.145 ns (fast, both modes) | sign-off, run 09 |
+| core_clk insertion / skew, slow and fast | 2.7 ns / 0.6 ns | 1.765 / 0.578 ns slow, 0.789 / 0.292 ns fast | clock report, run 09 |
+| link_clk insertion / skew, slow and fast | 3.5 ns / 0.5 ns | 0.483 / 0.013 ns slow, 0.211 / 0.010 ns fast | clock report, run 09 |
+| Port registers from the mean clock arrival | 500 ps (with macros) | 71 ps | sign-off clocks, run 09 |
+| Clock pin slew, typical | 150 ps | 66 ps | sign-off clocks, run 09 |
+| Each lane against the rising fwd_clk edge at the pins | within +/-0.35 ns | -0.064 to +0.082 ns slow, -0.032 to +0.032 ns fast | lane skew table, run 09 |
+| Lane-to-lane skew | 0.5 ns | 0.080 ns slow, 0.034 ns fast | lane skew table, run 09 |
+| Static IR drop per rail (block share of 3%) | 1.5% | 0.054%, fed at the assumed TopMetal2 crossings | sign-off ir, run 09 |
+| Link use on the sustained workload | >= 95% | 100% | testbench, run 09 |
+| Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | testbench, run 09 |
+| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | testbench, run 09 |
+| Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | sign-off goals, run 09 |
+| Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 51.8% at the floorplan, 55.8% after routing | utilization script, run 09 |
+| Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | sign-off routing and LEF check, run 09 |
+| Cells | about 31,000 (estimate), at most 62,000 | 43,202 synthesized, 57,604 placed | synthesis and sign-off, run 09 |
+| Spare cells | about 1% of the standard-cell area | 74 clusters, 666 cells (1.16% of the placed cells), 8,996 um2 (0.84% of the cell area) | floorplan check and utilization script, run 09 |
+| Global routing before detailed routing | no overflow | none | flow, run 09 |
+| DRC and LVS (kit decks) | no marker, clean | no marker, clean | sign-off, run 09 |
+| DRC, the kit's extra rules, once | no marker | no marker (272 extra rules, 155 min) | sign-off drc with the extra rules, run 09 |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off, run 09 |
+| Mutants caught, all and control | 85% and 70% | 90% and 100% | sign-off, run 09 |
+| Timing views against flat timing, func and shift | 30 ps | func +8.9 / +14.1 ps, shift -10.9 / +3.2 ps (slow / fast) | view check, run 09 |
+| Power on the sustained workload (estimate, typical corner) | none | 92.3 mW | sign-off power, run 09 |
 
-Run 08 ended SIGNOFF PASS with 30 checks passed, the lock and record checks
-included, and `signoff run --release` on the same layout also gave SIGNOFF
-PASS with nothing open. The project's checks and `make handoff` passed; the
-record is [runs/08_release.rst](runs/08_release.rst). Its figures equal
-those of run 07 ([runs/07_views.rst](runs/07_views.rst)), which wrote
-[runs/signoff.csv](runs/signoff.csv). Run 06
-([runs/06_read_ready.rst](runs/06_read_ready.rst)) gives the figures that
-moved against run 05 with the read port change. The power figure rests on
-the kit's SRAM views and on activity without cell delays, so it is an
-estimate.
+The record of run 09 is [runs/09_release.rst](runs/09_release.rst), with
+the figures that moved against run 08 and the repair cells broken down by
+cause and region. Its sign-off figures are kept in
+[runs/signoff.csv](runs/signoff.csv), which the command's record check
+compares with every later run. The power figure rests on the kit's SRAM
+views and on activity without cell delays, so it is an estimate.
 
 ## State
 
-The block is signed off and released as 1.0: `make signoff` from a clean
-checkout of commit 4435d5c gave SIGNOFF PASS in both modes at the slow,
-typical and fast corners, the release bars passed, and the project's own
-checks and the hand-off checks passed on the same layout. The RTL was frozen at commit 037aec8.
-One change followed, for review cases S4, R17 and R18 (commit ee1f0dd): one
-ready per read kind, a full read's tag entry cleared at its lookup, and an
-elaboration check on QUEUE_DEPTH. The outline is fixed by its coordinates
-since then.
+The block is signed off and released as 1.1, commit b8aff8a. From a clean
+checkout next to the locked limits, `make signoff` gave SIGNOFF PASS in both
+modes at the slow, typical and fast corners, the project's own checks and
+`make handoff` passed on the same layout, and `signoff run --release` passed
+with nothing open. The RTL was frozen at commit 037aec8, and its one later
+change (commit ee1f0dd, review cases S4, R17 and R18) came before 1.0; 1.1
+changes no RTL. Against 1.0, release 1.1 times the capture cycle of scan
+test, places the scan pins by plan, adds spare cells for metal-only changes,
+frees a slot in the reference model when the specification does, starts
+detailed routing with no global routing overflow and checks the shift views
+in the hand-off.
 
 What stays open, or was not checked:
 
@@ -82,27 +93,23 @@ What stays open, or was not checked:
   is 34, the smallest depth that holds one largest packet.
 - Three mutants of the full draw survive because no input reaches an output
   through them; each is listed with its reason in [tb/pending](tb/pending).
-- The kit's extra DRC rules and the density rules were not run: the sign-off
-  command leaves them out above 10,000 cells.
+- The kit's density rules were not run, and metal fill is left to the chip.
 - The IR drop figure assumes the chip's TopMetal2 straps every 100 um for
   each net ([doc/integration.rst](doc/integration.rst)).
 - The flow's SPEF has 3.4% more capacitance than sign-off's extraction
   (median over nets), and the flow times setup pessimistically, so the SRAM
-  clock pins are held earlier than sign-off needs. The core_clk skew of
-  0.522 ns at slow includes those early SRAM clocks.
+  clock pins are held earlier than sign-off needs.
+- The core_clk skew at slow is 0.578 ns, 22 ps inside its limit of 0.6 ns
+  (0.522 ns in 1.0), since the strip mask votes moved into the hit band.
 - A regional read waits for a full packet already on the link, so under load
   its latency is not bounded by the 425 ns target (4,169 ns measured with a
   largest full packet in progress).
-- The shift views are compared with flat timing only by hand, not by
-  `make handoff`.
-- The scan pins are moved to their chain ends after stitching, and
-  scan_out[7] lands inside the read port's pin group, 0.96 um from
-  rd_tag[1] ([doc/integration.rst](doc/integration.rst), section 3).
-- The testbench's reference model frees a full read's slot three cycles
-  earlier than the block when the read also waits for a second copy of its
-  tag (case C8 of the specification's model checking). No case runs that with
-  every slot held, where the difference would change an answer.
-- The capture cycle of scan test (test_mode 1, scan_en 0) is not timed.
+- 13,785 repair buffers and delay cells (121,532 um2) remain, half of them
+  fanout trees of the timing-driven placement; run 09 breaks them down by
+  cause and region as the baseline for a later recovery of area and power.
+- One round of repair on the routed design reroutes its nets with 2 gcell
+  edges over the adjusted capacity, each with free tracks; detailed routing
+  ends with no violation.
 
 ## Use
 
@@ -147,7 +154,7 @@ platform files under `$FLOW_HOME`.
 | rtl/ | the RTL, one module per file |
 | model/ | the reference model and the Murphi models |
 | tb/ | the testbench, the upset test and the reset and scan simulations |
-| constraints/ | the constraints of the functional and scan shift modes |
+| constraints/ | the constraints of the functional and scan test modes |
 | flow/ | the layout flow, one Tcl script per stage, and its make include |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
