@@ -20,6 +20,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -260,7 +260,7 @@ Address       Name           Access       Reset   Bits
 0x13          UNKNOWN        read, write  0       [15:0] reads of unknown tags
                              clears
 0x14          STATUS         read                 [7:0] free slots (0 to 128),
-                                                  [8] fill done
+                                                  [8] fill done, [9] link up
 0x15          CHIP           read                 [3:0] chip_id
 ============  =============  ===========  ======  =============================
 
@@ -276,6 +276,10 @@ The fields are defined as follows.
   65,535, and a write of any value clears them.
 * Free slots is the number of event buffer slots on the free list. Fill done
   is 1 once 512 crossing words have been written since the core reset.
+* Link up is the core side's synchronized copy of the link side's ready flag.
+  It is 0 while link_rst_n holds the link side in reset and until the link
+  side is ready again after it, and 1 otherwise. Release 1.1 and earlier read
+  0 in this bit. Its timing around a link reset is given in section 8.
 
 A write executes in the core 50 to 67 ns after its request on the ring
 (Specification, section 11.2), and it takes effect from the next crossing on.
@@ -362,6 +366,17 @@ register or port, or states that their order is free.
      - The clear wins and the count of that cycle is lost.
    * - Ring read of SKIPPED, UNKNOWN or STATUS during traffic
      - The value of the core cycle in which the read executes.
+   * - Ring read of STATUS and a link reset
+     - Edges are counted on core_clk, the first rising edge after the pin
+       changes being edge 1, and a read is placed by the edge at which it
+       executes. Link up reads 1 up to edge 2 after link_rst_n falls and 0
+       from edge 5 on. It stays 0 up to edge 9 after link_rst_n rises and
+       reads 1 from edge 15 on. At edges 3 and 4 after the fall and 10 to 14
+       after the rise the order is free and either value can be read. The link
+       side's ready flag rises two link_clk cycles before the first rising edge
+       of fwd_clk (section 5), and link up follows it two or three core_clk
+       cycles later. A core reset alone clears the copy, which is 1 again
+       before the first access after the reset can execute.
    * - Two frames for one chip
      - Executed in ring order. Each access is answered before the next frame
        can request.
