@@ -31,7 +31,7 @@ eco-source:
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v)"
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.v)"
 
 # ============================================================================
 # Function checks of the patched copy
@@ -41,3 +41,33 @@ ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml
 
 eco-function: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco_function
+
+# ============================================================================
+# Metal-only ECO on the routed 1.1 database
+# ============================================================================
+
+# The ECO's database is the final stage of its own results folder, so the
+# flow's GDS, view and shift rules run on it with FLOW_RESULTS pointed there.
+# Make takes that folder's 6_final.odb as given, or it would run the whole
+# flow behind it.
+ECO_RESULTS := $(ECO_BUILD)/flow
+ECO_BASE    := $(or $(BUILD),build)/flow
+ECO_HOOKS   ?= $(wildcard tools/eco_hooks.tcl)
+ECO_FINAL   := $(ECO_RESULTS)/6_final.odb
+ECO_MAKE     = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) -o $(ECO_FINAL)
+
+.PHONY: eco-layout eco-views
+
+ifneq ($(abspath $(FLOW_RESULTS)),$(abspath $(ECO_RESULTS)))
+$(ECO_FINAL): $(ECO_BASE)/6_final.odb flow-always
+	@$(FLOW_RUN) $@ $(ECO_RESULTS)/6_final.log $< $(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef \
+	    $(FLOW_COMMON) $(ECO_HOOKS) $(ECO_DIR)/metal_eco.tcl -- \
+	    env FLOW_INPUT=$< FLOW_RESULTS=$(ECO_RESULTS) ECO_BASE=$(ECO_BASE) ECO_HOOKS=$(ECO_HOOKS) \
+	    $(FLOW_PNR) $(ECO_DIR)/metal_eco.tcl
+endif
+
+eco-layout: $(ECO_FINAL)
+	$(ECO_MAKE) $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/final.png
+
+eco-views: eco-layout
+	$(ECO_MAKE) final

@@ -342,9 +342,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-            lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+            && [[$decoder getLayer] getName] ni $signal_layers} {
+            lappend layer_faults "[$net getName] on [[$decoder getLayer] getName]"
             break
         }
     }
@@ -595,6 +598,7 @@ proc driver_of {net} {
 
 # A cell whose every output is open is a spare, whatever its name
 set clusters {}
+set used_spares {}
 set faults {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -634,24 +638,34 @@ foreach inst [$block getInsts] {
     if {[string match tie* $label]} {
         continue
     }
-    if {$driven} {
-        lappend faults "$name drives a net"
-    }
     if {[dict exists $chained $inst]} {
         lappend faults "$name is in scan chain [dict get $chained $inst]"
     }
+
+    # A spare that an ECO has wired drives a net and has no input on its
+    # cluster's ties. A free one has every input tied and its output open.
+    set tied 0
+    set inputs 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal]} {
             continue
         }
+        incr inputs
         if {$net eq "NULL"} {
             lappend faults "$name/[[$iterm getMTerm] getName] is open"
         } elseif {[dict exists $clock_nets $net]} {
             lappend faults "$name/[[$iterm getMTerm] getName] is on a [dict get $clock_nets $net] net"
-        } elseif {[set tie [driver_of $net]] eq "NULL" || ![regexp "^${prefix}_tie(lo|hi)\$" [plain_name $tie]]} {
-            lappend faults "$name/[[$iterm getMTerm] getName] is not tied in its cluster"
+        } elseif {[set tie [driver_of $net]] ne "NULL" && [regexp "^${prefix}_tie(lo|hi)\$" [plain_name $tie]]} {
+            incr tied
         }
+    }
+    if {$driven && $tied == 0} {
+        dict lappend used_spares $region $prefix $label
+    } elseif {$driven} {
+        lappend faults "$name drives a net with $tied of $inputs inputs still tied"
+    } elseif {$tied != $inputs} {
+        lappend faults "$name has [expr {$inputs - $tied}] inputs not tied in its cluster"
     }
 }
 
@@ -673,10 +687,24 @@ dict for {region plan} $spare_clusters {
     }
     lappend counts "$region [dict size $members]"
 }
+# Clusters with a wired cell count as used
+set usage {}
+dict for {region plan} $spare_clusters {
+    set cells 0
+    set prefixes {}
+    if {[dict exists $used_spares $region]} {
+        foreach {prefix label} [dict get $used_spares $region] {
+            incr cells
+            dict set prefixes $prefix 1
+        }
+    }
+    lappend usage "$region [dict size $prefixes] used of $plan ($cells cells)"
+}
 if {[llength $faults]} {
     fail "spares: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
 } else {
-    pass "spares: clusters of [join $labels {, }] by region [join $counts {, }], inputs tied, outputs open, off chains and clocks"
+    pass "spares: clusters of [join $labels {, }] by region [join $counts {, }], free cells tied and open, off chains and clocks"
+    pass "spare clusters: [join $usage {, }]"
 }
 
 # ==== Verdict ===============================================================

@@ -9,5 +9,35 @@ patience = 3
 
 [files]
 synth = "build/eco/status_link_up/synth/rdo_core.v"
-def   = "build/eco/status_link_up/flow/7_eco.def"
-gds   = "build/eco/status_link_up/flow/7_eco.gds"
+def   = "build/eco/status_link_up/flow/6_final.def"
+gds   = "build/eco/status_link_up/flow/6_final.gds"
+
+# The ECO starts from the routed layout of release 1.1 and changes metal
+# only. The top layers are held. Metal5 and Via4 are not, because link_up
+# keeps its Metal5 wire and the router leads its new branch through one
+# Via4 stack (run 10).
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "metal-only ECO of release 1.2 on the spare cells of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 16
