@@ -7,7 +7,7 @@ BUILD   := build
 SIGNOFF := signoff run signoff/$(TOP).toml
 JOBS    ?= 8
 
-.PHONY: all ci function early signoff handoff clean
+.PHONY: all ci function early signoff clean
 
 all: flow
 
@@ -26,7 +26,7 @@ include eco/eco.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function place equivalence early check-floorplan
+CI_STEPS := function eco-function place equivalence early check-floorplan
 
 # Every step runs, and the count is that of the steps that passed or failed
 ci:
@@ -57,9 +57,11 @@ early: place
 signoff/$(TOP)_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< --output $@
 
+# Release 1.1 first, then the ECO of release 1.2 on its database
 signoff: flow signoff/$(TOP)_sources.toml
 	$(SIGNOFF) -j $(JOBS) --out $(BUILD)/signoff/full
 	$(MAKE) project-checks
+	$(MAKE) eco-signoff
 
 # The README's picture, reduced from the flow's picture of the routed block
 doc/layout.png: $(FLOW_RESULTS)/final.png

@@ -367,16 +367,21 @@ register or port, or states that their order is free.
    * - Ring read of SKIPPED, UNKNOWN or STATUS during traffic
      - The value of the core cycle in which the read executes.
    * - Ring read of STATUS and a link reset
-     - Edges are counted on core_clk, the first rising edge after the pin
-       changes being edge 1, and a read is placed by the edge at which it
-       executes. Link up reads 1 up to edge 2 after link_rst_n falls and 0
-       from edge 5 on. It stays 0 up to edge 9 after link_rst_n rises and
-       reads 1 from edge 15 on. At edges 3 and 4 after the fall and 10 to 14
-       after the rise the order is free and either value can be read. The link
-       side's ready flag rises two link_clk cycles before the first rising edge
-       of fwd_clk (section 5), and link up follows it two or three core_clk
-       cycles later. A core reset alone clears the copy, which is 1 again
-       before the first access after the reset can execute.
+     - A read is placed by the core_clk edge at which it executes, and two
+       bounds hold together. Counted from the pin, with the first rising
+       edge after the change as edge 1, link up reads 1 up to edge 2 after
+       link_rst_n falls and 0 from edge 5 on, and 0 up to edge 9 after
+       link_rst_n rises and 1 from edge 15 on. Counted from the link side's
+       ready flag, a read at the first or second core_clk edge after the
+       flag changes returns the old value, one at the third edge either
+       value, and one from the fourth edge on the new value. The flag rises
+       two link_clk cycles before the first rising edge of fwd_clk after the
+       restart (section 5). Where neither bound fixes the value, the order is
+       free and either value can be read. The pin bounds leave one edge on
+       each side for the delays of the reset and clock trees, and hold for a
+       link reset of at least four core_clk cycles, since a shorter one may
+       not reach the core side. After a core reset alone, link up reads 1
+       from the first access on.
    * - Two frames for one chip
      - Executed in ring order. Each access is answered before the next frame
        can request.

@@ -39,7 +39,7 @@ PIN_TABLE     := doc/integration_pins.rst
 PIN_TABLE_SDC := --func-sdc $(or $(FLOW_SDC),constraints/rdo_core_func.sdc) \
     --shift-sdc $(or $(FLOW_SHIFT_SDC),constraints/rdo_core_shift.sdc)
 
-.PHONY: handoff pin-table
+.PHONY: handoff-folder pin-table
 
 # ============================================================================
 # Manifest entries
@@ -65,8 +65,9 @@ HANDOFF_VIEWS = \
 
 # The folder is put together in $(HANDOFF).new and renamed only when every
 # view is present and every check has passed, so a failed run leaves no
-# folder that could be taken for a checked one.
-handoff:
+# folder that could be taken for a checked one. make handoff writes it for
+# the layout of the current release.
+handoff-folder:
 	@rm -rf $(HANDOFF) $(HANDOFF_STAGING)
 	$(if $(strip $(HANDOFF_STAGES)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_STAGES))
 	@mkdir -p $(HANDOFF_STAGING)
