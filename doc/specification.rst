@@ -1033,9 +1033,25 @@ and spare_central_1_20_tielo). The tie nets are named
 spare_<region>_<row>_<column>_low and \_high. A cluster in the hit band or the
 south band joins that band's placement group, so that legalization keeps it
 there. The floorplan check counts the complete clusters of each region
-against the table above. It fails when a spare lies outside its region, has
-an input that is not tied within its cluster, drives a net, or lies on a clock
-net or in a scan chain, and when a cell that drives nothing has no spare name.
+against the table above, and the clusters with a wired cell as used. A spare
+is free when every input is tied within its cluster and its output is open,
+and wired when it drives a net and no input is tied. The check fails when a
+spare lies outside its region, is neither free nor wired, has an open input,
+or lies on a clock net or in a scan chain, and when a cell that drives
+nothing has no spare name.
+
+15.5 Metal-only changes
+-----------------------
+
+A change after release is made on the routed database with the spares
+alone. No cell is added, removed, moved or resized, and the fill stays. The
+change's script finds its nets by their function and its spares by cluster
+and distance, and routes only the nets that gain or lose a pin. Nets routed
+anew keep to Metal2 to Metal4, so that Metal5 changes only where a touched
+net already has wire there. A spare buffer (sg13g2_buf_1) drives about
+1,000 um of that wire (0.1 pF) with a slow-corner slew under 0.9 ns, and each
+stage costs about 1 ns, so a signal that crosses the block is repeated every
+1,000 um. Release 1.2 is such a change (STATUS bit 9, run 10).
 
 16 Clocking
 ===========

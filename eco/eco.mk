@@ -51,12 +51,13 @@ eco-function: eco-source
 # The ECO's database is the final stage of its own results folder, so the
 # flow's GDS, view and shift rules run on it with FLOW_RESULTS pointed there.
 # Make takes that folder's 6_final.odb as given, or it would run the whole
-# flow behind it.
+# flow behind it. make passes -o to no recursive call, so MAKE carries it.
 ECO_RESULTS := $(ECO_BUILD)/flow
 ECO_BASE    := $(or $(BUILD),build)/flow
 ECO_HOOKS   ?= $(wildcard tools/eco_hooks.tcl)
 ECO_FINAL   := $(ECO_RESULTS)/6_final.odb
-ECO_MAKE     = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) -o $(ECO_FINAL)
+ECO_MAKE     = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) -o $(ECO_FINAL) \
+               MAKE="$(MAKE) -o $(ECO_FINAL)"
 
 .PHONY: eco-layout eco-views
 
