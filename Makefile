@@ -63,8 +63,8 @@ signoff: flow signoff/$(TOP)_sources.toml
 	$(MAKE) project-checks
 	$(MAKE) eco-signoff
 
-# The README's picture, reduced from the flow's picture of the routed block
-doc/layout.png: $(FLOW_RESULTS)/final.png
+# The README's picture, reduced from the picture of the current release
+doc/layout.png: $(ECO_RESULTS)/final.png
 	convert $< -resize 1200x -colors 64 $@
 
 clean:

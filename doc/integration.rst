@@ -334,3 +334,40 @@ its region. The tie cells of a cluster are named in the same way
 (spare_central_1_20_tielo and spare_central_1_20_tiehi), and so are their nets
 (spare_central_1_20_low and spare_central_1_20_high). The rdo_core
 Specification, section 15.4, gives the cells, the grid and the regions.
+
+Release 1.2 uses six spares of five clusters, listed below. The other 660
+spares are free, and 69 clusters are wholly free.
+
+==========================  ===========  ==============================================
+Spare                       Function     Use in release 1.2
+==========================  ===========  ==============================================
+spare_central_1_20_buf      buffer       link_up, first repeater
+spare_central_1_16_buf      buffer       link_up, second repeater
+spare_central_1_12_buf      buffer       link_up, third repeater
+spare_hit_0_4_buf           buffer       link_up, fourth repeater
+spare_hit_0_2_nor2          NOR2         select, a STATUS read executes
+spare_hit_0_2_mux2          MUX2         next state of the read data register, bit 9
+==========================  ===========  ==============================================
+
+13 Releases
+===========
+
+Each release is the view set that make handoff writes from one commit, and
+the README names the commit of each. The releases are listed below.
+
+=======  =================================================================
+Release  Change
+=======  =================================================================
+1.0      first release
+1.1      capture cycle of scan test timed, scan pins by plan, spare cells
+1.2      STATUS bit 9 (link up), a metal-only change of 1.1
+=======  =================================================================
+
+Release 1.2 changes metal and via layers only, on the spares of 1.1. Its
+base layers, cells, pins, outline, clock tree and LEF equal those of 1.1,
+and TopMetal1 and TopVia1 are unchanged, so the block is placed and joined
+to the chip's grid exactly as before. A controller reads bit 9 of STATUS
+as 1 while the chip's link side is up, and as 0 while link_rst_n holds it in
+reset and until the link side is ready again. Release 1.1 reads 0 in that
+bit. The rdo_core Interface, sections 7 and 8, gives the bit and its timing
+around a link reset.

@@ -326,12 +326,10 @@ proc wire_layers {net} {
 
 set held   {Metal5 TopMetal1 TopMetal2}
 set routed {}
-set kept   {}
 dict for {net_name net} $touched {
     set layers [wire_layers $net]
     if {[llength [lmap layer $layers {expr {$layer in $held ? $layer : [continue]}}]]} {
         puts "eco: $net_name keeps its wires on [join $layers {, }]"
-        lappend kept $net
         continue
     }
     if {[$net getWire] ne "NULL"} {
