@@ -22,7 +22,7 @@ check and a [frozen] table against the 1.1 layout.
 The run had two parts. In the working tree, with the 1.1 database of run
 09, the ECO's configuration ran with ``--record`` at commit 5ccc4ab, which
 added its figures to runs/signoff.csv, and ``make handoff`` wrote the 1.2
-views with the make files of commit 19dff26. Release 1.2 is the commit that adds that record and the documents.
+views with the make files of commit 19dff26. Release 1.2 is commit 6d03170, which adds that record and the documents.
 In a fresh clone of it next to the locked limits, ``make signoff`` rebuilt
 and signed off 1.1, built the ECO and signed off its configuration, with the
 project's checks on both layouts, and ``make handoff`` and
@@ -35,6 +35,9 @@ Step                                                                Wall time
 ECO stage on the 1.1 database (``make eco-layout``, eight threads)  22 s
 ``signoff run signoff/rdo_core_eco.toml --record``, eight jobs      23.7 min
 ``make handoff``, 1.2 views, one job                                20.1 min
+``make signoff``, clone of 6d03170, 1.1 and the ECO                  65.9 min
+``make handoff``, clone of 6d03170 (two jobs)                       12.7 min
+``signoff run --release``, ECO configuration, clone of 6d03170      25.3 min
 ==================================================================  ==========
 
 1 Change and Equation
@@ -272,3 +275,28 @@ synthesized again; the layout holds the 1.1 cells.
 
 * The kit's extra DRC rules and density rules were not run on the ECO
   layout.
+
+8 Release Run
+=============
+
+In the clone of commit 6d03170, ``make signoff`` built synthesis and the
+layout of 1.1 to GDS, byte for byte in the DEF as in run 09, and ended::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   Project checks passed
+
+It then synthesized the patched RTL, ran the ECO stage on that database, with
+the same DEF as the record run, and signed off the ECO's configuration::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdo_core-eco: 31 passed; not applicable: rebuilt, levels, faults
+   Project checks passed
+   check_floorplan: passed on build/eco/status_link_up/flow/6_final.def
+   ECO checks passed
+
+``make handoff`` ended with ``LEF of the ECO equals that of release 1.1``
+and ``HANDOFF PASS: build/handoff``, 20 views stamped 6d03170, and
+``signoff run signoff/rdo_core_eco.toml --release`` with
+``SIGNOFF PASS rdo_core-eco: 31 passed``, nothing open. CI (``make ci``) on
+a fresh clone of the same commit gave ``ci: 6 passed, 0 failed`` in 618 s.

@@ -29,6 +29,7 @@ Each release is named by its commit. Tags are not kept in the repository.
 |---|---|---|---|---|
 | 1.0 | 4435d5c | [runs/08_release.rst](runs/08_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed | all (first layout) |
 | 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once | all (new layout) |
+| 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
 
 Release 1.2 is built from the database of 1.1 by the ECO in
 [eco/status_link_up/](eco/status_link_up/): a patch of the RTL and one of the
@@ -90,11 +91,13 @@ views and on activity without cell delays, so it is an estimate.
 ## State
 
 Release 1.2 is the metal-only ECO of release 1.1 that adds link up to STATUS.
-Its configuration, signoff/rdo_core_eco.toml, gave SIGNOFF PASS with 30
-checks in run 10, with no cell added, removed, moved or resized and the 16
-touched nets rerouted, and its hand-off passed with the LEF of 1.1. The
-commit of release 1.2 and the verdicts of its run from a clean checkout are
-in the table of releases. Release 1.1 stays signed off from its own commit
+It is commit 6d03170. From a clean checkout of it next to the locked
+limits, `make signoff` gave SIGNOFF PASS for 1.1 and for the ECO's
+configuration, signoff/rdo_core_eco.toml, with the project's checks passing
+on both layouts, `make handoff` passed with the LEF of 1.1, and `signoff
+run --release` on the ECO's configuration passed with nothing open (run 10).
+No cell is added, removed, moved or resized, and the 16 touched nets are
+rerouted. Release 1.1 stays signed off from its own commit
 b8aff8a, and `make` still builds its database exactly. The RTL of 1.1 was
 frozen at commit 037aec8, and its one later change (commit ee1f0dd, review
 cases S4, R17 and R18) came before 1.0. The change of 1.2 is a patch of that
