@@ -89,7 +89,7 @@ ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS) CHECK_RESULTS=$(ECO_RESULTS) \
     UTILIZATION_DEFS=$(ECO_RESULTS)/6_final.def STITCHED_NETLIST=$(ECO_RESULTS)/6_final.v \
     SCAN_CHAINS="$$(echo $(ECO_BASE)/scan_chain_*.txt)"
 
-.PHONY: eco-checks eco-path eco-signoff handoff
+.PHONY: eco-checks eco-path eco-signoff eco-lef-check handoff
 
 # Slack through the new wires in each mode and corner, for the run record
 ECO_PATH_NETS := eco_link_up_1 eco_status_read eco_rdata_next
@@ -127,9 +127,13 @@ eco-signoff: eco-synth eco-layout
 
 # The views come from the ECO layout, whose abstract must equal that of 1.1,
 # since chip integration places the block from it unchanged.
-handoff: eco-layout
+eco-lef-check:
+	$(call check_inputs,$(ECO_BASE)/6_final.lef $(ECO_RESULTS)/6_final.lef,make flow and make eco-layout write them)
 	@cmp $(ECO_BASE)/6_final.lef $(ECO_RESULTS)/6_final.lef \
-	    || { echo "HANDOFF FAIL: the ECO's LEF differs from that of release 1.1"; exit 1; }
+	    || { echo "FAIL: the ECO's LEF differs from that of release 1.1"; exit 1; }
 	@echo "LEF of the ECO equals that of release 1.1"
+
+handoff: eco-layout
+	@$(MAKE) --no-print-directory eco-lef-check || { echo "HANDOFF FAIL: eco-lef-check"; exit 1; }
 	$(ECO_MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_STAGES="views handoff-sdc" \
 	    CHECKS_DIR=$(ECO_CHECKS) CHECK_RESULTS=$(ECO_RESULTS)

@@ -275,6 +275,13 @@ synthesized again; the layout holds the 1.1 cells.
 
 * The kit's extra DRC rules and density rules were not run on the ECO
   layout.
+* After the release, the hand-off's comparison of the two abstracts became a
+  target of its own, ``make eco-lef-check``.
+  tests/cases/eco_lef_pin_moved.sh moves one pin of the ECO's abstract by
+  5 nm, and the check fails on it::
+
+     build/flow/6_final.lef /tmp/lefcase/6_final.lef differ: byte 637, line 25
+     FAIL: the ECO's LEF differs from that of release 1.1
 
 8 Release Run
 =============
