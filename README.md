@@ -165,6 +165,7 @@ prints how many passed and failed. Other targets:
 | `make eco-layout` | the metal-only ECO of release 1.2 on the 1.1 database, with its GDS, in `build/eco/status_link_up/flow/` |
 | `make eco-signoff`, `make eco-checks`, `make eco-path` | the ECO's sign-off configuration and the project's checks on its layout, and the slack through its new wires |
 | `make eco-function` | the lock, design and bench checks of the patched copy, as CI runs them |
+| `make eco-lef-check` | the comparison of the ECO's abstract with that of 1.1, which `make handoff` runs first |
 | `make handoff-folder` | the hand-off of the layout that FLOW_RESULTS names (1.1 by default) |
 
 `build/` should be a link to a folder outside the checkout. Every result is
