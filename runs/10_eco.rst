@@ -118,7 +118,7 @@ nets_rerouted in the configuration. Fifteen of them lose their wires and
 are routed again on Metal2 to Metal4. link_up keeps its wires, because its
 1.1 route uses Metal5 and the router routes a net with bounded layers anew
 in full, which would remove that wire. The router led link_up's new branch
-of 35 um up through one Via4 stack and along Metal5. Six positions of the
+up through a Via4 stack, 35 um along Metal5 and down through another. Six positions of the
 first repeater were tried (central_1_18, 1_19, 1_20, link_1_0, link_2_0 and
 central_0_20), and each put that branch on Metal5. So Metal5 and Via4 change
 by that one branch and are not in the [frozen] layers, which hold TopMetal1
@@ -246,8 +246,8 @@ synthesized again; the layout holds the 1.1 cells.
 7 Not Run or Open
 =================
 
-* Metal5 and Via4 are not held, because link_up's new branch takes one via
-  stack and 35 um of Metal5 (section 3).
+* Metal5 and Via4 are not held, because link_up's new branch takes two Via4
+  stacks and 35 um of Metal5 (section 3).
 * The patched bench was seen to fail on the 1.1 RTL in the simulator
   (``+test=link_up``)::
 

@@ -14,8 +14,8 @@ gds   = "build/eco/status_link_up/flow/6_final.gds"
 
 # The ECO starts from the routed layout of release 1.1 and changes metal
 # only. The top layers are held. Metal5 and Via4 are not, because link_up
-# keeps its Metal5 wire and the router leads its new branch through one
-# Via4 stack (run 10).
+# keeps its Metal5 wire and the router leads its new branch over 35 um of
+# Metal5 through two Via4 stacks (run 10).
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

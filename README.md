@@ -105,7 +105,7 @@ RTL in eco/status_link_up/.
 
 What stays open, or was not checked:
 
-- Metal5 and Via4 change in release 1.2 by one via stack and 35 um of
+- Metal5 and Via4 change in release 1.2 by two Via4 stacks and 35 um of
   Metal5 on link_up's new branch, because the router reroutes a net in full
   once its layers are bounded, and link_up carries Metal5 wire
   ([runs/10_eco.rst](runs/10_eco.rst)). Nine masks change in all.
