@@ -82,7 +82,7 @@
       "+test=triggers",
       "+test=bcr",
       "+test=core_reset",
-      "+test=link_reset",
+      "+test=link_reset,link_up",
       "+test=ring_reset",
       "+test=config",
       "+test=dense",

@@ -33,6 +33,9 @@ package rdo_model_pkg;
 
   localparam logic [8:0] LATENCY_RESET = 9'd100;
 
+  // Link up in the cycles in which either value can be read
+  localparam int LINK_EITHER = -1;
+
   typedef logic [33:0] link_word_t;
   typedef logic [10:0] cluster_t;
 
@@ -177,9 +180,19 @@ package rdo_model_pkg;
     longint            first_written;
     logic [11:0]       crossing_number;
 
+    // Link up, by core_clk edges since link_rst_n last changed
+    bit                link_held;
+    int                link_edges;
+    int                link_before;
+    bit                link_forwarded;
+
     function new(input logic [3:0] chip);
-      chip_id = chip;
+      chip_id        = chip;
       crossing_index = 0;
+      link_held      = 1'b1;
+      link_edges     = 1000;
+      link_before    = 0;
+      link_forwarded = 1'b0;
       core_reset();
     endfunction
 
@@ -218,11 +231,58 @@ package rdo_model_pkg;
     endfunction
 
     // A link reset alone loses packets on their way out, which the hub sees,
-    // and a ring reset alone only frames; neither touches the state here.
+    // and a ring reset alone only frames. Of the state here a link reset
+    // changes link up alone, and a core reset leaves link up as it is.
     function void link_reset();
+      link_before    = link_up();
+      link_held      = 1'b1;
+      link_edges     = 0;
+      link_forwarded = 1'b0;
+    endfunction
+
+    function void link_release();
+      link_before    = link_up();
+      link_held      = 1'b0;
+      link_edges     = 0;
+      link_forwarded = 1'b0;
     endfunction
 
     function void ring_reset();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Link up
+    // ------------------------------------------------------------------------
+
+    function void core_edge();
+      if (link_edges < 1000)
+        link_edges = link_edges + 1;
+    endfunction
+
+    // Called at each rising edge of fwd_clk. The link side's ready flag rose
+    // two link_clk cycles before the first one, so link up is 1 from the
+    // next core_clk edge on.
+    function void link_forwarding();
+      if (!link_held)
+        link_forwarded = 1'b1;
+    endfunction
+
+    // Link up as read by an access that executes at the current core_clk
+    // edge. A link reset too short for the core side to see leaves the
+    // windows of both pin edges open.
+    function int link_up();
+      if (link_held) begin
+        if (link_before == 0 || link_edges >= 5)
+          return 0;
+        if (link_before == 1 && link_edges <= 2)
+          return 1;
+        return LINK_EITHER;
+      end
+      if (link_forwarded || link_edges >= 15)
+        return 1;
+      if (link_before == 0 && link_edges <= 9)
+        return 0;
+      return LINK_EITHER;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -443,7 +503,8 @@ package rdo_model_pkg;
         ADDR_HIT_CTRL : return {13'd0, level_mode, sample_phase};
         ADDR_SKIPPED  : return skipped_count;
         ADDR_UNKNOWN  : return unknown_count;
-        ADDR_STATUS   : return {7'd0, crossing_index >= fill_done_index(), 8'(SLOTS - used_slots)};
+        ADDR_STATUS   : return {6'd0, link_up() == 1, crossing_index >= fill_done_index(),
+                                8'(SLOTS - used_slots)};
         ADDR_CHIP     : return {12'd0, chip_id};
         default       : return 16'd0;
       endcase

@@ -18,6 +18,7 @@ module config_regs (
   input          unknown_pulse,
   input  [7:0]   free_slots,
   input          fill_done,
+  input          link_up,
   output [255:0] strip_mask,
   output [8:0]   latency,
   output [1:0]   sample_phase,
@@ -204,7 +205,7 @@ module config_regs (
         ADDR_HIT_CTRL: read_value = {13'd0, hit_ctrl};
         ADDR_SKIPPED:  read_value = skipped;
         ADDR_UNKNOWN:  read_value = unknown;
-        ADDR_STATUS:   read_value = {7'd0, fill_done, free_slots};
+        ADDR_STATUS:   read_value = {6'd0, link_up, fill_done, free_slots};
         ADDR_CHIP:     read_value = {12'd0, chip_id};
         default:       read_value = 16'd0;
       endcase

@@ -109,6 +109,7 @@ module rdo_core #(
   wire        unknown_pulse;
   wire [7:0]  free_slots;
   wire        fill_done;
+  wire        link_up;
   wire [255:0] strip_mask;
   wire [8:0]  latency;
   wire [1:0]  sample_phase;
@@ -146,6 +147,7 @@ module rdo_core #(
     .unknown_pulse (unknown_pulse),
     .free_slots    (free_slots),
     .fill_done     (fill_done),
+    .link_up       (link_up),
     .strip_mask    (strip_mask),
     .latency       (latency),
     .sample_phase  (sample_phase),
@@ -359,7 +361,6 @@ module rdo_core #(
   wire        fifo_wr_en;
   wire [33:0] fifo_wr_word;
   wire        fifo_wr_full;
-  wire        link_up;
   wire        fifo_rd_en;
   wire [33:0] fifo_rd_word;
   wire        fifo_rd_empty;

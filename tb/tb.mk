@@ -7,7 +7,7 @@
 
 BENCH_DIR    := build/bench
 BENCH_TESTS  := workload latency edges triggers bcr core_reset link_reset ring_reset config \
-                dense priority random
+                dense priority random link_up
 BENCH_SEED   := 1
 BENCH_PERIOD := 8.333
 UPSET_SEED   := 3
