@@ -1115,6 +1115,52 @@ to either edge of the window, is left for the wires and for the clock skew
 between the gate and the lane flops. The lane skew table from extracted
 parasitics at both corners (make skew-table) is the measurement.
 
+16.4 Clock gating
+-----------------
+
+A register bank that loads in few cycles is clocked through a clock gate
+(the wrapper clock_gate around sg13g2_slgcp_1) whose enable is the bank's own
+load condition, and it has no recirculating multiplexer. A bank is a set of
+flops that all load in every cycle in which its enable is high, and in no
+other. The gate's test input is scan_en, so that every gated flop shifts in
+scan shift and the capture cycle exercises the enables. The gated banks are
+listed below.
+
+==========================================  =====  =====  =====================================
+Bank                                        Banks  Flops  Enable
+==========================================  =====  =====  =====================================
+packet queue entry, high and low queue       68     34    write of the entry (wr_en and wr_ptr)
+regional request queue slot                   4     11    store into the slot
+cluster FIFO entry, four slices              64      9    first or second write of the entry
+link FIFO entry                               8     34    write of the entry
+tag table entry: slot, crossing number       128     20    trigger that allocates a slot to
+and unwritten flag                                        the tag
+hit stage sample and previous sample,        32     16    sampling phase (sample_now)
+eight adjacent strips
+hit stage crossing word, eight strips        32      8    phase 0 (form_now)
+==========================================  =====  =====  =====================================
+
+The 336 gates clock 6,532 of the 9,795 flops. The tag table entry's valid,
+skip_mark and skip_pending bits also load on a skip, a copy end and a full
+read, so they keep their multiplexers. The link FIFO's write pointer, full
+flag and synchronizers stay on the free-running clock, because the pointer
+follows the read side while the link is down. The full-read request slots
+(7 flops) stay ungated. Triplicated registers and the reload paths of their
+voters, synchronizers, reset synchronizers, SRAM pin registers and lane
+output flops are never gated. A gate shared by the three copies of a
+register would turn one upset of its latch into the loss of all three
+copies, and a gated synchronizer could hold a stale value.
+
+The gate cell has drive strength 1, so each gate drives one level of
+sg13g2_buf_2 buffers, each clocking at most eight flops of its bank. A gate
+and its bank are placed as one cluster, and the gate stands at the middle of
+its flops. The gates of each slice and band hang on a tap of their own
+beside the register tap. Once the trees are built, the taps and then the
+single gates are padded with buffers until every branch lies within 60 ps
+(taps) or 40 ps (gates) of the latest one, so that gated and ungated flops
+meet the skew limit of section 2.1 together. The gating checks of the gates
+are timed in both modes at every corner, like any setup and hold check.
+
 17 Power Grid
 =============
 

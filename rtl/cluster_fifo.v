@@ -11,7 +11,8 @@ module cluster_fifo (
   input  [8:0] wr_second_word,
   output       rd_valid,
   output [8:0] rd_word,
-  input        rd_pop
+  input        rd_pop,
+  input        scan_en
 );
 
   localparam integer DEPTH = 16;
@@ -20,11 +21,9 @@ module cluster_fifo (
   // Sixteen entries hold every cluster that one quarter can give, and the
   // builder empties the FIFO before the next event is loaded, so there is
   // no full flag and the slice never waits.
-  reg  [DEPTH*WIDTH-1:0] entries;
+  wire [DEPTH*WIDTH-1:0] entries;
   reg  [4:0]             wr_ptr;
   reg  [4:0]             rd_ptr;
-
-  integer slot;
 
   // --------------------------------------------------------------------------
   // Write decode
@@ -39,15 +38,20 @@ module cluster_fifo (
   // Storage
   // --------------------------------------------------------------------------
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entries <= {(DEPTH*WIDTH){1'b0}};
-    end else begin
-      for (slot = 0; slot < DEPTH; slot = slot + 1)
-        if (write_first[slot] || write_second[slot])
-          entries[slot*WIDTH +: WIDTH] <= first_slot[slot] ? wr_first_word : wr_second_word;
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : entry
+      gated_register #(.WIDTH(WIDTH)) u_word (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (write_first[slot] | write_second[slot]),
+        .test_enable (scan_en),
+        .d           (first_slot[slot] ? wr_first_word : wr_second_word),
+        .q           (entries[slot*WIDTH +: WIDTH])
+      );
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Pointers

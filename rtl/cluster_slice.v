@@ -15,7 +15,8 @@ module cluster_slice #(
   output        busy,
   output        cluster_valid,
   output [10:0] cluster,
-  input         cluster_pop
+  input         cluster_pop,
+  input         scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -168,7 +169,8 @@ module cluster_slice #(
     .wr_second_word (second_word),
     .rd_valid       (cluster_valid),
     .rd_word        (fifo_word),
-    .rd_pop         (cluster_pop)
+    .rd_pop         (cluster_pop),
+    .scan_en        (scan_en)
   );
 
   assign cluster   = {QUARTER, fifo_word};

@@ -27,7 +27,8 @@ module event_buffer (
   output [255:0] event_hits,
   input          release_valid,
   input  [6:0]   release_slot,
-  output [7:0]   free_slots
+  output [7:0]   free_slots,
+  input          scan_en
 );
 
   wire       allocate;
@@ -66,7 +67,8 @@ module event_buffer (
     .lookup_crossing   (lookup_crossing),
     .lookup_unwritten  (lookup_unwritten),
     .lookup_skip_mark  (lookup_skip_mark),
-    .full_lookup       (full_lookup)
+    .full_lookup       (full_lookup),
+    .scan_en           (scan_en)
   );
 
   // ==========================================================================

@@ -10,7 +10,8 @@ module hit_stage (
   input  [255:0] strip_mask,
   input  [1:0]   sample_phase,
   input          level_mode,
-  output [255:0] word
+  output [255:0] word,
+  input          scan_en
 );
 
   // ==========================================================================
@@ -35,38 +36,42 @@ module hit_stage (
   end
 
   // ==========================================================================
-  // Sample and previous sample
+  // Sample, previous sample and crossing word
   // ==========================================================================
 
-  reg [255:0] sample;
-  reg [255:0] previous;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample   <= 256'd0;
-      previous <= 256'd0;
-    end else if (sample_now) begin
-      sample   <= hit_in;
-      previous <= sample;
-    end
-  end
-
-  // ==========================================================================
-  // Crossing word
-  // ==========================================================================
-
-  // Formed in phase 0 of the next crossing, whatever the sample phase, and
-  // held over the pipeline write in phase 2.
-  reg [255:0] word_reg;
+  // Each bank of eight adjacent strips has one gate for its samples and
+  // previous samples, and one for its part of the crossing word. The
+  // crossing word is formed in phase 0 of the next crossing, whatever the
+  // sample phase, and held over the pipeline write in phase 2.
+  wire [255:0] sample;
+  wire [255:0] previous;
+  wire [255:0] word_reg;
 
   wire [255:0] fresh = level_mode ? sample : sample & ~previous;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      word_reg <= 256'd0;
-    else if (form_now)
-      word_reg <= fresh & ~strip_mask;
-  end
+  genvar strip;
+
+  generate
+    for (strip = 0; strip < 256; strip = strip + 8) begin : bank
+      gated_register #(.WIDTH(16)) u_sample (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (sample_now),
+        .test_enable (scan_en),
+        .d           ({sample[strip +: 8], hit_in[strip +: 8]}),
+        .q           ({previous[strip +: 8], sample[strip +: 8]})
+      );
+
+      gated_register #(.WIDTH(8)) u_word (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (form_now),
+        .test_enable (scan_en),
+        .d           (fresh[strip +: 8] & ~strip_mask[strip +: 8]),
+        .q           (word_reg[strip +: 8])
+      );
+    end
+  endgenerate
 
   assign word = word_reg;
 

@@ -16,7 +16,8 @@ module link_fifo (
   input         rd_en,
   output [33:0] rd_word,
   output        rd_empty,
-  output        core_up
+  output        core_up,
+  input         scan_en
 );
 
   localparam DEPTH = 8;
@@ -38,7 +39,7 @@ module link_fifo (
     end
   endfunction
 
-  reg  [34*DEPTH-1:0] entries;
+  wire [34*DEPTH-1:0] entries;
   reg  [3:0]          wr_gray;
   reg                 full_reg;
   reg  [3:0]          rd_gray;
@@ -46,8 +47,6 @@ module link_fifo (
 
   wire [3:0]          rd_gray_sync;
   wire [3:0]          wr_gray_sync;
-
-  integer slot;
 
   // --------------------------------------------------------------------------
   // Read pointer and link ready synchronizers
@@ -80,15 +79,23 @@ module link_fifo (
   wire [3:0]       wr_binary  = gray_to_binary(wr_gray);
   wire [DEPTH-1:0] write_slot = {{(DEPTH-1){1'b0}}, wr_en} << wr_binary[2:0];
 
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      entries <= {(34*DEPTH){1'b0}};
-    end else begin
-      for (slot = 0; slot < DEPTH; slot = slot + 1)
-        if (write_slot[slot])
-          entries[34*slot +: 34] <= wr_word;
+  // Each entry is clocked only when it is written. The write pointer, the
+  // full flag and the synchronizers stay on the free-running clock, because
+  // the pointer is reloaded from the read side while the link is down.
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : entry
+      gated_register #(.WIDTH(34)) u_word (
+        .clk         (core_clk),
+        .rst_n       (core_rst_n),
+        .load        (write_slot[slot]),
+        .test_enable (scan_en),
+        .d           (wr_word),
+        .q           (entries[34*slot +: 34])
+      );
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Write pointer

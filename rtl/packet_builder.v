@@ -18,7 +18,8 @@ module packet_builder (
   output         hi_wr_en,
   output [33:0]  hi_wr_word,
   output         lo_wr_en,
-  output [33:0]  lo_wr_word
+  output [33:0]  lo_wr_word,
+  input          scan_en
 );
 
   localparam [1:0] IDLE      = 2'd0;
@@ -80,7 +81,8 @@ module packet_builder (
         .busy          (slice_busy[q]),
         .cluster_valid (slice_valid[q]),
         .cluster       (slice_cluster[11*q +: 11]),
-        .cluster_pop   (slice_pop[q])
+        .cluster_pop   (slice_pop[q]),
+        .scan_en       (scan_en)
       );
     end
   endgenerate

@@ -12,7 +12,8 @@ module packet_queue #(
   output        rd_valid,
   output [33:0] rd_word,
   input         rd_pop,
-  output        room
+  output        room,
+  input         scan_en
 );
 
   localparam integer WIDTH        = 34;
@@ -22,7 +23,7 @@ module packet_queue #(
   localparam integer LAST_SLOT    = DEPTH - 1;
   localparam integer ROOM_LIMIT   = DEPTH - PACKET_WORDS;
 
-  reg  [DEPTH*WIDTH-1:0] entries;
+  wire [DEPTH*WIDTH-1:0] entries;
   reg  [5:0]             wr_ptr;
   reg  [5:0]             rd_ptr;
   reg  [5:0]             count;
@@ -30,7 +31,6 @@ module packet_queue #(
 
   reg  [WIDTH-1:0]       head_word;
 
-  integer slot;
   integer index;
 
   // --------------------------------------------------------------------------
@@ -39,15 +39,20 @@ module packet_queue #(
 
   wire [DEPTH-1:0] write_slot = {{(DEPTH-1){1'b0}}, wr_en} << wr_ptr;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entries <= {(DEPTH*WIDTH){1'b0}};
-    end else begin
-      for (slot = 0; slot < DEPTH; slot = slot + 1)
-        if (write_slot[slot])
-          entries[slot*WIDTH +: WIDTH] <= wr_word;
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : entry
+      gated_register #(.WIDTH(WIDTH)) u_word (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (write_slot[slot]),
+        .test_enable (scan_en),
+        .d           (wr_word),
+        .q           (entries[slot*WIDTH +: WIDTH])
+      );
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Pointers and room

@@ -188,7 +188,8 @@ module rdo_core #(
     .strip_mask   (strip_mask),
     .sample_phase (sample_phase),
     .level_mode   (level_mode),
-    .word         (crossing_word)
+    .word         (crossing_word),
+    .scan_en      (scan_en)
   );
 
   latency_pipeline u_latency_pipeline (
@@ -258,7 +259,8 @@ module rdo_core #(
     .event_hits       (event_hits),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
-    .free_slots       (free_slots)
+    .free_slots       (free_slots),
+    .scan_en          (scan_en)
   );
 
   read_scheduler u_read_scheduler (
@@ -295,7 +297,8 @@ module rdo_core #(
     .event_load        (event_load),
     .pkt_ready         (pkt_ready),
     .hi_room           (hi_room),
-    .lo_room           (lo_room)
+    .lo_room           (lo_room),
+    .scan_en           (scan_en)
   );
 
   // ==========================================================================
@@ -329,7 +332,8 @@ module rdo_core #(
     .hi_wr_en      (hi_wr_en),
     .hi_wr_word    (hi_wr_word),
     .lo_wr_en      (lo_wr_en),
-    .lo_wr_word    (lo_wr_word)
+    .lo_wr_word    (lo_wr_word),
+    .scan_en       (scan_en)
   );
 
   packet_queue #(.DEPTH(QUEUE_DEPTH)) u_high_queue (
@@ -340,7 +344,8 @@ module rdo_core #(
     .rd_valid (high_rd_valid),
     .rd_word  (high_rd_word),
     .rd_pop   (high_rd_pop),
-    .room     (hi_room)
+    .room     (hi_room),
+    .scan_en  (scan_en)
   );
 
   packet_queue #(.DEPTH(QUEUE_DEPTH)) u_low_queue (
@@ -351,7 +356,8 @@ module rdo_core #(
     .rd_valid (low_rd_valid),
     .rd_word  (low_rd_word),
     .rd_pop   (low_rd_pop),
-    .room     (lo_room)
+    .room     (lo_room),
+    .scan_en  (scan_en)
   );
 
   // ==========================================================================
@@ -395,7 +401,8 @@ module rdo_core #(
     .rd_en      (fifo_rd_en),
     .rd_word    (fifo_rd_word),
     .rd_empty   (fifo_rd_empty),
-    .core_up    (core_up)
+    .core_up    (core_up),
+    .scan_en    (scan_en)
   );
 
   link_tx u_link_tx (
@@ -416,7 +423,8 @@ module rdo_core #(
   // ==========================================================================
 
   // Chains are stitched in the layout flow, which also connects scan_en and
-  // scan_in.
+  // scan_in. The clock gates take scan_en here, so that every gated flop
+  // shifts.
   assign scan_out = 8'd0;
 
 endmodule

@@ -36,7 +36,8 @@ module read_scheduler (
   output        event_load,
   input         pkt_ready,
   input         hi_room,
-  input         lo_room
+  input         lo_room,
+  input         scan_en
 );
 
   // ==========================================================================
@@ -105,7 +106,8 @@ module read_scheduler (
     .pop       (pick_high),
     .waiting   (high_waiting),
     .head      (high_head),
-    .count     (high_count)
+    .count     (high_count),
+    .scan_en   (scan_en)
   );
 
   request_queue #(.W(7)) u_low_queue (
@@ -116,7 +118,8 @@ module read_scheduler (
     .pop       (pick_low),
     .waiting   (low_waiting),
     .head      (low_head),
-    .count     (low_count)
+    .count     (low_count),
+    .scan_en   (scan_en)
   );
 
   // ==========================================================================

@@ -19,7 +19,8 @@ module tag_table (
   output [11:0] lookup_crossing,
   output        lookup_unwritten,
   output        lookup_skip_mark,
-  input         full_lookup
+  input         full_lookup,
+  input         scan_en
 );
 
   wire [127:0]      valid_all;
@@ -56,14 +57,27 @@ module tag_table (
   generate
     for (i = 0; i < 128; i = i + 1) begin : entry
       reg        valid;
-      reg [6:0]  slot;
-      reg [11:0] crossing;
-      reg        unwritten;
       reg        skip_mark;
       reg        skip_pending;
+      wire [6:0]  slot;
+      wire [11:0] crossing;
+      wire        unwritten;
 
-      wire trigger_here = trigger_take & (trigger_tag == i);
-      wire lookup_here  = full_lookup & (lookup_tag == i);
+      wire trigger_here  = trigger_take & (trigger_tag == i);
+      wire lookup_here   = full_lookup & (lookup_tag == i);
+      wire allocate_here = trigger_here & ~valid & any_free;
+
+      // Slot, crossing number and unwritten flag load only when a trigger
+      // allocates a slot to the tag, so they are clock gated. The other
+      // bits also change on a skip, a copy end and a full read.
+      gated_register #(.WIDTH(20)) u_event (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (allocate_here),
+        .test_enable (scan_en),
+        .d           ({free_slot, trigger_crossing, trigger_unwritten}),
+        .q           ({slot, crossing, unwritten})
+      );
 
       // A trigger and the lookup of a full read can meet on one entry in one
       // cycle. The trigger counts as the earlier one and its skip goes
@@ -71,9 +85,6 @@ module tag_table (
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           valid        <= 1'b0;
-          slot         <= 7'd0;
-          crossing     <= 12'd0;
-          unwritten    <= 1'b0;
           skip_mark    <= 1'b0;
           skip_pending <= 1'b0;
         end else if (trigger_here & valid & lookup_here) begin
@@ -88,9 +99,6 @@ module tag_table (
           skip_mark    <= 1'b1;
         end else if (trigger_here) begin
           valid        <= 1'b1;
-          slot         <= free_slot;
-          crossing     <= trigger_crossing;
-          unwritten    <= trigger_unwritten;
           skip_mark    <= 1'b0;
           skip_pending <= 1'b0;
         end else if (lookup_here) begin
