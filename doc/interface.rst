@@ -428,13 +428,22 @@ domain's clock after the pin rises.
        cycle after the reset is therefore executed.
    * - link_rst_n
      - fwd_clk is low and lane_out is 0. Triggers and reads are still
-       accepted. The core side sees the reset 2 to 3 core cycles after it is
-       asserted. Words moved to link_fifo in that time are lost, the rest of
-       the packet that was partly moved is discarded, and whole packets wait
-       in the queues. Each read ready falls when its request queue fills.
+       accepted. link_tx and the link side of link_fifo are cleared when the
+       pin falls. The core side sees the reset when link up falls, at
+       core_clk edge 2 to 4 after the pin falls (section 8). Up to that edge
+       the arbiter can still move words into link_fifo, and at the next edge
+       the words that link_tx has not taken from link_fifo are dropped. The
+       packets lost are given below the table. Packets whose start word is
+       still in a queue wait there. Each read ready falls when its request
+       queue fills.
      - The link restarts as in section 5, with four idle words and one abort
-       word, and then sends the next whole packet from the queues. No word of
-       the cut packet is sent again. Triggers and reads in the first cycle
+       word. The arbiter moves words again from the second core_clk edge
+       after link up rises, which is edge 11 or later after the pin rises
+       (section 8). The next packet waiting in a queue, the high queue first,
+       starts at link_clk edge 56 of section 5. It starts later only when the
+       end word of the cut packet has not yet reached its queue, because the
+       arbiter keeps to that queue until it has discarded the end word. No
+       word of a lost packet is sent. Triggers and reads in the first cycle
        after the reset are taken as usual, because the core was not reset.
    * - ring_rst_n
      - ring_out is 0, also during the two release cycles of the
@@ -446,3 +455,17 @@ domain's clock after the pin rises.
      - The receiver takes a frame only after 46 zero bits on ring_in. A
        frame in the first cycle after the reset is forwarded but not
        executed. A frame that starts after those 46 zero bits is executed.
+
+A link reset loses the packets whose start word has left its queue by the
+core_clk edge at which link up falls and whose end word has not been sent
+completely on the lanes when link_rst_n falls. These are the packet being
+sent, all packets held whole in link_fifo and the packet partly moved behind
+them. A packet held whole in link_fifo is lost although the hub has received
+none of its words, because the write pointer of link_fifo is set to the read
+pointer. The rest of the packet partly moved is taken out of its queue up to
+its end word, also while the link is down, and is not sent. At most five
+packets are lost in one link reset, since link_fifo and link_tx hold at most
+nine words and only the first and the last packet lost can have fewer than
+two words there. The abort word closes only the packet that was open on the
+lanes, so the hub finds the other losses by the reads that remain
+unanswered.
