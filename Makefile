@@ -16,8 +16,10 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include tb/tb.mk
+include tests/tests.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/breakdown.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include eco/eco.mk
@@ -26,7 +28,7 @@ include eco/eco.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function eco-function place equivalence early check-floorplan
+CI_STEPS := function place equivalence early check-floorplan
 
 # Every step runs, and the count is that of the steps that passed or failed
 ci:
@@ -57,14 +59,12 @@ early: place
 signoff/$(TOP)_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< --output $@
 
-# Release 1.1 first, then the ECO of release 1.2 on its database
 signoff: flow signoff/$(TOP)_sources.toml
 	$(SIGNOFF) -j $(JOBS) --out $(BUILD)/signoff/full
 	$(MAKE) project-checks
-	$(MAKE) eco-signoff
 
-# The README's picture, reduced from the picture of the current release
-doc/layout.png: $(ECO_RESULTS)/final.png
+# The README's picture, reduced from the picture of the current layout
+doc/layout.png: $(FLOW_RESULTS)/final.png
 	convert $< -resize 1200x -colors 64 $@
 
 clean:

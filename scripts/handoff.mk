@@ -39,7 +39,7 @@ PIN_TABLE     := doc/integration_pins.rst
 PIN_TABLE_SDC := --func-sdc $(or $(FLOW_SDC),constraints/rdo_core_func.sdc) \
     --shift-sdc $(or $(FLOW_SHIFT_SDC),constraints/rdo_core_shift.sdc)
 
-.PHONY: handoff-folder pin-table
+.PHONY: handoff handoff-folder lef-pins-check pin-table
 
 # ============================================================================
 # Manifest entries
@@ -94,6 +94,27 @@ handoff-folder:
 	if [ -n "$$failed" ]; then echo "HANDOFF FAIL:$$failed, folder left in $(HANDOFF_STAGING)"; exit 1; fi
 	@mv $(HANDOFF_STAGING) $(HANDOFF)
 	@echo "HANDOFF PASS: $(HANDOFF)"
+
+# The chip places the block from the abstract of release 1.2, so the LEF
+# check runs first and stops the hand-off on any pin or size change.
+handoff: flow
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lef-pins-check \
+	    || { echo "HANDOFF FAIL: lef-pins-check"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-folder
+
+# ============================================================================
+# Pins and size against the integrated release
+# ============================================================================
+
+LEF_PINS_RELEASE   := 1.2
+LEF_PINS_REFERENCE := doc/$(HANDOFF_TOP)_pins_$(LEF_PINS_RELEASE).txt
+LEF_PINS_LEF       ?= $(HANDOFF_ABSTRACT)
+
+lef-pins-check:
+	$(call check_inputs,$(LEF_PINS_LEF),make flow writes it)
+	$(call check_inputs,$(LEF_PINS_REFERENCE),scripts/lef_pins.py writes it from the LEF of release $(LEF_PINS_RELEASE))
+	@echo "lef-pins-check on $(LEF_PINS_LEF)"
+	@python3 scripts/lef_pins.py --release $(LEF_PINS_RELEASE) --reference $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF)
 
 # ============================================================================
 # Pin table of the integration notes

@@ -31,14 +31,25 @@ Each release is named by its commit. Tags are not kept in the repository.
 | 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once | all (new layout) |
 | 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
 
-Release 1.2 is built from the database of 1.1 by the ECO in
-[eco/status_link_up/](eco/status_link_up/): a patch of the RTL and one of the
-testbench, which make applies to a copy in the build folder, and a Tcl stage
-that wires six spare cells on the routed 1.1 layout. rtl/, tb/,
+Release 1.2 was built from the database of 1.1 by the ECO in
+eco/status_link_up/ of commit 6d03170: a patch of the RTL and one of the
+testbench, which make applied to a copy in the build folder, and a Tcl stage
+that wired six spare cells on the routed 1.1 layout. rtl/, tb/,
 constraints/ and flow/ are those of 1.1, so `make` still builds the 1.1
 database exactly, and 1.1 stays buildable and signed off from its own commit.
 Of the 74 spare clusters, 69 are left wholly free, and 660 of the 666 spare
 cells.
+
+### Rebuilding releases 1.1 and 1.2
+
+Each release is rebuilt from its own commit, in a clean clone next to the
+locked limits and with an empty build folder. A clone of b8aff8a gives
+release 1.1 with `make signoff` and then `make handoff`. A clone of 6d03170
+gives release 1.2 with the same two targets: its `make signoff` rebuilds and
+signs off the 1.1 layout, then builds the ECO on that database and signs off
+the ECO's configuration with the project's checks, and its `make handoff`
+writes the views of the ECO layout. The current sources rebuild neither,
+because the function of 1.2 is now in the RTL.
 
 ## Targets and results
 
@@ -93,15 +104,15 @@ views and on activity without cell delays, so it is an estimate.
 Release 1.2 is the metal-only ECO of release 1.1 that adds link up to STATUS.
 It is commit 6d03170. From a clean checkout of it next to the locked
 limits, `make signoff` gave SIGNOFF PASS for 1.1 and for the ECO's
-configuration, signoff/rdo_core_eco.toml, with the project's checks passing
-on both layouts, `make handoff` passed with the LEF of 1.1, and `signoff
+configuration (signoff/rdo_core_eco.toml of that commit), with the project's
+checks passing on both layouts, `make handoff` passed with the LEF of 1.1, and `signoff
 run --release` on the ECO's configuration passed with nothing open (run 10).
 No cell is added, removed, moved or resized, and the 16 touched nets are
 rerouted. Release 1.1 stays signed off from its own commit
 b8aff8a, and `make` still builds its database exactly. The RTL of 1.1 was
 frozen at commit 037aec8, and its one later change (commit ee1f0dd, review
-cases S4, R17 and R18) came before 1.0. The change of 1.2 is a patch of that
-RTL in eco/status_link_up/.
+cases S4, R17 and R18) came before 1.0. The change of 1.2 was a patch of that
+RTL in eco/status_link_up/ of commit 6d03170.
 
 What stays open, or was not checked:
 
@@ -143,8 +154,7 @@ What stays open, or was not checked:
 ## Use
 
 The test command of CI is `make ci`. It runs the function checks of the
-sign-off command with coverage and mutants, the bench of the patched copy of
-release 1.2, the flow through global
+sign-off command with coverage and mutants, the flow through global
 placement, the equivalence of the placed netlist with the RTL, the early
 sign-off check on the placed DEF and the floorplan check, each in turn, and
 prints how many passed and failed. Other targets:
@@ -153,20 +163,18 @@ prints how many passed and failed. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner, `build/synth/rdo_core.v` |
 | `make flow` | the layout flow to GDS, views and picture in `build/flow/` |
-| `make signoff` | the flow, the whole sign-off command and the project's checks for release 1.1, then the same for the ECO of release 1.2 |
-| `make handoff` | the views of release 1.2: GDS, checked LEF (equal to that of 1.1), Liberty of both modes, netlist, SPEF and stand-alone constraints for each corner, skew table and pin table in `build/handoff/`, with a manifest |
+| `make signoff` | the flow, the whole sign-off command and the project's checks |
+| `make handoff` | the views of the layout in `build/flow/`, after `make lef-pins-check`: GDS, checked LEF, Liberty of both modes, netlist, SPEF and stand-alone constraints for each corner, skew table and pin table in `build/handoff/`, with a manifest |
+| `make lef-pins-check` | the size and pin shapes of `build/flow/6_final.lef` against those of release 1.2 ([doc/rdo_core_pins_1.2.txt](doc/rdo_core_pins_1.2.txt)), which chip integration requires |
 | `make views`, `make view-check`, `make handoff-sdc` | the timing views, their check against flat timing, and the hand-off constraints |
 | `make pin-table` | the pin table of the integration notes, from the LEF |
 | `make bench`, `make bench-sim`, `make bench-upset` | the testbench in Verilator and in the simulator, and the upset test |
 | `make project-checks` | triplicated register count, reset and scan shift simulations, clock report, lane skew table, utilization |
 | `make model` | the Murphi models of the slot protocol (needs the Debian package rumur) |
 | `make eco` | the scripted timing-repair ECO stage on the routed database |
-| `make eco-source`, `make eco-synth` | the patched copy of release 1.2 in `build/eco/status_link_up/src/`, and its synthesis |
-| `make eco-layout` | the metal-only ECO of release 1.2 on the 1.1 database, with its GDS, in `build/eco/status_link_up/flow/` |
-| `make eco-signoff`, `make eco-checks`, `make eco-path` | the ECO's sign-off configuration and the project's checks on its layout, and the slack through its new wires |
-| `make eco-function` | the lock, design and bench checks of the patched copy, as CI runs them |
-| `make eco-lef-check` | the comparison of the ECO's abstract with that of 1.1, which `make handoff` runs first |
-| `make handoff-folder` | the hand-off of the layout that FLOW_RESULTS names (1.1 by default) |
+| `make eco-layout ECO=NAME` | the metal-only ECO `eco/NAME/metal_eco.tcl` on the spare cells of the layout in `build/flow/`, with its GDS and picture, in `build/eco/NAME/flow/` ([eco/README.rst](eco/README.rst)) |
+| `make eco-spares` | the free spare cells of the layout in `build/flow/` by cluster and kind, and the nets of STATUS bit 9 found by truth table with the nearest free spares |
+| `make handoff-folder` | the hand-off of the layout that FLOW_RESULTS names (`build/flow/` by default), without the LEF pin check |
 
 `build/` should be a link to a folder outside the checkout. Every result is
 rebuilt from committed files, and a stage runs again only when the content of
@@ -193,8 +201,8 @@ platform files under `$FLOW_HOME`.
 | constraints/ | the constraints of the functional and scan test modes |
 | flow/ | the layout flow, one Tcl script per stage, and its make include |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of 1.1 and of the ECO, the locked limits and the open items |
-| eco/ | the ECO of release 1.2: its RTL and bench patches, its layout stage and its make include |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| eco/ | the procedures of metal-only ECOs on spare cells, the spare query and their make include |
 | doc/ | specification, interface, review table and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | the bad inputs that each of the project's checks is seen to fail on |
