@@ -83,6 +83,7 @@ set flow(port_buffer)         sg13g2_buf_2
 set flow(place_density)       0.62
 set flow(place_seed)          1
 set flow(timing_driven)       1
+set flow(channel_mouth)       60.0
 
 # ==== Spare cells ===========================================================
 
@@ -117,8 +118,15 @@ set flow(cts_cluster_size)    8
 set flow(cts_cluster_diameter) 60
 set flow(cts_max_skew)        0.4
 set flow(clock_delay_buffer)  sg13g2_buf_8
+set flow(clock_gate_cell)     sg13g2_slgcp_1
+set flow(gate_tap_offset)     10.0
+set flow(gate_buffer)         sg13g2_buf_2
+set flow(gate_group)          8
 set flow(tap_balance)         0.06
 set flow(tap_pad_rounds)      6
+set flow(gate_balance)        0.04
+set flow(gate_pad_buffer)     sg13g2_buf_1
+set flow(gate_pad_rounds)     6
 set flow(macro_clock_lead)    0.45
 set flow(macro_clock_steps)   8
 set flow(macro_read_slack)    0.10
@@ -128,7 +136,11 @@ set flow(fwd_delay_steps)     8
 # ==== Timing repair =========================================================
 
 set flow(setup_margin)        0.0
-set flow(hold_margin)         0.1
+set flow(hold_margin)         0.05
+
+# The SRAM inputs keep 0.1 ns of hold margin. A pin's uncertainty replaces
+# that of its clock (0.05 ns), so theirs is set to both.
+set flow(macro_hold_uncertainty) 0.10
 
 # ==== Routing ===============================================================
 

@@ -30,7 +30,9 @@ foreach region [$block getRegions] {
 # the core. Each slice has a tap in the central band and a second one in the
 # hit band, so that the hit registers are not reached round the latency
 # pipeline macros. The tree builder works below the taps only, so the trunk
-# stays as drawn.
+# stays as drawn. The clock gates of each slice and band hang on a gate tap
+# of their own beside the register tap, so that the gate's delay can be
+# matched on the register tap by a pad (see the tap balance below).
 
 set core     [$block getCoreArea]
 set core_x0  [ord::dbu_to_microns [$core xMin]]
@@ -93,14 +95,21 @@ proc spine {parent west east level} {
     [$buffer findITerm X] connect $net
     lappend ::trunk_cells $buffer
     if {$level == 0} {
-        set hit_name core_clk_hit_tap[llength $::taps]
-        set hit_buffer [clock_buffer $hit_name $x $::hit_y]
-        set hit_net [clock_net ${hit_name}_net]
-        $hit_net setSigType CLOCK
-        [$hit_buffer findITerm A] connect $parent
-        [$hit_buffer findITerm X] connect $hit_net
-        lappend ::trunk_cells $hit_buffer
-        lappend ::taps [list $net $west $east $parent $hit_net]
+        set index [llength $::taps]
+        set nets [list $net]
+        foreach {tap_name tap_x tap_y} [list core_clk_hit_tap$index $x $::hit_y \
+                                            core_clk_gate_tap$index [expr {$x + $::flow(gate_tap_offset)}] $::band_y \
+                                            core_clk_hit_gate_tap$index [expr {$x + $::flow(gate_tap_offset)}] $::hit_y] {
+            set tap_buffer [clock_buffer $tap_name $tap_x $tap_y]
+            set tap_net [clock_net ${tap_name}_net]
+            $tap_net setSigType CLOCK
+            [$tap_buffer findITerm A] connect $parent
+            [$tap_buffer findITerm X] connect $tap_net
+            lappend ::trunk_cells $tap_buffer
+            lappend nets $tap_net
+        }
+        lassign $nets net hit_net gate_net hit_gate_net
+        lappend ::taps [list $net $west $east $parent $hit_net $gate_net $hit_gate_net]
         return
     }
     spine $net $west [expr {($west + $east) / 2.0}] [expr {$level - 1}]
@@ -111,6 +120,81 @@ set taps {}
 set trunk_cells [list $root]
 spine $trunk $core_x0 $core_x1 $flow(spine_levels)
 
+# ==== Clock gates ===========================================================
+
+# Each clock gate sits at the middle of its bank and drives one level of
+# buffers, each clocking at most flow(gate_group) flops that lie together.
+# The gate cell has drive strength 1, and a bank spread over its entry
+# would give it a clock slew well over the limit.
+proc is_clock_gate {inst} {
+    expr {[[$inst getMaster] getName] eq $::flow(clock_gate_cell)}
+}
+
+proc middle {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Groups are grown from the westmost flop left, each taking its nearest
+# neighbours, so that a group's wire stays short.
+proc flop_groups {iterms size} {
+    set left [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    set groups {}
+    while {[llength $left]} {
+        set left [lsort -integer -index 1 $left]
+        lassign [lindex $left 0] seed x0 y0
+        set near [lsort -integer -index 3 [lmap entry $left {
+            lassign $entry iterm x y
+            list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]
+        }]]
+        lappend groups [lmap entry [lrange $near 0 [expr {$size - 1}]] {lindex $entry 0}]
+        set left [lmap entry [lrange $near $size end] {lrange $entry 0 2}]
+    }
+    return $groups
+}
+
+set gate_buffers 0
+foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set flops [lmap load [$gated_net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+    }]
+    lassign [middle $flops] x y
+    $gate setLocation $x $y
+    set name [$gate getName]
+    set group_index 0
+    set group_count [expr {([llength $flops] + $flow(gate_group) - 1) / $flow(gate_group)}]
+    set group_size  [expr {([llength $flops] + $group_count - 1) / $group_count}]
+    foreach group [flop_groups $flops $group_size] {
+        lassign [middle $group] x y
+        set buffer [insert_buffer -buffer_cell $flow(gate_buffer) \
+            -load_pins [lmap load $group {get_pins [$load getName]}] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_leaf$group_index -net_name ${name}_leaf${group_index}_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        incr group_index
+        incr gate_buffers
+    }
+    $gated_net setSigType CLOCK
+}
+puts "clock gate buffers: $gate_buffers"
+
 # Each register moves to a tap of its slice, in the hit band or below it.
 # The SRAM clock pins join the net above the taps, ahead of the registers,
 # because their read data comes 6.4 to 6.6 ns after the clock and their
@@ -120,20 +204,39 @@ foreach iterm $sinks {
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
     foreach tap $taps {
-        lassign $tap net west east parent hit_net
+        lassign $tap net west east parent hit_net gate_net hit_gate_net
         if {$x < $east || $tap eq [lindex $taps end]} {
+            set inst [$iterm getInst]
             $iterm disconnect
-            if {[[[$iterm getInst] getMaster] isBlock]} {
+            if {[[$inst getMaster] isBlock]} {
                 $iterm connect $parent
-            } elseif {$y > $lp_top} {
-                $iterm connect $hit_net
+            } elseif {[is_clock_gate $inst]} {
+                $iterm connect [expr {$y > $lp_top ? $hit_gate_net : $gate_net}]
             } else {
-                $iterm connect $net
+                $iterm connect [expr {$y > $lp_top ? $hit_net : $net}]
             }
             break
         }
     }
 }
+
+# A slice or band without gates loses its gate tap
+set kept_taps {}
+foreach tap $taps {
+    foreach position {5 6} {
+        set net [lindex $tap $position]
+        if {[llength [$net getITerms]] > 1} {
+            continue
+        }
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lset tap $position NULL
+    }
+    lappend kept_taps $tap
+}
+set taps $kept_taps
 
 # ==== Lane branch ===========================================================
 
@@ -185,7 +288,11 @@ global_connect
 
 set tap_nets {}
 foreach tap $taps {
-    lappend tap_nets [[lindex $tap 0] getName] [[lindex $tap 4] getName]
+    foreach net [concat [lindex $tap 0] [lrange $tap 4 6]] {
+        if {$net ne "NULL"} {
+            lappend tap_nets [$net getName]
+        }
+    }
 }
 clock_tree_synthesis \
     -clk_nets [concat $tap_nets [[[$block findBTerm link_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]] \
@@ -240,7 +347,8 @@ proc tap_arrivals {names} {
             if {$driver eq ""} {
                 break
             }
-            set net [[[$driver getInst] findITerm A] getNet]
+            set inst [$driver getInst]
+            set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
         }
         if {[$net getName] in $names} {
             dict lappend found [$net getName] [get_property $pin arrival_max_rise]
@@ -299,6 +407,64 @@ proc balance_taps {} {
     }
 }
 
+balance_taps
+
+# ==== Gate balance ==========================================================
+
+# Within a gate tap, a gate that drives few buffers or short wires clocks
+# its bank earlier than the rest. Small buffers go in front of the clock pin
+# of each gate whose bank lies more than flow(gate_balance) before the
+# latest bank or register tap, and the register taps follow the latest bank.
+proc gate_arrivals {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![is_clock_gate $inst] || [[[$inst findITerm CLK] getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set times {}
+        foreach leaf [net_loads [[$inst findITerm GCLK] getNet]] {
+            set leaf_inst [$::block findInst [get_full_name [get_cells -of_objects $leaf]]]
+            if {[is_clock_gate $leaf_inst] || [$leaf_inst findITerm X] eq "NULL"} {
+                lappend times [get_property $leaf arrival_max_rise]
+                continue
+            }
+            foreach pin [net_loads [[$leaf_inst findITerm X] getNet]] {
+                lappend times [get_property $pin arrival_max_rise]
+            }
+        }
+        if {[llength $times]} {
+            dict set found $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    return $found
+}
+
+proc balance_gates {} {
+    set means [concat [dict values [gate_arrivals]] [dict values [tap_arrivals $::tap_nets]]]
+    set target [tcl::mathfunc::max {*}$means]
+    for {set round 1} {$round <= $::flow(gate_pad_rounds)} {incr round} {
+        set padded 0
+        dict for {inst mean} [gate_arrivals] {
+            if {$target - $mean <= $::flow(gate_balance)} {
+                continue
+            }
+            set name [$inst getName]
+            lassign [$inst getLocation] x y
+            set pad [insert_buffer -buffer_cell $::flow(gate_pad_buffer) -load_pins [get_pins $name/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${name}_pad -net_name ${name}_pad_net]
+            [$::block findInst [get_full_name $pad]] setDoNotTouch 1
+            incr padded
+        }
+        puts [format "gate balance round %d: %d gates padded towards %.3f ns" $round $padded $target]
+        if {!$padded} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
+balance_gates
 balance_taps
 detailed_placement
 
@@ -383,48 +549,56 @@ proc macro_clock_state {macro pins} {
     list $arrival [get_property $path slack]
 }
 
-set latest [latest_register]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set macro [get_cells [$inst getName]]
-    set pins {}
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            lappend pins [get_pins [$iterm getName]]
-            lassign [$iterm getAvgXY] found x y
-            lappend xs [ord::dbu_to_microns $x]
-            lappend ys [ord::dbu_to_microns $y]
+proc lead_macros {} {
+    incr ::macro_rounds
+    set latest [latest_register]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
         }
-    }
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    lassign [macro_clock_state $macro $pins] arrival slack
-    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    for {set step 1} {$step <= $flow(macro_clock_steps) && $latest - $arrival > $flow(macro_clock_lead)} {incr step} {
-        set buffer [insert_buffer -buffer_cell $flow(clock_delay_buffer) -load_pins $pins -location $location \
-            -buffer_name ${name}_clock$step -net_name ${name}_clock${step}_net]
-        estimate_parasitics -placement
-        lassign [macro_clock_state $macro $pins] new_arrival new_slack
-        if {$new_slack < $flow(macro_read_slack)} {
-            remove_buffers [get_full_name $buffer]
+        set macro [get_cells [$inst getName]]
+        set pins {}
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend pins [get_pins [$iterm getName]]
+                lassign [$iterm getAvgXY] found x y
+                lappend xs [ord::dbu_to_microns $x]
+                lappend ys [ord::dbu_to_microns $y]
+            }
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        lassign [macro_clock_state $macro $pins] arrival slack
+        set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+        for {set step 1} {$step <= $::flow(macro_clock_steps) && $latest - $arrival > $::flow(macro_clock_lead)} {incr step} {
+            set buffer [insert_buffer -buffer_cell $::flow(clock_delay_buffer) -load_pins $pins -location $location \
+                -buffer_name ${name}_clock${::macro_rounds}_$step -net_name ${name}_clock${::macro_rounds}_${step}_net]
             estimate_parasitics -placement
-            break
+            lassign [macro_clock_state $macro $pins] new_arrival new_slack
+            if {$new_slack < $::flow(macro_read_slack)} {
+                remove_buffers [get_full_name $buffer]
+                estimate_parasitics -placement
+                break
+            }
+            [$::block findInst [get_full_name $buffer]] setDoNotTouch 1
+            set arrival $new_arrival
+            set slack $new_slack
         }
-        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-        set arrival $new_arrival
-        set slack $new_slack
+        puts [format "macro %s: clock %.3f ns, %.3f ns before the latest register, read slack %.3f ns" \
+            [$inst getName] $arrival [expr {$latest - $arrival}] $slack]
     }
-    puts [format "macro %s: clock %.3f ns, %.3f ns before the latest register, read slack %.3f ns" \
-        [$inst getName] $arrival [expr {$latest - $arrival}] $slack]
 }
 
-# The macro buffers change the load on the spine, so the taps are evened
-# out once more.
+set macro_rounds 0
+lead_macros
+
+# The macro buffers change the load on the spine, so the branches are evened
+# out once more, and the macros follow them.
+balance_gates
 balance_taps
+lead_macros
 detailed_placement
 mark_added cts_macro_clocks
 

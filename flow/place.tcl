@@ -298,6 +298,41 @@ band_region south_band [$core xMin] [$core yMin] [$core xMax] [expr {$eb_bottom 
 band_region link_region [expr {$macro_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
     [with_fanin_cone [clocked_flops link_clk]]
 
+# ==== Channel mouths ========================================================
+
+# The hit wires reach the latency pipeline pins through the channels between
+# the macros and turn along their south edges at the channel mouths, where
+# global routing overflowed at the macro corners. Soft blockages keep global
+# placement out of each channel and of a strip beyond each mouth.
+set mouth [ord::microns_to_dbu $flow(channel_mouth)]
+foreach channel [lp_channels] {
+    lassign $channel x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {$x0 - $mouth}] [expr {$y0 - $halo - $mouth}] \
+        [expr {$x1 + $mouth}] [expr {$y1 + $halo + $mouth}]]
+    $blockage setSoft
+}
+
+# ==== Gated banks ===========================================================
+
+# The placer would spread the flops of a gated bank along the data paths of
+# their bit columns, hundreds of um apart, and the bank's clock with them.
+# Each gate and its flops are placed as one cluster, so that the gate's
+# buffer level stays short and every gated branch has the same delay.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(clock_gate_cell)} {
+        continue
+    }
+    set bank [list $inst]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend bank [$iterm getInst]
+        }
+    }
+    if {[llength $bank] > 1} {
+        placement_cluster $bank
+    }
+}
+
 # ==== First placement and chains ============================================
 
 global_placement -density $flow(place_density) -random_seed $flow(place_seed)

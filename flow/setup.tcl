@@ -93,7 +93,22 @@ proc read_constraints {tree_built} {
     }
     release_scan_enable
     time_reset_release
+    set_clock_uncertainty -hold $::flow(macro_hold_uncertainty) [macro_clock_pins]
     flow_hook constraints
+}
+
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+                    lappend pins [get_pins [$iterm getName]]
+                }
+            }
+        }
+    }
+    return $pins
 }
 
 # The functional constraints hold scan_en at 0, which leaves every shift path
@@ -181,6 +196,24 @@ proc open_stage {database tree_built} {
 proc save_stage {name} {
     mark_added $name
     write_db $::result_dir/$name.odb
+}
+
+# ==== Latency pipeline channels =============================================
+
+# Boxes between neighbouring latency pipeline macros, from their south to
+# their north edge, in database units
+proc lp_channels {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::flow(lp_master)} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    lmap west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]
+    }
 }
 
 # ==== Cell origins ==========================================================
