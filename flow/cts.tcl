@@ -175,7 +175,7 @@ foreach iterm $sinks {
     }]
     lassign [middle $flops] x y
     $gate setLocation $x $y
-    set name [$gate getName]
+    set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
     set group_index 0
     set group_count [expr {([llength $flops] + $flow(gate_group) - 1) / $flow(gate_group)}]
     set group_size  [expr {([llength $flops] + $group_count - 1) / $group_count}]
@@ -448,9 +448,9 @@ proc balance_gates {} {
             if {$target - $mean <= $::flow(gate_balance)} {
                 continue
             }
-            set name [$inst getName]
+            set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
             lassign [$inst getLocation] x y
-            set pad [insert_buffer -buffer_cell $::flow(gate_pad_buffer) -load_pins [get_pins $name/CLK] \
+            set pad [insert_buffer -buffer_cell $::flow(gate_pad_buffer) -load_pins [get_pins [$inst getName]/CLK] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name ${name}_pad -net_name ${name}_pad_net]
             [$::block findInst [get_full_name $pad]] setDoNotTouch 1
