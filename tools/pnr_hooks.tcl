@@ -7,9 +7,13 @@
 
 # ==== After the constraints =================================================
 
-# Timing, repairs and reports read slack as sign-off does
+# Timing, repairs and reports read slack as sign-off does. Sign-off times
+# the extracted wires by the Liberty tables alone, with no crosstalk, so the
+# plain aim fits it. The default aim added 1.15 on late data for a design with
+# clock gates and buffered against switching neighbours (RSZ-9972 on 2,588
+# nets), which no limit asks for.
 proc hook_constraints {} {
-    set_signoff_aim
+    set_signoff_aim -plain
 }
 
 # ==== Parasitics ============================================================
