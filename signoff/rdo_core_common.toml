@@ -62,7 +62,7 @@ reason = "Gray pointers of link_fifo, the ready flag of each domain, and the rin
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_link_fifo.entries"]
+from   = ["u_link_fifo.entry[*].u_word.value"]
 reason = "link_fifo words, read only below the synchronized write pointer"
 
 [[crossing]]
