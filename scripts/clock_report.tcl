@@ -188,6 +188,66 @@ dict for {name pins} $sinks {
 puts ""
 puts [join $extremes "\n"]
 
+# ==== Branches of core_clk ==================================================
+
+# Each register is charged to the tap that its clock passes, and to the gate
+# taps when a clock gate lies on the way. The SRAM clocks join the spine
+# above the taps and form a branch of their own.
+set clock_gate_cell sg13g2_slgcp_1
+
+proc tap_of {pin} {
+    set gated 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[regexp {^core_clk_(hit_)?(gate_)?tap[0-9]+$} $name -> hit gate]} {
+            return [list [expr {$hit ne "" ? "hit band" : "central"}] [expr {$gate ne "" || $gated}]]
+        }
+        if {[get_property $cell ref_name] eq $::clock_gate_cell} {
+            set gated 1
+            set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        } else {
+            set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        }
+    }
+    return ""
+}
+
+if {[dict exists $sinks core_clk]} {
+    set branches {}
+    dict for {pin time} [dict get $sinks core_clk] {
+        if {[dict exists $macro_sinks core_clk $pin]} {
+            continue
+        }
+        set tap [tap_of [get_pins $pin]]
+        if {$tap eq ""} {
+            set key "other registers"
+        } else {
+            lassign $tap band gated
+            set key [format "%s registers, %s" [expr {$gated ? "gated" : "ungated"}] $band]
+        }
+        dict lappend branches $key $time
+    }
+    if {[dict exists $macro_sinks core_clk]} {
+        dict set branches "SRAM clocks" [dict values [dict get $macro_sinks core_clk]]
+    }
+    puts ""
+    puts "Branches of core_clk"
+    puts ""
+    puts [format "%-28s %6s %9s %7s %7s %7s" branch sinks insertion min max spread]
+    foreach key [lsort [dict keys $branches]] {
+        set times [dict get $branches $key]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "%-28s %6d %9.3f %7.3f %7.3f %7.3f" $key [llength $times] \
+                  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
+    }
+}
+
 if {[llength $details]} {
     puts ""
     puts "Port registers outside their bound:"
