@@ -196,9 +196,20 @@ foreach iterm $sinks {
 puts "clock gate buffers: $gate_buffers"
 
 # Each register moves to a tap of its slice, in the hit band or below it.
-# The SRAM clock pins join the net above the taps, ahead of the registers,
-# because their read data comes 6.4 to 6.6 ns after the clock and their
-# inputs need up to 1 ns of hold. How far ahead is set once the tree stands.
+# The SRAM clock pins join the spine two levels above the taps, ahead of the
+# registers, because their read data comes 6.4 to 6.6 ns after the clock and
+# their inputs need up to 1 ns of hold. How far ahead is set once the tree
+# stands. The level just above the taps already drives the four taps of each
+# of its two slices, the fanout limit of 8.
+proc spine_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    error "nothing drives [$net getName]"
+}
+
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set x [ord::dbu_to_microns $x]
@@ -209,7 +220,7 @@ foreach iterm $sinks {
             set inst [$iterm getInst]
             $iterm disconnect
             if {[[$inst getMaster] isBlock]} {
-                $iterm connect $parent
+                $iterm connect [spine_input $parent]
             } elseif {[is_clock_gate $inst]} {
                 $iterm connect [expr {$y > $lp_top ? $hit_gate_net : $gate_net}]
             } else {
