@@ -17,6 +17,9 @@ source $root/flow/config.tcl
 # not fail the check.
 set start_figure 0.52
 set notable_move 0.01
+
+# Repair buffers and delay cells of a final layout, the target of release 1.3
+set repair_limit 10000
 set clock_ports  {core_clk link_clk ring_clk}
 
 proc stop {message} {
@@ -468,6 +471,9 @@ if {$origins ne ""} {
     puts ""
     if {$all_count != $count(repair)} {
         stop "the causes hold $all_count repair cells, not $count(repair)"
+    }
+    if {$all_count > $repair_limit} {
+        stop "$all_count repair cells in the final layout, over the target of $repair_limit"
     }
 }
 
