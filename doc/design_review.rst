@@ -13,14 +13,16 @@ The plan of rdo_core was reviewed twice against the requirements alone.
 Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Findings R1 to R16 come from the review before design work, S1 to S5 from
-the second review, and R17 to R19 from the review of the plan as amended at
-the RTL freeze. The plan was corrected for each of them, and the rdo_core
+the second review, R17 to R19 from the review of the plan as amended at the
+RTL freeze, and R20 to R24 from the review of the clock gating of release
+1.3. The plan was corrected for each of them, and the rdo_core
 Specification states the corrected behaviour. Later work that changes the
 architecture is reviewed in the same way.
 
 The status below is that of run 06, the full sign-off of the layout with one
-ready per read kind: every test and run named in the table passed there, and
-a finding is closed when all of its tests passed.
+ready per read kind, and for R20 to R24 that of run 12, the layout of release
+1.3: every test and run named in the table passed there, and a finding is
+closed when all of its tests passed.
 
 A finding is high when it loses or corrupts data or misses a target of the
 specification, medium when it does so only under a rare case or costs a
@@ -284,4 +286,59 @@ The findings are listed below.
        recorded for each layout, and a move of more than one point from 52%
        is reported with its cause.
      - floorplan check, utilization script, run 06
+     - closed
+   * - R20
+     - high
+     - A tag table entry gated as one bank: a trigger of a still-valid tag
+       (a skip) clocks the slot and crossing number with the values on the
+       bus, so the full read frees the wrong slot and one slot leaks on each
+       reuse. Gated on allocation only, the full read's clear of valid is
+       lost.
+     - Only the entry's slot, crossing number and unwritten flag are gated,
+       on allocation. Valid, skip_mark and skip_pending keep their
+       multiplexers.
+     - test=triggers, test=dense, test=random (slot counts), gate-level runs
+       of the sign-off on both netlists
+     - closed
+   * - R21
+     - high
+     - The link FIFO's write side gated on the write: during a link reset
+       the write pointer must follow the read side to 0. Gated, it stays
+       where it was, and after the reset the link side sends delivered words
+       again and the rest of a cut packet without a start word.
+     - Each link FIFO entry is gated by its own write. The write pointer,
+       the full flag and the synchronizers stay ungated.
+     - test=link_reset, make link-reset (every lost packet against the
+       Interface, section 9)
+     - closed
+   * - R22
+     - medium
+     - The hit stage's registers on one enable: the crossing word loads in
+       phase 0 and the samples in the programmed phase, so one enable either
+       ignores the phase setting or makes every stored crossing one crossing
+       late.
+     - Samples and previous samples take the sampling-phase enable and the
+       crossing word the phase 0 enable, in banks of eight adjacent strips.
+     - test=config (sample phases 0 to 3, level and edge mode), test=edges,
+       test=latency
+     - closed
+   * - R23
+     - medium
+     - A gate cell of drive strength 1 that drives a 34-flop entry has a
+       fanout of 34 and a clock slew of about 0.51 ns at the typical corner,
+       against 150 ps.
+     - A gate drives at most eight clock pins or one level of buffers that
+       does. In the layout each gate drives one level of buffers of at most
+       eight flops, and the gate and its bank are placed as one cluster.
+     - sign-off electrical and clocks checks
+     - closed
+   * - R24
+     - medium
+     - Release 1.1 reached 0.578 ns of skew against 0.6 ns. With the gates
+       on the latest branch (the hit stage) and about 72% of the sinks
+       behind a gate branch about 0.55 ns longer, the margin is gone.
+     - The tree is built to the gates and the ungated sinks together. The
+       gate taps are balanced against the register taps, and each gate
+       against the latest bank, by pads, and the macro clocks follow.
+     - make clock-report at slow and fast, sign-off clocks check
      - closed

@@ -79,20 +79,22 @@ block's LEF by make pin-table.
 The block has three clock inputs and one forwarded clock output. They are
 asynchronous to each other, and the chip must keep them in separate clock
 groups. The entry points and the tree figures of the routed block are listed
-below, from the extracted parasitics of each corner in run 09 (release 1.1).
+below, from the extracted parasitics of each corner in run 12 (release 1.3).
 
 ========  =====  ==============  =============  ======================  ======================
 Clock     Edge   Position (um)   Period         Insertion slow / fast   Skew slow / fast
 ========  =====  ==============  =============  ======================  ======================
-core_clk  south  x = 2,088.96    8.333 ns       1.765 / 0.789 ns        0.578 / 0.292 ns
-link_clk  east   y = 367.08      12.5 ns        0.483 / 0.211 ns        0.013 / 0.010 ns
-ring_clk  south  x = 1,056.96    100 ns         0.446 / 0.194 ns        0.010 / 0.003 ns
+core_clk  south  x = 2,088.96    8.333 ns       2.307 / 1.029 ns        0.492 / 0.243 ns
+link_clk  east   y = 367.08      12.5 ns        0.495 / 0.215 ns        0.034 / 0.017 ns
+ring_clk  south  x = 1,056.96    100 ns         0.610 / 0.270 ns        0.004 / 0.004 ns
 ========  =====  ==============  =============  ======================  ======================
 
 Insertion is the mean arrival at the sinks and skew the spread over all of
 them, the SRAM clock pins included. The core_clk figures count the
-latency-pipeline SRAMs, whose clock pins are reached earliest (1.292 ns at the
-slow corner) on purpose, because their read data are the longest paths. The
+SRAMs, whose clock pins are reached earliest (1.892 ns at the slow corner)
+on purpose, because their read data are the longest paths. Two thirds of the
+core_clk flops are clocked through clock gates, whose branches are balanced
+against the ungated ones. The
 limits are 2.7 ns and 0.6 ns for core_clk and 3.5 ns and 0.5 ns for link_clk.
 In the shift mode all three clocks run at 40 ns from the tester over the same
 trees.
@@ -148,7 +150,7 @@ over the whole height of the block, 2.2 um wide, with a VDD strap every
 The chip must feed the block from TopMetal2 straps that run east to west over
 it, 100 um apart for each net, with a via stack at each crossing of a
 TopMetal2 strap with a TopMetal1 strap of the same net. The block's static
-drop of 0.054% on the worst rail (run 09) is computed with the supply applied
+drop of 0.079% on the worst rail (run 12) is computed with the supply applied
 at exactly those crossings. The drop limit of 3% per rail is shared between
 the levels, and the block keeps to 1.5%, which leaves 1.5% (18 mV) to the
 chip. A wider TopMetal2
@@ -265,27 +267,28 @@ The checks that make handoff runs on the views, and their results for the
 release, are listed below.
 
 =============================  ===========================================================
-Check                          Result (run 09)
+Check                          Result (run 12)
 =============================  ===========================================================
+LEF pins and size              equal to those of release 1.2 (make lef-pins-check)
 LEF antenna figures            316 signal pins, each figure equal to the one recomputed
                                from the routed design
 LEF check                      256 pins north, 53 south (Metal4), 7 east (Metal3),
                                hit_in in strip order, supply on TopMetal1 only,
                                obstructions on Metal1 to Metal5 and TopMetal1, nothing on
                                TopMetal2, gate area 0.109 to 1.451 um2 on 299 inputs,
-                               diffusion area 0.632 to 1.414 um2 on 17 outputs
-view check, func slow          1,247 figures of 316 ports, worst +8.9 ps
-                               (hit_in[200] hold), limit 30 ps
-view check, func fast          1,247 figures of 316 ports, worst +14.1 ps
-                               (core_rst_n setup), limit 30 ps
-view check, shift slow         1,262 figures of 316 ports, worst -10.9 ps
-                               (core_rst_n setup), limit 30 ps
+                               diffusion area 0.709 to 1.414 um2 on 17 outputs
+view check, func slow          1,247 figures of 316 ports, worst +3.0 ps
+                               (rd_valid setup), limit 30 ps
+view check, func fast          1,247 figures of 316 ports, worst +3.6 ps
+                               (link_rst_n setup), limit 30 ps
+view check, shift slow         1,262 figures of 316 ports, worst +3.0 ps
+                               (rd_valid setup), limit 30 ps
 view check, shift fast         1,262 figures of 316 ports, worst +3.2 ps
-                               (chip_id[0] setup), limit 30 ps
+                               (rd_valid setup), limit 30 ps
 hand-off constraints           625 port slacks in func and 628 in shift at each
                                corner, equal to the committed constraints' within
                                0.01 ps
-lane skew table                slow -0.064 to +0.082 ns, fast -0.032 to +0.032 ns
+lane skew table                slow -0.064 to +0.081 ns, fast -0.032 to +0.032 ns
                                against +/-0.35 ns, lane-to-lane skew 0.080 / 0.034 ns
 =============================  ===========================================================
 
@@ -300,7 +303,7 @@ The views do not cover the items below.
   to the chip. The kit's extra DRC rules, which the sign-off command leaves
   out above 10,000 cells, were run once on the layout of release 1.1 and
   found nothing (run 09).
-* The power figure of 92.3 mW (run 09) is an estimate, from the simulated
+* The power figure of 60.2 mW (run 12) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The shift
   views time both the shift and the capture cycle of scan test, for the
@@ -310,8 +313,8 @@ The views do not cover the items below.
 ==============
 
 The block contains 74 clusters of spare cells for metal-only changes, 666
-cells of 8,996 um2 in all, 1.16% of the 57,604 placed cells and 0.84% of the
-standard-cell area of the routed block (run 09). Each cluster
+cells of 8,996 um2 in all, 1.58% of the 42,127 placed cells and 0.97% of the
+standard-cell area of the routed block of release 1.3 (run 12). Each cluster
 holds a two-input NAND, a two-input NOR, an inverter, a buffer, a two-input
 multiplexer, an and-or-invert gate (sg13g2_a21oi_1) and a flop with reset
 (sg13g2_dfrbp_1), with one tie-low and one tie-high cell that hold all their
@@ -335,19 +338,10 @@ its region. The tie cells of a cluster are named in the same way
 (spare_central_1_20_low and spare_central_1_20_high). The rdo_core
 Specification, section 15.4, gives the cells, the grid and the regions.
 
-Release 1.2 uses six spares of five clusters, listed below. The other 660
-spares are free, and 69 clusters are wholly free.
-
-==========================  ===========  ==============================================
-Spare                       Function     Use in release 1.2
-==========================  ===========  ==============================================
-spare_central_1_20_buf      buffer       link_up, first repeater
-spare_central_1_16_buf      buffer       link_up, second repeater
-spare_central_1_12_buf      buffer       link_up, third repeater
-spare_hit_0_4_buf           buffer       link_up, fourth repeater
-spare_hit_0_2_nor2          NOR2         select, a STATUS read executes
-spare_hit_0_2_mux2          MUX2         next state of the read data register, bit 9
-==========================  ===========  ==============================================
+In release 1.3 every spare is free. Release 1.2 used six spares of five
+clusters of the layout of 1.1 (the rdo_core run record of release 1.2), and
+the change that they made is part of the RTL of 1.3. `make eco-spares` lists
+the free spares of the current layout by cluster.
 
 13 Releases
 ===========
@@ -361,6 +355,7 @@ Release  Change
 1.0      first release
 1.1      capture cycle of scan test timed, scan pins by plan, spare cells
 1.2      STATUS bit 9 (link up), a metal-only change of 1.1
+1.3      register banks clock gated, a new layout of the function of 1.2
 =======  =================================================================
 
 Release 1.2 changes metal and via layers only, on the spares of 1.1. Its
@@ -371,3 +366,12 @@ as 1 while the chip's link side is up, and as 0 while link_rst_n holds it in
 reset and until the link side is ready again. Release 1.1 reads 0 in that
 bit. The rdo_core Interface, sections 7 and 8, gives the bit and its timing
 around a link reset.
+
+Release 1.3 changes every mask but keeps the outline, the LEF pins and the
+function of release 1.2, so the block is placed and joined to the chip's
+grid as before, and `make lef-pins-check` holds its LEF to that of 1.2.
+Its timing views, SPEF and GDS are new. The block's power on the sustained
+workload falls from 92.3 to 60.2 mW (estimate), which lowers the current
+that the chip's TopMetal2 straps carry into the block. The spare cells are
+placed again by the plan of section 12, and all of them are free. The
+rdo_core Interface, section 9, now states which packets a link reset loses.

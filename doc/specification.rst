@@ -1155,10 +1155,12 @@ The gate cell has drive strength 1, so each gate drives one level of
 sg13g2_buf_2 buffers, each clocking at most eight flops of its bank. A gate
 and its bank are placed as one cluster, and the gate stands at the middle of
 its flops. The gates of each slice and band hang on a tap of their own
-beside the register tap. Once the trees are built, the taps and then the
-single gates are padded with buffers until every branch lies within 60 ps
-(taps) or 40 ps (gates) of the latest one, so that gated and ungated flops
-meet the skew limit of section 2.1 together. The gating checks of the gates
+beside the register tap, and the SRAM clock pins join the spine two levels
+above the taps. Once the trees are built, the taps and then the single gates
+are padded with buffers until every branch lies within 60 ps (taps) or 40 ps
+(gates) of the latest one, so that gated and ungated flops meet the skew
+limit of section 2.1 together, and the SRAM clocks are then delayed to
+about 0.45 ns ahead of the latest register. The gating checks of the gates
 are timed in both modes at every corner, like any setup and hold check.
 
 17 Power Grid
