@@ -31,6 +31,9 @@ Step                                                                Wall time
 ``make project-checks``                                             1.7 min
 ``make breakdown``                                                  2.3 min
 ``make -j 2 handoff``                                                10.3 min
+``make signoff``, clone of 624754e                                  30.6 min
+``make -j 2 handoff``, clone of 624754e                             12.1 min
+``signoff run --release``, clone of 624754e, eight jobs             25.6 min
 ==================================================================  ==========
 
 1 Clock Gating
@@ -268,9 +271,27 @@ below::
 9 Release Run
 =============
 
-Release 1.3 is the commit that adds this record. Its run from a clean clone
-next to the locked limits, and the run of the kit's extra DRC rules on the
-same layout, are added below once they have run.
+Release 1.3 is commit 624754e, which adds this record. In a clean clone of
+it next to the locked limits, with an empty build folder, ``make signoff``
+synthesized the RTL, built the layout, whose DEF equals that of the working
+tree byte for byte, and gave SIGNOFF PASS with 30 checks passed, the goals
+(6 of 6) and the record check against runs/signoff.csv (21 of 21) included,
+and the project's checks passed. ``make -j 2 handoff`` and ``signoff run
+signoff/rdo_core.toml --release`` then ran side by side. The hand-off found
+the LEF's pins and size equal to those of release 1.2 and passed with 20
+views stamped 624754e. The release bars passed with nothing open, with the
+notes that the kit's extra rules and the density rules are not run above
+10,000 cells. The lines of the release check::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With the plain aim of the layout tool, the flow's own timing of the routed
+design (setup +0.265 ns, hold +0.061 ns) equals the sign-off's to the
+picosecond.
 
 10 Not Checked and Open
 =======================

@@ -30,6 +30,7 @@ Each release is named by its commit. Tags are not kept in the repository.
 | 1.0 | 4435d5c | [runs/08_release.rst](runs/08_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed | all (first layout) |
 | 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once | all (new layout) |
 | 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
+| 1.3 | 624754e | [runs/12_release.rst](runs/12_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2 | all (new layout, same outline and pins) |
 
 Release 1.3 is a new layout: every mask changes, and the outline and the
 LEF pins equal those of release 1.2 (`make lef-pins-check`). Release 1.2 was
@@ -98,11 +99,15 @@ an estimate.
 
 ## State
 
-Release 1.3 is the commit that adds the record of run 12. Its layout, built
-at commit f97ec48, gave SIGNOFF PASS with its figures recorded (29 passed),
-and the project's checks and `make handoff` passed on it. The run from a
-clean clone of the release follows in the release table once it has run.
-Releases 1.1 and 1.2 stay buildable and signed off from their own commits.
+Release 1.3 is commit 624754e. From a clean clone of it next to the locked
+limits, `make signoff` gave SIGNOFF PASS with 30 checks passed, the goals
+and the record check included, and the project's checks passed; `make
+handoff` passed with the LEF pins and size of release 1.2, and `signoff run
+--release` passed with nothing open (run 12). The clone built the working
+tree's layout byte for byte in the DEF. Its figures were recorded with
+`--record` at commit f97ec48. Releases 1.1 and 1.2 stay buildable and signed
+off from their own commits. Commits after 624754e touch the README, the run
+record and the integration notes only.
 
 What stays open, or was not checked:
 
@@ -128,6 +133,15 @@ What stays open, or was not checked:
   largest full packet in progress).
 - Hold at sign-off is +0.061 ns, against +0.145 ns in release 1.2, since the
   flow's hold margin away from the SRAM inputs is now 0.05 ns.
+- The flow gives each tied pin its own tie cell (1,852 cells, 13,441 um2),
+  most of them on the SRAMs' tied BIST and mask pins; sharing ties among
+  neighbouring pins was not tried.
+- The flow's SPEF had 3.4% more capacitance than sign-off's extraction in
+  run 07. It was not measured again; in run 12 the flow's routed timing
+  equals the sign-off's.
+- The sources of 1.2 built with the flow of 1.1 stopped before detailed
+  routing on one gcell edge over capacity, so the baseline of run 11 is the
+  layout of release 1.2 itself.
 
 ## Use
 
