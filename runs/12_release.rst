@@ -103,6 +103,10 @@ ungated registers, central    2,292  2.319, 0.117       1.042, 0.049
 ungated registers, hit band     770  2.314, 0.060       1.063, 0.053
 ============================  =====  =================  =================
 
+The hit stage's gates are not balanced ahead of the others: every gate is
+padded towards the same latest branch, and the hit band's gated registers
+end within 8 ps of the central ones' mean at slow.
+
 The skew over all sinks is 0.492 ns at slow and 0.243 ns at fast, against
 0.578 and 0.292 ns in release 1.2. The margin against the limit of 0.6 ns is
 therefore 108 ps at slow, where release 1.1 and 1.2 had 22 ps. The SRAM
@@ -288,6 +292,9 @@ notes that the kit's extra rules and the density rules are not run above
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
    SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``bash .ci/run`` with an empty HOME, in a fresh clone of 624754e)
+printed "ci: 6 passed, 0 failed" in 704 s, the link reset bench included.
 
 With the plain aim of the layout tool, the flow's own timing of the routed
 design (setup +0.265 ns, hold +0.061 ns) equals the sign-off's to the
