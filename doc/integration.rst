@@ -301,8 +301,8 @@ The views do not cover the items below.
   views have no test access to them.
 * The kit's density rules were not run, and metal fill and density are left
   to the chip. The kit's extra DRC rules, which the sign-off command leaves
-  out above 10,000 cells, were run once on the layout of release 1.1 and
-  found nothing (run 09).
+  out above 10,000 cells, were run once on the layout of release 1.3 and
+  found nothing (run 12), as they had on that of release 1.1 (run 09).
 * The power figure of 60.2 mW (run 12) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The shift

@@ -34,6 +34,7 @@ Step                                                                Wall time
 ``make signoff``, clone of 624754e                                  30.6 min
 ``make -j 2 handoff``, clone of 624754e                             12.1 min
 ``signoff run --release``, clone of 624754e, eight jobs             25.6 min
+DRC with the extra rules, layout of f97ec48 (four jobs)             138.8 min
 ==================================================================  ==========
 
 1 Clock Gating
@@ -292,6 +293,16 @@ notes that the kit's extra rules and the density rules are not run above
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
    SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off's DRC check ran once with the kit's extra rules, with
+``[decks] extra_rules = true`` in a copy of the configuration and an output
+folder of its own, on the layout of commit f97ec48, whose DEF the release
+clone built byte for byte. It ran 862 rules, 272 of them beyond a routine
+run, in 139 minutes on four jobs, and found nothing::
+
+   PASS  drc          3 of 3 items passed, 8323 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 CI (``bash .ci/run`` with an empty HOME, in a fresh clone of 624754e)
 printed "ci: 6 passed, 0 failed" in 704 s, the link reset bench included.

@@ -30,7 +30,7 @@ Each release is named by its commit. Tags are not kept in the repository.
 | 1.0 | 4435d5c | [runs/08_release.rst](runs/08_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed | all (first layout) |
 | 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once | all (new layout) |
 | 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
-| 1.3 | 624754e | [runs/12_release.rst](runs/12_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2 | all (new layout, same outline and pins) |
+| 1.3 | 624754e | [runs/12_release.rst](runs/12_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
 
 Release 1.3 is a new layout: every mask changes, and the outline and the
 LEF pins equal those of release 1.2 (`make lef-pins-check`). Release 1.2 was
@@ -83,7 +83,7 @@ changes it.
 | Spare cells | about 1% of the standard-cell area | 74 clusters, 666 cells, 8,996 um2 (0.97% of the cell area), all free | 6 used by 1.2 | floorplan check and utilization script, run 12 |
 | Global routing before detailed routing | no overflow | none | none | flow, run 12 |
 | DRC and LVS (kit decks) | no marker, clean | no marker, clean | same | sign-off, run 12 |
-| DRC, the kit's extra rules, once on the layout | no marker | running on the layout of run 12 | clean on 1.1 (run 09) | sign-off drc with the extra rules |
+| DRC, the kit's extra rules, once on the layout | no marker | no marker (862 rules, 272 of them extra, 139 min on four jobs) | clean on 1.1 (run 09) | sign-off drc with the extra rules, run 12 |
 | Coverage, lines and branches | 90% | 100% and 100% | same | sign-off, run 12 |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | 90% and 100% | sign-off, run 12 |
 | Timing views against flat timing, func and shift | 30 ps | func +3.0 / +3.6 ps, shift +3.0 / +3.2 ps (slow / fast) | +14.1 ps | view check, run 12 |
