@@ -107,7 +107,7 @@ handoff` passed with the LEF pins and size of release 1.2, and `signoff run
 tree's layout byte for byte in the DEF. Its figures were recorded with
 `--record` at commit f97ec48. Releases 1.1 and 1.2 stay buildable and signed
 off from their own commits. Commits after 624754e touch the README, the run
-record and the integration notes only.
+record, the integration notes and a comment of the sign-off settings only.
 
 What stays open, or was not checked:
 
