@@ -11,6 +11,7 @@
     "rtl/encoder_8b10b.v",
     "rtl/event_buffer.v",
     "rtl/free_list.v",
+    "rtl/gated_register.v",
     "rtl/hit_stage.v",
     "rtl/latency_pipeline.v",
     "rtl/link_arbiter.v",

@@ -19,6 +19,7 @@ rtl/domain_ready.v
 rtl/encoder_8b10b.v
 rtl/event_buffer.v
 rtl/free_list.v
+rtl/gated_register.v
 rtl/hit_stage.v
 rtl/latency_pipeline.v
 rtl/link_arbiter.v

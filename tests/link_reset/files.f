@@ -8,6 +8,7 @@
 rtl/clock_gate.v
 rtl/domain_ready.v
 rtl/encoder_8b10b.v
+rtl/gated_register.v
 rtl/link_arbiter.v
 rtl/link_fifo.v
 rtl/link_tx.v
