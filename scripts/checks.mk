@@ -58,7 +58,7 @@ lane_arrivals = $(call corner_env,$(1)) CHECK_OUTPUT=$(CHECKS_DIR)/skew/lanes_$(
 # Every check runs, and the target fails if any of them does
 project-checks:
 	@failed=""; \
-	for check in tmr-count reset-sim scan-sim clock-report skew-table utilization; do \
+	for check in tmr-count reset-sim scan-sim clock-report crosstalk skew-table utilization; do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -95,13 +95,17 @@ clock-report:
 # Wire lengths of the lane paths come from the routed DEF
 SKEW_DEF ?= $(CHECK_RESULTS)/6_final.def
 
+# The crosstalk columns come from the lane arrivals of make crosstalk
+SKEW_CROSSTALK ?= $(foreach corner,slow fast,$(CHECKS_DIR)/crosstalk/func_$(corner)_estimate/lanes.tsv)
+
 skew-table:
 	$(call check_inputs,$(FINAL_NETLIST) $(SKEW_DEF) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the netlist with its DEF and SPEF)
+	$(call check_inputs,$(SKEW_CROSSTALK),make crosstalk writes them)
 	@mkdir -p $(CHECKS_DIR)/skew
 	@$(call lane_arrivals,slow)
 	@$(call lane_arrivals,fast)
 	@python3 scripts/skew_table.py --output $(CHECKS_DIR)/skew_table.rst --def $(SKEW_DEF) \
-	    $(CHECKS_DIR)/skew/lanes_slow.tsv $(CHECKS_DIR)/skew/lanes_fast.tsv
+	    $(addprefix --crosstalk ,$(SKEW_CROSSTALK)) $(CHECKS_DIR)/skew/lanes_slow.tsv $(CHECKS_DIR)/skew/lanes_fast.tsv
 
 # ============================================================================
 # Utilization

@@ -239,12 +239,36 @@ if {[dict exists $sinks core_clk]} {
     puts "Branches of core_clk"
     puts ""
     puts [format "%-28s %6s %9s %7s %7s %7s" branch sinks insertion min max spread]
+    set rows {}
     foreach key [lsort [dict keys $branches]] {
         set times [dict get $branches $key]
         set low  [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
-        puts [format "%-28s %6d %9.3f %7.3f %7.3f %7.3f" $key [llength $times] \
-                  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "%-28s %6d %9.3f %7.3f %7.3f %7.3f" $key [llength $times] $mean $low $high [expr {$high - $low}]]
+        lappend rows [list $key [llength $times] $mean $low $high]
+    }
+
+    # The SRAM clocks lead the latest register by this much
+    if {[dict exists $macro_sinks core_clk]} {
+        set latest [tcl::mathfunc::max {*}[dict values [dict get $sinks core_clk]]]
+        set macro_times [dict values [dict get $macro_sinks core_clk]]
+        set lead_low  [expr {$latest - [tcl::mathfunc::max {*}$macro_times]}]
+        set lead_high [expr {$latest - [tcl::mathfunc::min {*}$macro_times]}]
+        puts ""
+        puts [format "SRAM clock lead on the latest register: %.3f to %.3f ns" $lead_low $lead_high]
+        lappend rows [list "SRAM clock lead" [llength $macro_times] $lead_low $lead_low $lead_high]
+    }
+
+    # Branch file for the crosstalk estimate, in ns
+    if {[info exists ::env(CHECK_BRANCHES)]} {
+        set file [open $::env(CHECK_BRANCHES) w]
+        puts $file [join {branch sinks mean min max} "\t"]
+        foreach row $rows {
+            lassign $row key count mean low high
+            puts $file [join [list $key $count [format %.4f $mean] [format %.4f $low] [format %.4f $high]] "\t"]
+        }
+        close $file
     }
 }
 
@@ -260,6 +284,9 @@ puts ""
 if {[llength $failures]} {
     puts [join $failures "\n"]
     puts "CLOCK-REPORT FAIL at $corner"
-    exit 1
+    if {![info exists ::env(CHECK_REPORT_ONLY)]} {
+        exit 1
+    }
+    return
 }
 puts "CLOCK-REPORT PASS at $corner"

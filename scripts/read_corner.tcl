@@ -2,10 +2,18 @@
 # read_corner.tcl   Routed design at one corner for timing checks
 # ----------------------------------------------------------------------------
 
+# Later scripts of the same session find the design loaded
+if {[info exists ::corner_loaded]} {
+    return
+}
+set ::corner_loaded 1
+
 set corner  $::env(CHECK_CORNER)
-set netlist $::env(CHECK_NETLIST)
 set spef    $::env(CHECK_SPEF)
 set sdc     $::env(CHECK_SDC)
+
+# The routed database stands in for the netlist where CHECK_DB names one
+set netlist [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $::env(CHECK_NETLIST)}]
 
 set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -26,15 +34,23 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_views($corner).lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_views($corner).lib
 }
-read_verilog $netlist
-link_design rdo_core
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $netlist
+} else {
+    read_verilog $netlist
+    link_design rdo_core
+}
 
 # The constraints place the port budgets at the mean arrival of the built
 # tree. The parasitics come after them, because a load set later is timed
 # without its wires until the SPEF is read again.
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $spef
+if {[info exists ::env(CHECK_COUPLINGS)]} {
+    read_spef -keep_capacitive_coupling $spef
+} else {
+    read_spef $spef
+}
 
 # ==== Annotation ============================================================
 

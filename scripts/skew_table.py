@@ -134,6 +134,25 @@ def route_length(tokens):
     return length if seen else None
 
 
+def lane_figures(rows):
+    """Window of each lane about the rising fwd_clk edge, and the lane-to-lane skew."""
+    fwd = rows["fwd_clk"]
+    windows = []
+    for name in LANES:
+        row = rows[name]
+        spread = row["shared_spread"]
+        earliest = min(row["rise_early"], row["fall_early"]) - fwd["rise_late"] + spread
+        latest = max(row["rise_late"], row["fall_late"]) - fwd["rise_early"] - spread
+        windows.append((name, earliest, latest))
+
+    # The lanes share at least the clock path that each shares with
+    # fwd_clk, so the smallest of those spreads is taken back.
+    early = min((rows[name][f"{edge}_early"], name, edge) for name in LANES for edge in ("rise", "fall"))
+    late = max((rows[name][f"{edge}_late"], name, edge) for name in LANES for edge in ("rise", "fall"))
+    credit = min(rows[name]["shared_spread"] for name in LANES)
+    return windows, (early, late, credit, late[0] - early[0] - credit)
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -147,10 +166,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True, help="reStructuredText table")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF for the wire lengths")
+    parser.add_argument("--crosstalk", action="append", default=[], help="arrival file of the crosstalk estimate, per corner")
     parser.add_argument("arrivals", nargs="+", help="one arrival file per corner")
     options = parser.parse_args()
 
     corners = [read_arrivals(path) for path in options.arrivals]
+    crosstalk = {}
+    for path in options.crosstalk:
+        corner, rows, _ = read_arrivals(path)
+        crosstalk[corner] = rows
+    missing = sorted({corner for corner, _, _ in corners} - crosstalk.keys())
+    if options.crosstalk and missing:
+        fail(f"no crosstalk arrivals for {', '.join(missing)}")
     first = corners[0][1]
     for corner, rows, _ in corners[1:]:
         for name in OUTPUTS:
@@ -171,33 +198,38 @@ def main():
     arrival_rows = []
     window_rows = []
     skew_rows = []
+    crosstalk_rows = []
     for corner, rows, _ in corners:
         for name in OUTPUTS:
             row = rows[name]
             arrival_rows.append([corner, name] + [f"{row[field]:.3f}" for field in TIMES[:5]])
 
-        fwd = rows["fwd_clk"]
-        for name in LANES:
-            row = rows[name]
-            spread = row["shared_spread"]
-            earliest = min(row["rise_early"], row["fall_early"]) - fwd["rise_late"] + spread
-            latest = max(row["rise_late"], row["fall_late"]) - fwd["rise_early"] - spread
+        windows, skew = lane_figures(rows)
+        for name, earliest, latest in windows:
             inside = earliest >= -WINDOW and latest <= WINDOW
             if not inside:
                 failures.append(f"{name} at {corner} changes from {earliest:+.3f} to {latest:+.3f} ns")
             window_rows.append([corner, name, f"{earliest:+.3f}", f"{latest:+.3f}",
                                 f"+/-{WINDOW:.2f}", "inside" if inside else "outside"])
-
-        # The lanes share at least the clock path that each shares with
-        # fwd_clk, so the smallest of those spreads is taken back.
-        early = min((rows[name][f"{edge}_early"], name, edge) for name in LANES for edge in ("rise", "fall"))
-        late = max((rows[name][f"{edge}_late"], name, edge) for name in LANES for edge in ("rise", "fall"))
-        credit = min(rows[name]["shared_spread"] for name in LANES)
-        skew = late[0] - early[0] - credit
-        if skew > LANE_SKEW:
-            failures.append(f"lane-to-lane skew at {corner} is {skew:.3f} ns")
+        early, late, credit, value = skew
+        if value > LANE_SKEW:
+            failures.append(f"lane-to-lane skew at {corner} is {value:.3f} ns")
         skew_rows.append([corner, f"{early[1]} {early[2]}, {early[0]:.3f}", f"{late[1]} {late[2]}, {late[0]:.3f}",
-                          f"{credit:.3f}", f"{skew:.3f}", f"{LANE_SKEW:.2f}", "met" if skew <= LANE_SKEW else "missed"])
+                          f"{credit:.3f}", f"{value:.3f}", f"{LANE_SKEW:.2f}", "met" if value <= LANE_SKEW else "missed"])
+
+        if corner in crosstalk:
+            windows, skew = lane_figures(crosstalk[corner])
+            for (name, earliest, latest), (_, plain_earliest, plain_latest) in zip(windows, lane_figures(rows)[0]):
+                inside = earliest >= -WINDOW and latest <= WINDOW
+                if not inside:
+                    failures.append(f"{name} at {corner} with crosstalk changes from {earliest:+.3f} to {latest:+.3f} ns")
+                crosstalk_rows.append([corner, name, f"{plain_earliest:+.3f}", f"{plain_latest:+.3f}",
+                                       f"{earliest:+.3f}", f"{latest:+.3f}", "inside" if inside else "outside"])
+            value = skew[3]
+            if value > LANE_SKEW:
+                failures.append(f"lane-to-lane skew at {corner} with crosstalk is {value:.3f} ns")
+            crosstalk_rows.append([corner, "lane-to-lane skew", "", f"{lane_figures(rows)[1][3]:.3f}", "",
+                                   f"{value:.3f}", "met" if value <= LANE_SKEW else "missed"])
 
     parasitics = []
     for corner, _, comments in corners:
@@ -224,6 +256,12 @@ def main():
               "lanes and both edges, less the early-late spread of the clock path that the lanes share.", ""]
     lines += table(["Corner", "Earliest (ns)", "Latest (ns)", "Shared (ns)", "Skew (ns)", "Limit (ns)", "Result"],
                    skew_rows)
+    if crosstalk_rows:
+        lines += ["", "The crosstalk estimate times the same paths with the coupling capacitances of the extraction,",
+                  "a factor of 2 on switching neighbours and shares of 1 on late and early data. It is an estimate,",
+                  "not part of the sign-off. Windows and skew in ns, plain beside the estimate.", ""]
+        lines += table(["Corner", "Lane", "Plain earliest", "Plain latest", "Crosstalk earliest",
+                        "Crosstalk latest", "Result"], crosstalk_rows)
     text = "\n".join(lines) + "\n"
     with open(options.output, "w") as handle:
         handle.write(text)

@@ -5,7 +5,7 @@
 # SIM_RUN comes from tools/tools.mk and takes the file list, the top module,
 # the seed and the plusargs of one run.
 
-.PHONY: link-reset link-reset-verilator link-reset-case
+.PHONY: link-reset link-reset-verilator link-reset-case crosstalk-case
 
 # ============================================================================
 # Link reset losses
@@ -92,3 +92,12 @@ link-reset-verilator: $(LINK_RESET_BIN)
 # An arbiter that keeps the tail of a cut packet must make the bench fail
 link-reset-case:
 	MAKE="$(MAKE)" tests/cases/link_reset_no_discard.sh $(LINK_RESET_DIR)/no_discard
+
+# ============================================================================
+# Crosstalk estimate
+# ============================================================================
+
+# The estimate's report must fail on a negative slack and on a coupling-off
+# reading that strays from the plain one. XTALK_DIR holds a finished estimate.
+crosstalk-case:
+	tests/cases/crosstalk_bad_reading.sh $(XTALK_DIR) build/tests/crosstalk
