@@ -46,3 +46,28 @@ scan-sim:
 	    --plusargs $(CHECKS_DIR)/scan/chains.f $(SCAN_CHAINS)
 	@$(call check_log,$(CHECK_SIM) $(CHECK_SIM_FLAGS) $(CHECK_SIM_MODELS) $(STITCHED_NETLIST) \
 	    tb/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f --top scan_shift_tb,$(CHECKS_DIR)/scan/sim.log,20,SCAN-SIM)
+
+# ============================================================================
+# Crosstalk estimate
+# ============================================================================
+
+# Each mode, corner and reading is a session of its own on the routed
+# database, four at a time. The estimate is not part of the sign-off.
+XTALK_DIR     ?= $(CHECKS_DIR)/crosstalk
+XTALK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+XTALK_THREADS ?= 3
+XTALK_JOBS    ?= 4
+XTALK_RUNS    := $(foreach mode,func shift,$(foreach corner,slow fast,\
+                     $(foreach reading,plain off estimate,$(mode):$(corner):$(reading))))
+
+.PHONY: crosstalk
+
+crosstalk:
+	$(call check_inputs,$(XTALK_DB) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the database and SPEF)
+	@rm -rf $(XTALK_DIR)
+	@mkdir -p $(XTALK_DIR)
+	@echo $(XTALK_RUNS) | tr ' :' '\n ' | \
+	    CHECK_DB=$(XTALK_DB) CHECK_RESULTS=$(CHECK_RESULTS) XTALK_THREADS=$(XTALK_THREADS) \
+	    xargs -P $(XTALK_JOBS) -L 1 tools/crosstalk_run.sh $(XTALK_DIR)
+	@$(call check_log,python3 scripts/crosstalk_report.py --folder $(XTALK_DIR) \
+	    --output $(XTALK_DIR)/report.rst,$(XTALK_DIR)/report.log,40,CROSSTALK-ESTIMATE)
