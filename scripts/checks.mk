@@ -30,7 +30,7 @@ SPEF_FAST     ?= $(CHECK_RESULTS)/6_final_fast.spef
 CHECK_PNR   := $(or $(PNR),openroad) -no_init -no_splash -threads 4 -exit
 CHECK_YOSYS := yosys -q
 
-.PHONY: project-checks tmr-count clock-report skew-table utilization
+.PHONY: project-checks tmr-count clock-report skew-table utilization spef-classes
 
 # ============================================================================
 # Recipe parts
@@ -127,3 +127,22 @@ utilization:
 	        || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Parasitics by net class
+# ============================================================================
+
+# The flow's extraction against the sign-off's, on the same layout. Sign-off
+# grounds every coupling under 0.1 fF, so only the totals compare directly.
+SPEF_LAYOUT  ?= $(CHECK_RESULTS)/6_final.spef
+SPEF_SIGNOFF ?= $(or $(BUILD),build)/signoff/full/parasitics/typ_1p20V_25C.spef
+SPEF_LEFS    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+spef-classes:
+	$(call check_inputs,$(SKEW_DEF) $(SPEF_LAYOUT),make flow writes them)
+	$(call check_inputs,$(SPEF_SIGNOFF),make signoff extracts it)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_log,python3 scripts/spef_classes.py --def $(SKEW_DEF) $(addprefix --lef ,$(SPEF_LEFS)) \
+	    --spef layout=$(SPEF_LAYOUT) --spef signoff=$(SPEF_SIGNOFF) --output $(CHECKS_DIR)/parasitics.rst,\
+	    $(CHECKS_DIR)/parasitics.log,30,SPEF-CLASSES)

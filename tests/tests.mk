@@ -5,7 +5,7 @@
 # SIM_RUN comes from tools/tools.mk and takes the file list, the top module,
 # the seed and the plusargs of one run.
 
-.PHONY: link-reset link-reset-verilator link-reset-case crosstalk-case
+.PHONY: link-reset link-reset-verilator link-reset-case crosstalk-case spef-classes-case
 
 # ============================================================================
 # Link reset losses
@@ -101,3 +101,7 @@ link-reset-case:
 # reading that strays from the plain one. XTALK_DIR holds a finished estimate.
 crosstalk-case:
 	tests/cases/crosstalk_bad_reading.sh $(XTALK_DIR) build/tests/crosstalk
+
+# A SPEF with a damaged coupling line must stop the comparison by class
+spef-classes-case:
+	tests/cases/spef_unparsed_line.sh $(SKEW_DEF) $(SPEF_LAYOUT) build/tests/spef_classes $(SPEF_LEFS)
