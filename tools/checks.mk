@@ -55,6 +55,7 @@ scan-sim:
 # database, four at a time. The estimate is not part of the sign-off.
 XTALK_DIR     ?= $(CHECKS_DIR)/crosstalk
 XTALK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+XTALK_SPEF    ?= $(CHECK_RESULTS)/6_final
 XTALK_THREADS ?= 3
 XTALK_JOBS    ?= 4
 XTALK_RUNS    := $(foreach mode,func shift,$(foreach corner,slow fast,\
@@ -63,11 +64,11 @@ XTALK_RUNS    := $(foreach mode,func shift,$(foreach corner,slow fast,\
 .PHONY: crosstalk
 
 crosstalk:
-	$(call check_inputs,$(XTALK_DB) $(SPEF_SLOW) $(SPEF_FAST),make flow writes the database and SPEF)
+	$(call check_inputs,$(XTALK_DB) $(XTALK_SPEF)_slow.spef $(XTALK_SPEF)_fast.spef,make flow writes the database and SPEF)
 	@rm -rf $(XTALK_DIR)
 	@mkdir -p $(XTALK_DIR)
 	@echo $(XTALK_RUNS) | tr ' :' '\n ' | \
-	    CHECK_DB=$(XTALK_DB) CHECK_RESULTS=$(CHECK_RESULTS) XTALK_THREADS=$(XTALK_THREADS) \
+	    CHECK_DB=$(XTALK_DB) XTALK_SPEF=$(XTALK_SPEF) XTALK_THREADS=$(XTALK_THREADS) \
 	    xargs -P $(XTALK_JOBS) -L 1 tools/crosstalk_run.sh $(XTALK_DIR)
 	@$(call check_log,python3 scripts/crosstalk_report.py --folder $(XTALK_DIR) \
 	    --output $(XTALK_DIR)/report.rst,$(XTALK_DIR)/report.log,40,CROSSTALK-ESTIMATE)

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # usage: crosstalk_run.sh FOLDER MODE CORNER READING
-# CHECK_DB, CHECK_RESULTS and XTALK_THREADS come from the make rule.
+# CHECK_DB, XTALK_SPEF (the SPEF files less their corner) and XTALK_THREADS
+# come from the make rule.
 
 set -u
 folder=$1/$2_$3_$4
@@ -13,7 +14,7 @@ mkdir -p "$folder"
 func=0
 [ "$2" = func ] && func=1
 
-CHECK_CORNER=$3 CHECK_SPEF=$CHECK_RESULTS/6_final_$3.spef CHECK_SDC=constraints/rdo_core_$2.sdc \
+CHECK_CORNER=$3 CHECK_SPEF=${XTALK_SPEF}_$3.spef CHECK_SDC=constraints/rdo_core_$2.sdc \
 XTALK_READING=$4 XTALK_FOLDER=$folder XTALK_FUNC=$func CHECK_COUPLINGS=1 \
     laypnr -no_init -threads "$XTALK_THREADS" -exit tools/crosstalk.tcl > "$folder/session.log" 2>&1
 status=$?

@@ -38,6 +38,19 @@ proc hook_tree_built {} {
     repair_clock_tree -max_skew $::flow(cts_max_skew) -no_timing
 }
 
+# ==== Routing ===============================================================
+
+# The clock nets that cross the latency pipeline row keep to their planned
+# layers in both routers and are routed first in detail, so that their
+# tracks are taken before the hit wires.
+proc hook_clock_crossings {} {
+    set_net_routing -layers $::flow(crossing_layers) [get_nets $::crossing_nets]
+}
+
+proc hook_detailed_route_options {} {
+    list -first_nets $::crossing_nets
+}
+
 # ==== After detailed routing ================================================
 
 # Rounds of repair on extracted wires, routed again in place
@@ -46,3 +59,19 @@ proc hook_routed {} {
         -hold_margin $::flow(hold_margin) \
         -extract_args [list -ext_model_file $::platform/IHP_rcx_patterns.rules]
 }
+
+# ==== Crosstalk repair ======================================================
+
+# The ECO stage alone adds the coupling model to the plain reading, with
+# late and early shares of 1. Cures of noise, which no limit asks for, stay
+# off.
+proc hook_crosstalk_on {} {
+    set_signoff_aim -plain -share 1 -early 1 -stacks 0 -coupling 2
+    set_signoff_parts -noise_cures 0
+}
+
+proc hook_crosstalk_off {} {
+    set_signoff_parts -reset
+    set_signoff_aim -plain
+}
+
