@@ -81,6 +81,11 @@ set flow(lane_buffer)         sg13g2_buf_4
 set flow(port_buffer)         sg13g2_buf_2
 
 set flow(place_density)       0.62
+
+# Tied pins within this reach (um, Manhattan) share a tie cell, up to the
+# fanout limit
+set flow(tie_reach)           20.0
+set flow(tie_group)           8
 set flow(place_seed)          1
 set flow(timing_driven)       1
 set flow(channel_mouth)       60.0
@@ -133,6 +138,20 @@ set flow(macro_read_slack)    0.10
 set flow(fwd_delay_cell)      sg13g2_buf_1
 set flow(fwd_delay_steps)     8
 
+# Clock nets above the leaf level of core_clk and link_clk keep twice the
+# spacing of their layer. Leaf nets, which end at register and SRAM clock
+# pins, keep the default rule.
+set flow(clock_rule)          clock_double_spacing
+set flow(clock_rule_spacing)  *2
+set flow(clock_rule_roots)    {core_clk link_clk}
+
+# Each spine net that feeds the hit band crosses the latency pipeline row in
+# a channel of its own, up to a buffer at the channel's north mouth, on the
+# vertical Metal4 and the horizontal Metal5.
+set flow(crossing_buffer)     sg13g2_buf_16
+set flow(crossing_layers)     Metal4-Metal5
+set flow(crossing_mouth)      6.0
+
 # ==== Timing repair =========================================================
 
 set flow(setup_margin)        0.0
@@ -142,9 +161,21 @@ set flow(hold_margin)         0.05
 # that of its clock (0.05 ns), so theirs is set to both.
 set flow(macro_hold_uncertainty) 0.10
 
+# ==== Crosstalk repair ======================================================
+
+# A driver on a path that misses under the estimate is strengthened when its
+# edge at the slow corner is slower than this, in ns
+set flow(eco_exposed_slew)    0.40
+set flow(eco_driver_buffer)   sg13g2_buf_4
+set flow(eco_driver_rounds)   6
+
 # ==== Routing ===============================================================
 
 set flow(layer_adjustment)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# fwd_clk is shielded from its output buffer to its pin by supply wires on
+# the tracks either side
+set flow(shielded_ports)      {fwd_clk}
 set flow(antenna_margin)      30
 set flow(fill_cells)          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set flow(diode_cell)          sg13g2_antennanp

@@ -70,6 +70,15 @@ proc clock_net {name} {
     odb::dbNet_create $::block $name
 }
 
+proc driver_iterm_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "nothing drives [$net getName]"
+}
+
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks    [$port_net getITerms]
 set pin_box  [[$block findBTerm core_clk] getBBox]
@@ -119,6 +128,61 @@ proc spine {parent west east level} {
 set taps {}
 set trunk_cells [list $root]
 spine $trunk $core_x0 $core_x1 $flow(spine_levels)
+
+# ==== Channel crossings =====================================================
+
+# The spine net of each slice pair feeds the hit band taps of both slices,
+# which would cross the latency pipeline row wherever the router finds room.
+# Each slice's crossing is planned instead: a buffer at the north mouth of
+# the channel nearest the slice's hit band taps takes them over, so that
+# the crossing is one straight wire up that channel. Two slices that share a
+# channel get buffers side by side.
+set lp_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow(lp_master)} {
+        set box [$inst getBBox]
+        lappend lp_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+}
+set lp_boxes [lsort -real -index 0 $lp_boxes]
+set channels {}
+set west $core_x0
+foreach box $lp_boxes {
+    lappend channels [list $west [lindex $box 0]]
+    set west [lindex $box 1]
+}
+lappend channels [list $west $core_x1]
+
+set crossing_nets {}
+set mouth_y [expr {$lp_top + $flow(macro_halo) + $flow(crossing_mouth)}]
+foreach tap $taps {
+    lassign $tap net west east parent hit_net gate_net hit_gate_net
+    set hit_taps [lmap tap_net [list $hit_net $hit_gate_net] {[driver_iterm_of $tap_net] getInst}]
+    lassign [[lindex $hit_taps 0] getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set ranked [lsort -real -index 2 [lmap channel $channels {
+        list {*}$channel [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2.0 - $x)}]
+    }]]
+    lassign [lindex $ranked 0] channel_west channel_east
+    set middle [expr {($channel_west + $channel_east) / 2.0}]
+
+    set index [expr {[llength $crossing_nets] / 2}]
+    set buffer [clock_buffer core_clk_crossing$index [expr {$middle + ($x < $middle ? -10.0 : 10.0)}] $mouth_y]
+    set crossing [clock_net core_clk_crossing${index}_net]
+    $crossing setSigType CLOCK
+    foreach inst $hit_taps {
+        set iterm [$inst findITerm A]
+        $iterm disconnect
+        $iterm connect $crossing
+    }
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $crossing
+    lappend trunk_cells $buffer
+    lappend crossing_nets [$parent getName] [$crossing getName]
+    puts [format "crossing %d: %s to the hit band taps at %.1f um through the channel %.1f to %.1f um" \
+              $index [$parent getName] $x $channel_west $channel_east]
+}
+set crossing_nets [lsort -unique $crossing_nets]
 
 # ==== Clock gates ===========================================================
 
@@ -295,6 +359,53 @@ foreach inst $trunk_cells {
 }
 global_connect
 
+# ==== Clock routing rule ====================================================
+
+# The rule is given to every net above the leaf level before the tree is
+# balanced, so that the tap, gate and SRAM balance below reads the lower
+# capacitance of the spaced wires. Nets added by the balance get it too.
+create_ndr -name $flow(clock_rule) -spacing $flow(clock_rule_spacing) -width *1
+
+proc clock_drivers {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq $::flow(clock_gate_cell)} {
+        return [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            $iterm getNet
+        }]
+    }
+    return {}
+}
+
+proc rule_clock_nets {} {
+    set rule [$::block findNonDefaultRule $::flow(clock_rule)]
+    set nets [lmap root $::flow(clock_rule_roots) {[$::block findBTerm $root] getNet}]
+    set count 0
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set below {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend below {*}[clock_drivers [$iterm getInst]]
+            }
+        }
+        if {[llength $below]} {
+            $net setNonDefaultRule $rule
+            incr count
+        } elseif {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+        lappend nets {*}$below
+    }
+    return $count
+}
+
+proc estimate_clock_parasitics {} {
+    rule_clock_nets
+    estimate_parasitics -placement
+}
+
 # ==== Clock trees ===========================================================
 
 set tap_nets {}
@@ -311,17 +422,19 @@ clock_tree_synthesis \
     -root_buf $flow(cts_root_buffer) \
     -sink_clustering_size $flow(cts_cluster_size) \
     -sink_clustering_max_diameter $flow(cts_cluster_diameter) \
+    -apply_ndr none \
     {*}[flow_hook cts_options]
+puts "clock routing rule on [rule_clock_nets] nets"
 
 # The constraints are read again with propagated clocks before any repair,
 # because port budgets follow the tree.
 read_constraints 1
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 report_clock_slack "after the tree"
 
 flow_hook tree_built
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # ==== Tap balance ===========================================================
 
@@ -414,7 +527,7 @@ proc balance_taps {} {
         if {!$padded} {
             break
         }
-        estimate_parasitics -placement
+        estimate_clock_parasitics
     }
 }
 
@@ -471,7 +584,7 @@ proc balance_gates {} {
         if {!$padded} {
             break
         }
-        estimate_parasitics -placement
+        estimate_clock_parasitics
     }
 }
 
@@ -503,11 +616,11 @@ puts [format "lane window: setup %.3f ns, hold %.3f ns" $setup $hold]
 for {set step 1} {$step <= $flow(fwd_delay_steps) && $setup < $hold} {incr step} {
     set delay [insert_buffer -buffer_cell $flow(fwd_delay_cell) -load_pins $gate_clock \
         -buffer_name fwd_clk_delay$step -net_name fwd_clk_delay${step}_net]
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     lassign [lane_window] new_setup new_hold
     if {min($new_setup, $new_hold) <= min($setup, $hold)} {
         remove_buffers [get_full_name $delay]
-        estimate_parasitics -placement
+        estimate_clock_parasitics
         break
     }
     [$block findInst [get_full_name $delay]] setDoNotTouch 1
@@ -532,7 +645,7 @@ mark_added cts_tree
 # ==== Setup repair ==========================================================
 
 repair_timing -setup -setup_margin $flow(setup_margin)
-estimate_parasitics -placement
+estimate_clock_parasitics
 mark_added cts_setup
 
 # ==== Macro clocks ==========================================================
@@ -586,11 +699,11 @@ proc lead_macros {} {
         for {set step 1} {$step <= $::flow(macro_clock_steps) && $latest - $arrival > $::flow(macro_clock_lead)} {incr step} {
             set buffer [insert_buffer -buffer_cell $::flow(clock_delay_buffer) -load_pins $pins -location $location \
                 -buffer_name ${name}_clock${::macro_rounds}_$step -net_name ${name}_clock${::macro_rounds}_${step}_net]
-            estimate_parasitics -placement
+            estimate_clock_parasitics
             lassign [macro_clock_state $macro $pins] new_arrival new_slack
             if {$new_slack < $::flow(macro_read_slack)} {
                 remove_buffers [get_full_name $buffer]
-                estimate_parasitics -placement
+                estimate_clock_parasitics
                 break
             }
             [$::block findInst [get_full_name $buffer]] setDoNotTouch 1
@@ -626,7 +739,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_clock_latency -corner slow
 report_clock_slack "after repair"
 report_design_area

@@ -12,7 +12,7 @@ FLOW_SDC       ?= constraints/rdo_core_func.sdc
 FLOW_SHIFT_SDC ?= constraints/rdo_core_shift.sdc
 PNR_HOOKS      ?= $(wildcard tools/pnr_hooks.tcl)
 
-export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_ECO_EDITS PNR_HOOKS
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC PNR_HOOKS
 
 FLOW_RUN    := flow/stage.sh
 FLOW_PNR     = $(PNR) -exit -no_init
@@ -23,7 +23,7 @@ R := $(FLOW_RESULTS)
 
 FLOW_VIEWS := $(foreach corner,slow typ fast,func_$(corner)) $(foreach corner,slow fast,shift_$(corner))
 
-.PHONY: floorplan pdn place cts route final flow eco picture check-floorplan flow-clean flow-always
+.PHONY: floorplan pdn place cts route eco final flow picture check-floorplan flow-clean flow-always
 
 flow-always:
 
@@ -40,8 +40,8 @@ pdn:       $(R)/2_pdn.odb
 place:     $(R)/3_place.odb
 cts:       $(R)/4_cts.odb
 route:     $(R)/5_route.odb
+eco:       $(R)/5_eco.odb
 final:     $(R)/6_final.gds $(foreach view,$(FLOW_VIEWS),$(R)/6_final_$(view).lib) $(R)/6_shift.rpt
-eco:       $(R)/7_eco.gds
 flow:      final $(R)/place.png $(R)/final.png
 
 $(R)/2_floorplan.odb: $(FLOW_NETLIST) flow-always
@@ -66,14 +66,32 @@ $(R)/5_route.odb: $(R)/4_cts.odb flow-always
 	@$(FLOW_RUN) $@ $(R)/5_route.log $< $(FLOW_COMMON) flow/route.tcl -- \
 	    env FLOW_INPUT=$< $(FLOW_PNR) flow/route.tcl
 
-$(R)/6_final.odb: $(R)/5_route.odb flow-always
+# The crosstalk repair is the ECO stage on the routed database, in passes of
+# one mode and one corner each. Functional mode at the slow corner sizes and
+# buffers the exposed drivers and mends hold there, the fast corner mends
+# hold in functional and shift mode, and a last pair of functional passes
+# takes what the reroutes of the first ones left.
+eco_pass = @$(FLOW_RUN) $@ $(R)/$(1).log $< $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/eco.tcl -- \
+    env FLOW_INPUT=$< FLOW_ECO_MODE=$(2) FLOW_CORNERS=$(3) FLOW_ECO_PASS=$(1) $(FLOW_PNR) flow/eco.tcl
+
+$(R)/5_eco_1.odb: $(R)/5_route.odb flow-always
+	$(call eco_pass,5_eco_1,func,slow)
+
+$(R)/5_eco_2.odb: $(R)/5_eco_1.odb flow-always
+	$(call eco_pass,5_eco_2,func,fast)
+
+$(R)/5_eco_3.odb: $(R)/5_eco_2.odb flow-always
+	$(call eco_pass,5_eco_3,shift,fast)
+
+$(R)/5_eco_4.odb: $(R)/5_eco_3.odb flow-always
+	$(call eco_pass,5_eco_4,func,slow)
+
+$(R)/5_eco.odb: $(R)/5_eco_4.odb flow-always
+	$(call eco_pass,5_eco,func,fast)
+
+$(R)/6_final.odb: $(R)/5_eco.odb flow-always
 	@$(FLOW_RUN) $@ $(R)/6_final.log $< $(FLOW_COMMON) flow/finish.tcl -- \
 	    env FLOW_INPUT=$< $(FLOW_PNR) flow/finish.tcl
-
-# FLOW_ECO_EDITS names the ECO's edit script, if any
-$(R)/7_eco.odb: $(R)/6_final.odb flow-always
-	@$(FLOW_RUN) $@ $(R)/7_eco.log $< $(R)/6_final.spef $(FLOW_COMMON) flow/eco.tcl $(FLOW_ECO_EDITS) -- \
-	    env FLOW_INPUT=$< $(FLOW_PNR) flow/eco.tcl
 
 # Each timing view is written in a session of its own mode and corner, from
 # the netlist and the parasitics of that corner

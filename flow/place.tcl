@@ -588,6 +588,76 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 mark_added place_design
+
+# ==== Shared tie cells ======================================================
+
+# The repair gives every tied pin a tie cell of its own. Pins that lie close
+# together share one again, up to the fanout limit, and the tie moves to
+# their middle. Later repairs would split them again, so the shared ties
+# and their nets are dont_touch. Spare cells keep their own ties.
+set tie_kept 0
+set tie_removed 0
+foreach master [lsort -unique [dict values $flow(spare_ties)]] {
+    set left {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }] 0] getNet]
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        lappend left [list $inst $net [lindex $loads 0] $x $y]
+    }
+    set reach [ord::microns_to_dbu $flow(tie_reach)]
+    while {[llength $left]} {
+        set left [lsort -integer -index 3 $left]
+        lassign [lindex $left 0] seed seed_net seed_load x0 y0
+        set near [lsort -integer -index 5 [lmap entry $left {
+            lassign $entry inst net load x y
+            list $inst $net $load $x $y [expr {abs($x - $x0) + abs($y - $y0)}]
+        }]]
+        set group {}
+        set rest {}
+        foreach entry $near {
+            if {[llength $group] < $flow(tie_group) && [lindex $entry 5] <= $reach} {
+                lappend group $entry
+            } else {
+                lappend rest [lrange $entry 0 4]
+            }
+        }
+        set left $rest
+        lassign [lindex $group 0] keep keep_net
+        set xs {}
+        set ys {}
+        foreach entry $group {
+            lassign $entry inst net load x y
+            lappend xs $x
+            lappend ys $y
+            if {$inst eq $keep} {
+                continue
+            }
+            $load disconnect
+            $load connect $keep_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr tie_removed
+        }
+        $keep setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $keep setDoNotTouch 1
+        $keep_net setDoNotTouch 1
+        incr tie_kept
+    }
+}
+puts "tie cells: $tie_kept shared, $tie_removed taken out"
 repair_timing -setup -setup_margin $flow(setup_margin)
 mark_added place_setup
 

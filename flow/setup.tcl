@@ -245,6 +245,10 @@ proc report_clock_slack {title} {
     foreach name [concat [lmap clock [get_clocks *] {get_full_name $clock}] asynchronous] {
         set row [list $name]
         foreach {delay corner} {max slow min slow min fast} {
+            if {$corner ni $::corners} {
+                lappend row "-"
+                continue
+            }
             set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $name -group_path_count 1]
             lappend row [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "-"}]
         }
