@@ -30,7 +30,7 @@ SPEF_FAST     ?= $(CHECK_RESULTS)/6_final_fast.spef
 CHECK_PNR   := $(or $(PNR),openroad) -no_init -no_splash -threads 4 -exit
 CHECK_YOSYS := yosys -q
 
-.PHONY: project-checks tmr-count clock-report skew-table utilization spef-classes
+.PHONY: project-checks tmr-count clock-report clock-rules skew-table utilization spef-classes
 
 # ============================================================================
 # Recipe parts
@@ -58,7 +58,7 @@ lane_arrivals = $(call corner_env,$(1)) CHECK_OUTPUT=$(CHECKS_DIR)/skew/lanes_$(
 # Every check runs, and the target fails if any of them does
 project-checks:
 	@failed=""; \
-	for check in tmr-count reset-sim scan-sim clock-report crosstalk skew-table utilization; do \
+	for check in tmr-count reset-sim scan-sim clock-report clock-rules crosstalk skew-table utilization; do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -94,6 +94,14 @@ clock-report:
 
 # Wire lengths of the lane paths come from the routed DEF
 SKEW_DEF ?= $(CHECK_RESULTS)/6_final.def
+
+# Every core_clk and link_clk net above the leaf level carries the clock
+# rule, and no leaf net does
+clock-rules:
+	$(call check_inputs,$(SKEW_DEF),make flow writes it)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_log,python3 scripts/clock_rules.py --def $(SKEW_DEF) --output $(CHECKS_DIR)/clock_rules.rst,\
+	    $(CHECKS_DIR)/clock_rules.log,30,CLOCK-RULES)
 
 # The crosstalk columns come from the lane arrivals of make crosstalk
 SKEW_CROSSTALK ?= $(foreach corner,slow fast,$(CHECKS_DIR)/crosstalk/func_$(corner)_estimate/lanes.tsv)

@@ -30,7 +30,10 @@ foreach file [list $netlist $spef $sdc] {
 
 # ==== Design ================================================================
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_views($corner).lib
+# The cells are timed by the flow platform's Liberty, as the layout flow and
+# the sign-off read them. The kit's own copy is a later revision whose
+# delays differ by tens of picoseconds.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_views($corner).lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_views($corner).lib
 }

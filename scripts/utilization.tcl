@@ -163,7 +163,7 @@ set causes {
     spares    "spare cells"
     repair    "repair buffers and delay cells"
     clock     "clock tree cells"
-    ties      "tie cells split per pin"
+    ties      "tie cells"
     diodes    "antenna diodes"
     other     "other added cells"
     removed   "synthesized cells taken out"
@@ -244,6 +244,7 @@ set repair_causes {
     fanout    "fanout"
     placement "slew and load, timing-driven placement"
     tree      "fanout, timing-driven placement"
+    crosstalk "drivers exposed to crosstalk"
 }
 
 proc added_by {name} {
@@ -310,8 +311,14 @@ proc repair_cause {inst} {
         {^max_length} { return length }
         {^fanout}     { return fanout }
     }
+    if {[string match *_driver $step]} {
+        return crosstalk
+    }
     if {[string match *dlygate* [[$inst getMaster] getName]] || [string match *_hold $step]} {
         return hold
+    }
+    if {[string match 5_eco*_plain $step]} {
+        return setup
     }
     if {[string match *_setup $step] || ($step eq "routed_repair" && [regexp {^(rebuffer|split|clone)} $name])} {
         return setup

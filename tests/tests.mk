@@ -5,7 +5,7 @@
 # SIM_RUN comes from tools/tools.mk and takes the file list, the top module,
 # the seed and the plusargs of one run.
 
-.PHONY: link-reset link-reset-verilator link-reset-case crosstalk-case spef-classes-case
+.PHONY: link-reset link-reset-verilator link-reset-case crosstalk-case spef-classes-case clock-rules-case
 
 # ============================================================================
 # Link reset losses
@@ -105,3 +105,7 @@ crosstalk-case:
 # A SPEF with a damaged coupling line must stop the comparison by class
 spef-classes-case:
 	tests/cases/spef_unparsed_line.sh $(SKEW_DEF) $(SPEF_LAYOUT) build/tests/spef_classes $(SPEF_LEFS)
+
+# A spine net that lost the clock rule must fail the rule check
+clock-rules-case:
+	tests/cases/clock_rule_dropped.sh $(SKEW_DEF) build/tests/clock_rules
