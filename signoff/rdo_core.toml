@@ -15,12 +15,12 @@ gds   = "$layout.gds"
 layout  = "build/flow/6_final"
 netlist = "build/synth/rdo_core.v"
 
-# Targets of release 1.3 against release 1.2 (92.3 mW, 1,065,942 um2): power
-# at least 15% and standard-cell area at least 10% lower
+# Targets of release 1.4 against release 1.3 (60.2 mW, 930,862 um2): the
+# crosstalk repair may add at most 1.3 mW and 9,138 um2
 [[goal]]
 figure = "power_mw"
-max    = 78.0
+max    = 61.5
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 959000
+max    = 940000
