@@ -14,14 +14,15 @@ Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Findings R1 to R16 come from the review before design work, S1 to S5 from
 the second review, R17 to R19 from the review of the plan as amended at the
-RTL freeze, and R20 to R24 from the review of the clock gating of release
-1.3. The plan was corrected for each of them, and the rdo_core
+RTL freeze, R20 to R24 from the review of the clock gating of release
+1.3, and R25 to R29 from the review of the signal integrity work of release
+1.4. The plan was corrected for each of them, and the rdo_core
 Specification states the corrected behaviour. Later work that changes the
 architecture is reviewed in the same way.
 
 The status below is that of run 06, the full sign-off of the layout with one
-ready per read kind, and for R20 to R24 that of run 12, the layout of release
-1.3: every test and run named in the table passed there, and a finding is
+ready per read kind, for R20 to R24 that of run 12, the layout of release
+1.3, and for R25 to R29 that of run 13, the layout of release 1.4: every test and run named in the table passed there, and a finding is
 closed when all of its tests passed.
 
 A finding is high when it loses or corrupts data or misses a target of the
@@ -341,4 +342,60 @@ The findings are listed below.
        gate taps are balanced against the register taps, and each gate
        against the latest bank, by pads, and the macro clocks follow.
      - make clock-report at slow and fast, sign-off clocks check
+     - closed
+   * - R25
+     - high
+     - A spacing rule given after the tree is balanced lowers the
+       capacitance of the spine, tap and gate-input nets only. The register
+       branches then speed up against the SRAM clocks, whose lead of 0.41 to
+       0.43 ns the hold cells on the SRAM inputs were sized for, and the
+       inputs behind the crossing word fail hold at slow.
+     - The rule is given right after the trees are built, before the tap,
+       gate and SRAM balance, which reads parasitics that include it.
+     - make clock-report (branches and SRAM lead at slow and fast),
+       make clock-rules, sign-off hold at slow and fast
+     - closed
+   * - R26
+     - high
+     - The layout tool's crosstalk reading, as its default aim, also puts a
+       share of 1.15 on late data in a design with clock gates, so the worst
+       core_clk path reads about -0.3 ns with no coupling cause.
+     - The estimate is the plain reading with the coupling model alone, late
+       and early shares 1, and equals the plain figure with the coupling
+       factor at 1.
+     - make crosstalk (coupling off against plain, to the picosecond) on the
+       layouts of 1.3 and 1.4, make crosstalk-case
+     - closed
+   * - R27
+     - high
+     - A coupling model set in the flow's constraints hook turns on
+       crosstalk repair at every stage, which on the same sources gave
+       12,318 repair cells and 978,762 um2, over the targets of 10,000 and
+       959,000.
+     - Every stage keeps the plain aim. The estimate runs in sessions of its
+       own on the routed database, and its fixes are the flow's ECO stage
+       on that database, counted against the targets.
+     - utilization script and sign-off area goal on the layout of 1.4
+     - closed
+   * - R28
+     - high
+     - Double-spaced clock wires crossing the latency pipeline row take
+       tracks in channel mouths that were over capacity in 1.3 until soft
+       blockages cleared them, and the flow stops on any edge over capacity.
+     - Each slice's crossing has its channel and layers planned, with a
+       buffer at the channel's north mouth, and is routed first. Detailed
+       routing starts only from a global route that carries the rule and
+       the shield with no edge over capacity.
+     - flow global routing report (5_congestion_final.rpt absent), sign-off
+       drc and routing checks
+     - closed
+   * - R29
+     - medium
+     - Crosstalk makes early edges earlier. End points repaired to a hold
+       margin of 0.05 ns fail where the delta passes 0.05 ns, likeliest the
+       crossing words that switch on one edge through the channels.
+     - End points that the estimate makes early are mended in the ECO stage
+       with delay on their paths, at no margin over zero, counted against
+       the targets.
+     - make crosstalk, hold in func and shift at slow and fast
      - closed

@@ -79,19 +79,19 @@ block's LEF by make pin-table.
 The block has three clock inputs and one forwarded clock output. They are
 asynchronous to each other, and the chip must keep them in separate clock
 groups. The entry points and the tree figures of the routed block are listed
-below, from the extracted parasitics of each corner in run 12 (release 1.3).
+below, from the extracted parasitics of each corner in run 13 (release 1.4).
 
 ========  =====  ==============  =============  ======================  ======================
 Clock     Edge   Position (um)   Period         Insertion slow / fast   Skew slow / fast
 ========  =====  ==============  =============  ======================  ======================
-core_clk  south  x = 2,088.96    8.333 ns       2.307 / 1.029 ns        0.492 / 0.243 ns
-link_clk  east   y = 367.08      12.5 ns        0.495 / 0.215 ns        0.034 / 0.017 ns
-ring_clk  south  x = 1,056.96    100 ns         0.610 / 0.270 ns        0.004 / 0.004 ns
+core_clk  south  x = 2,088.96    8.333 ns       2.105 / 0.942 ns        0.432 / 0.208 ns
+link_clk  east   y = 367.08      12.5 ns        0.437 / 0.193 ns        0.019 / 0.010 ns
+ring_clk  south  x = 1,056.96    100 ns         0.610 / 0.271 ns        0.005 / 0.004 ns
 ========  =====  ==============  =============  ======================  ======================
 
 Insertion is the mean arrival at the sinks and skew the spread over all of
 them, the SRAM clock pins included. The core_clk figures count the
-SRAMs, whose clock pins are reached earliest (1.892 ns at the slow corner)
+SRAMs, whose clock pins are reached earliest (1.762 ns at the slow corner)
 on purpose, because their read data are the longest paths. Two thirds of the
 core_clk flops are clocked through clock gates, whose branches are balanced
 against the ungated ones. The
@@ -150,7 +150,7 @@ over the whole height of the block, 2.2 um wide, with a VDD strap every
 The chip must feed the block from TopMetal2 straps that run east to west over
 it, 100 um apart for each net, with a via stack at each crossing of a
 TopMetal2 strap with a TopMetal1 strap of the same net. The block's static
-drop of 0.079% on the worst rail (run 12) is computed with the supply applied
+drop of 0.060% on the worst rail (run 13) is computed with the supply applied
 at exactly those crossings. The drop limit of 3% per rail is shared between
 the levels, and the block keeps to 1.5%, which leaves 1.5% (18 mV) to the
 chip. A wider TopMetal2
@@ -267,7 +267,7 @@ The checks that make handoff runs on the views, and their results for the
 release, are listed below.
 
 =============================  ===========================================================
-Check                          Result (run 12)
+Check                          Result (run 13)
 =============================  ===========================================================
 LEF pins and size              equal to those of release 1.2 (make lef-pins-check)
 LEF antenna figures            316 signal pins, each figure equal to the one recomputed
@@ -277,19 +277,20 @@ LEF check                      256 pins north, 53 south (Metal4), 7 east (Metal3
                                obstructions on Metal1 to Metal5 and TopMetal1, nothing on
                                TopMetal2, gate area 0.109 to 1.451 um2 on 299 inputs,
                                diffusion area 0.709 to 1.414 um2 on 17 outputs
-view check, func slow          1,247 figures of 316 ports, worst +3.0 ps
+view check, func slow          1,247 figures of 316 ports, worst +2.6 ps
                                (rd_valid setup), limit 30 ps
-view check, func fast          1,247 figures of 316 ports, worst +3.6 ps
-                               (link_rst_n setup), limit 30 ps
-view check, shift slow         1,262 figures of 316 ports, worst +3.0 ps
-                               (rd_valid setup), limit 30 ps
-view check, shift fast         1,262 figures of 316 ports, worst +3.2 ps
+view check, func fast          1,247 figures of 316 ports, worst +5.6 ps
+                               (core_rst_n setup), limit 30 ps
+view check, shift slow         1,262 figures of 316 ports, worst -3.6 ps
+                               (core_rst_n setup), limit 30 ps
+view check, shift fast         1,262 figures of 316 ports, worst +2.5 ps
                                (rd_valid setup), limit 30 ps
 hand-off constraints           625 port slacks in func and 628 in shift at each
                                corner, equal to the committed constraints' within
                                0.01 ps
-lane skew table                slow -0.064 to +0.081 ns, fast -0.032 to +0.032 ns
-                               against +/-0.35 ns, lane-to-lane skew 0.080 / 0.034 ns
+lane skew table                slow -0.065 to +0.065 ns, fast -0.031 to +0.025 ns
+                               against +/-0.35 ns, lane-to-lane skew 0.077 / 0.033 ns,
+                               with the crosstalk estimate beside them (section 13)
 =============================  ===========================================================
 
 make handoff checks the func and shift views, each against flat timing of its
@@ -301,9 +302,10 @@ The views do not cover the items below.
   views have no test access to them.
 * The kit's density rules were not run, and metal fill and density are left
   to the chip. The kit's extra DRC rules, which the sign-off command leaves
-  out above 10,000 cells, were run once on the layout of release 1.3 and
-  found nothing (run 12), as they had on that of release 1.1 (run 09).
-* The power figure of 60.2 mW (run 12) is an estimate, from the simulated
+  out above 10,000 cells, were run once on the layout of release 1.4
+  (run 13), as they had been on those of releases 1.1 and 1.3 (runs 09
+  and 12).
+* The power figure of 58.6 mW (run 13) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.
 * The views model the block in the func and shift modes only. The shift
   views time both the shift and the capture cycle of scan test, for the
@@ -313,8 +315,8 @@ The views do not cover the items below.
 ==============
 
 The block contains 74 clusters of spare cells for metal-only changes, 666
-cells of 8,996 um2 in all, 1.58% of the 42,127 placed cells and 0.97% of the
-standard-cell area of the routed block of release 1.3 (run 12). Each cluster
+cells of 8,996 um2 in all, 1.61% of the 41,268 placed cells and 0.97% of the
+standard-cell area of the routed block of release 1.4 (run 13). Each cluster
 holds a two-input NAND, a two-input NOR, an inverter, a buffer, a two-input
 multiplexer, an and-or-invert gate (sg13g2_a21oi_1) and a flop with reset
 (sg13g2_dfrbp_1), with one tie-low and one tie-high cell that hold all their
@@ -338,12 +340,77 @@ its region. The tie cells of a cluster are named in the same way
 (spare_central_1_20_low and spare_central_1_20_high). The rdo_core
 Specification, section 15.4, gives the cells, the grid and the regions.
 
-In release 1.3 every spare is free. Release 1.2 used six spares of five
+In releases 1.3 and 1.4 every spare is free. Release 1.2 used six spares of five
 clusters of the layout of 1.1 (the rdo_core run record of release 1.2), and
 the change that they made is part of the RTL of 1.3. `make eco-spares` lists
 the free spares of the current layout by cluster.
 
-13 Releases
+13 Signal Integrity
+===================
+
+The sign-off times the extracted wires by the Liberty tables alone. Release
+1.4 adds a crosstalk estimate of the block's own (make crosstalk), which
+times the routed block again with the coupling capacitances of the layout
+tool's extraction and its coupling model, in which a neighbour that switches
+within a victim's window delays its late edge and hastens its early one.
+It is an estimate and not part of the sign-off. In run 13 every setup and
+hold slack of the estimate is at or above zero in func and shift at the slow
+and fast corners, and the lanes stay within +/-0.35 ns of fwd_clk. The
+estimate and what it leaves out are listed below.
+
+==================================  ============================================
+Item                                Estimate of run 13
+==================================  ============================================
+Nets                                every net of the block, with the couplings
+                                    of the flow's extraction (nominal rules,
+                                    capacitance x 1.12 slow, x 0.88 fast)
+Modes and corners                   func and shift, slow and fast, one session
+                                    each
+Checks                              setup, hold, recovery, removal, gating, the
+                                    lane window and lane-to-lane skew
+Worst setup, func slow              +0.029 ns (plain +0.271 ns)
+Worst hold, func fast               +0.001 ns (plain +0.086 ns)
+Worst hold, shift fast              +0.003 ns (plain +0.086 ns)
+Lanes, slow and fast                -0.084 to +0.075 ns and -0.042 to +0.028 ns
+Clock nets                          no delay: the model moves no clock edge
+Couplings to wires outside          not counted
+Glitch noise                        not checked
+==================================  ============================================
+
+The layout tool's coupling model delays and hastens data edges only. Clock
+arrivals read the same with and without it, so the estimate shows nothing of
+what the spacing rule on the upper clock nets gains. That gain shows as
+coupled capacitance (rdo_core run record of release 1.4, section 3). No
+installed tool computes glitch noise on the routed block against a noise
+limit, and the kit's Liberty has no noise immunity data. The layout tool's
+repairs estimate glitches on nets into set and reset pins and into the SRAMs
+on placed and globally routed wires and cure them, but they give no figure
+for the routed block. Glitch noise therefore stays unchecked.
+
+The block assumes the aggressors outside it given below.
+
+* TopMetal2 over the block carries the chip's supply straps (section 6). A
+  chip signal routed over the block on TopMetal2 couples to the block's
+  Metal5 wires between the TopMetal1 straps, which the block's estimate
+  does not see. Such a signal must be included in the chip's own analysis.
+* The front end's discriminator outputs reach the hit_in pins on Metal4 at
+  the north edge, 3.84 um apart, and switch at any time against core_clk.
+  The block samples them once per crossing and holds its port registers on
+  the hit band. Their coupling inside the block is in the estimate. The
+  chip's wires up to the pins, and what they couple to, are the chip's.
+* The hub lines leave the east pins on Metal3, 7.56 um apart. fwd_clk is
+  shielded inside the block by supply wires on the tracks either side from
+  its output buffer to the die edge, and the chip should continue the
+  shield to its pad. The lanes run beside it as one group, and their
+  coupling to each other is in the estimate.
+
+The hand-off SPEF files carry every coupling capacitance of the flow's
+extraction between the block's own nets (about 1.5 million entries), so the
+chip can run a crosstalk analysis of its own on the block's nets. They carry
+no coupling to the chip's wires, which the chip's extraction of the
+surroundings must add.
+
+14 Releases
 ===========
 
 Each release is the view set that make handoff writes from one commit, and
@@ -356,6 +423,8 @@ Release  Change
 1.1      capture cycle of scan test timed, scan pins by plan, spare cells
 1.2      STATUS bit 9 (link up), a metal-only change of 1.1
 1.3      register banks clock gated, a new layout of the function of 1.2
+1.4      crosstalk estimate and repair, spaced clock nets, shielded fwd_clk,
+         a new layout of the function of 1.3
 =======  =================================================================
 
 Release 1.2 changes metal and via layers only, on the spares of 1.1. Its
@@ -375,3 +444,11 @@ workload falls from 92.3 to 60.2 mW (estimate), which lowers the current
 that the chip's TopMetal2 straps carry into the block. The spare cells are
 placed again by the plan of section 12, and all of them are free. The
 rdo_core Interface, section 9, now states which packets a link reset loses.
+
+Release 1.4 changes every mask but keeps the outline, the LEF pins and the
+function of release 1.3, so the block is placed and joined to the chip's
+grid as before, and `make lef-pins-check` holds its LEF to that of 1.2. Its
+timing views, SPEF and GDS are new. The upper clock nets are spaced, fwd_clk
+is shielded up to the die edge, and the block carries the crosstalk estimate
+of section 13. Its power on the sustained workload is 58.6 mW (estimate,
+run 13).

@@ -1163,6 +1163,41 @@ limit of section 2.1 together, and the SRAM clocks are then delayed to
 about 0.45 ns ahead of the latest register. The gating checks of the gates
 are timed in both modes at every corner, like any setup and hold check.
 
+16.5 Signal integrity
+---------------------
+
+The core_clk and link_clk nets above the leaf level (trunk, spine, channel
+crossings, taps, pads and the inputs and outputs of the clock gates) are
+routed by a non-default rule with twice the spacing of each layer and the
+default width. The rule is given once the trees are built and before the
+taps, gates and SRAM clocks are balanced, so that the balance reads the
+lower capacitance of the spaced wires. Leaf nets, which end at register and
+SRAM clock pins, keep the default rule. make clock-rules checks both in the
+routed layout.
+
+The spine nets reach the hit band through the channels of the latency
+pipeline row. Each slice's hit band taps hang on a buffer at the north mouth
+of the channel nearest them, so that each crossing is one straight wire up
+a planned channel. These nets keep to Metal4 and Metal5 and are routed before
+any other net, and detailed routing starts only from a global route with no
+edge over capacity. fwd_clk is shielded from its output buffer to the die
+edge by supply wires on the tracks either side of its pin track, joined to
+the rail of its row just outside the core. The four lanes run beside it from
+their output buffers, which stand in line with their pins.
+
+The crosstalk estimate (make crosstalk) times the routed block in a session
+of its own for each mode, corner and reading: plain, with the layout tool's
+coupling model named at a factor of 1, and with the model at a factor of 2,
+late and early shares of 1 in all three. The second reading must equal the
+first to the picosecond, and the third must leave every setup and hold slack
+at or above zero and each lane within the window of section 16.2. Every
+stage of the flow times by the plain reading. The flow's ECO stage repairs
+what the estimate finds, on the routed database, in passes of one mode and
+one corner each: a driver whose edge at the slow corner is slower than
+0.4 ns on a failing path is sized up or gets a buffer that drives its net,
+and hold is mended with delay on the paths that the estimate makes early,
+with no margin over zero.
+
 17 Power Grid
 =============
 
