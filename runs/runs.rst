@@ -12,12 +12,12 @@ are the worst and total negative setup slack over every mode and corner with
 overflow is that of global routing, DRC counts the router's markers or the
 kit deck's, area is the standard cell area, and utilization is that of the
 standard cells and macros over the core at the end of the run. The figures of
-runs 03 to 12 come from the sign-off command, the others from the flow's own
+runs 03 to 13 come from the sign-off command, the others from the flow's own
 reports. A figure that a run's record does not give is marked as not
 recorded. Run 10 is the metal-only ECO of release 1.2 on the layout of run
 09, and its figures are those of the ECO's own configuration. Run 11 breaks
-down the power and repair cells of that layout, and run 12 is the new layout
-of release 1.3.
+down the power and repair cells of that layout, run 12 is the new layout
+of release 1.3, and run 13 that of release 1.4 with its crosstalk repair.
 
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
 Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Utilization (%)
@@ -34,6 +34,7 @@ Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold
 10   10_eco                  5ccc4ab   release         +0.265     0         +0.145     0         0      1,065,942     55.8
 11   11_baseline             a053d6f   breakdown       +0.265     0         +0.145     0         0      1,065,942     55.8
 12   12_release              f97ec48   full sign-off   +0.266     0         +0.061     0         0      930,862       52.1
+13   13_release              558c07f   full sign-off   +0.273     0         +0.087     0         0      927,329       52.0
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
 
 Run 01 is the synthesis at QUEUE_DEPTH 48 with ideal clocks, before any
