@@ -302,8 +302,8 @@ The views do not cover the items below.
   views have no test access to them.
 * The kit's density rules were not run, and metal fill and density are left
   to the chip. The kit's extra DRC rules, which the sign-off command leaves
-  out above 10,000 cells, were run once on the layout of release 1.4
-  (run 13), as they had been on those of releases 1.1 and 1.3 (runs 09
+  out above 10,000 cells, were run once on the layout of release 1.4 and
+  found nothing (run 13), as on those of releases 1.1 and 1.3 (runs 09
   and 12).
 * The power figure of 58.6 mW (run 13) is an estimate, from the simulated
   sustained workload with the extracted parasitics at the typical corner.

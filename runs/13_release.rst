@@ -30,6 +30,10 @@ Step                                                                Wall time
 ``make project-checks``                                             1.8 min
 ``make breakdown``                                                  1.2 min
 ``make -j 2 handoff``                                                13.6 min
+``make signoff``, clone of 2f55f7b                                  32.6 min
+``make -j 2 handoff``, clone of 2f55f7b                             12.7 min
+``signoff run --release``, clone of 2f55f7b, eight jobs             26.2 min
+DRC with the extra rules, layout of 558c07f (four jobs)             130.4 min
 ==================================================================  ==========
 
 1 Crosstalk Estimate
@@ -64,20 +68,46 @@ shift  fast    hold   +0.061 / -0.081 (44)        -0.059 (29)                  +
 
 Each figure is plain / with crosstalk; the middle column gives the estimate
 alone. All three layouts were timed with the cell views that the flow and the
-sign-off read. By class, on release 1.3 at the slow corner in functional
-mode, the setup misses lay in the core logic (-1.798 ns at the config
-registers' read data), the clock gate enables of the tag table and one SRAM
-input, and the hold misses on the SRAM data inputs (-0.253 ns at the event
-buffer's write data). At the fast corner 134 end points missed hold, on the
-SRAM inputs and in the core logic. A first run of the estimate read the
-kit's own cell views, a later revision than the sign-off's, and found 459
-and 194 end points; the project's timing checks now read the sign-off's. On the
-worst paths the largest changes sat on single long nets driven by cells of
-drive strength 1: an a22oi_1 driving 122 fF (61 fF coupled) lost 1.76 ns,
-a buf_1 driving 163 fF lost 0.89 ns, and on the hold side an a22oi_1 driving
-71 fF (42 fF coupled) through a latency pipeline channel came 0.69 ns early.
-The report of each run (``build/checks/crosstalk/report.rst``) lists each
-class with its worst nets and their three largest aggressors.
+sign-off read. A first run of the estimate on release 1.3 read the kit's own
+cell views, a later revision than the sign-off's, and found 459 and 194 end
+points below zero; the project's timing checks now read the sign-off's.
+
+The worst slack of each class over both modes and corners is given below,
+plain and with crosstalk, for release 1.3 and release 1.4, with the misses
+summed over the four sessions. Plain is the layout tool's plain reading.
+
+=================  =====  ===========================  ===========================
+Class              Check  Release 1.3                  Release 1.4
+=================  =====  ===========================  ===========================
+lanes and fwd_clk  setup  +0.265 / +0.247, 0           +0.271 / +0.250, 0
+lanes and fwd_clk  hold   +0.126 / +0.115, 0           +0.134 / +0.124, 0
+SRAM inputs        setup  +2.579 / +0.063, 0           +2.328 / +0.957, 0
+SRAM inputs        hold   +0.495 / -0.253, 179         +0.175 / +0.001, 0
+ports              setup  +2.476 / +1.920, 0           +2.388 / +2.135, 0
+ports              hold   +0.061 / +0.022, 0           +0.086 / +0.040, 0
+clock gates        setup  +1.917 / -0.694, 16          +2.171 / +0.203, 0
+clock gates        hold   +0.096 / +0.074, 0           +0.123 / +0.079, 0
+core logic         setup  +0.589 / -1.798, 387         +1.044 / +0.029, 0
+core logic         hold   +0.085 / -0.093, 90          +0.109 / +0.003, 0
+=================  =====  ===========================  ===========================
+
+Clock nets form no row: the coupling model moves no clock edge (section 3).
+On release 1.3 the worst paths ran through long nets driven by cells of
+drive strength 1. Some of them are listed below from the report at the slow
+corner in functional mode, with the change of arrival across their stage.
+
+===========  ===========================  ======  =====  =======  ==========================================
+Class        Net, driver                  Change  Total  Coupled  Largest aggressors (fF)
+===========  ===========================  ======  =====  =======  ==========================================
+core logic   _17317_, a22oi_1             +1.755  122.0  60.6     net22642 13.1, net4665 9.3, net22641 9.0
+core logic   net10897, buf_1              +0.886  163.4  95.2     net12316 21.5, net20943 21.1, net2829 10.0
+SRAM inputs  net991, buf_1                +1.190  159.9  104.4    pin[48] of lane 2 16.2, net1147 15.8
+SRAM inputs  _01148_, a22oi_1 (hold)      -0.764  86.9   49.9     net6845 14.9, net12229 7.0
+clock gates  _03213_, nor3_1              +0.628  34.8   17.5     skip_mark of tag table entries 73, 97
+===========  ===========================  ======  =====  =======  ==========================================
+
+Times are in ns and capacitances in fF. ``build/checks/crosstalk/report.rst``
+lists every class of every mode and corner with its worst nets.
 
 The lanes and fwd_clk moved little. The lane windows with crosstalk are given
 below in ns, plain beside the estimate (lane skew table, release 1.4). On
@@ -96,7 +126,8 @@ fast    lane-to-lane skew    0.033               0.047
 =========================
 
 ``make spef-classes`` compares the flow's extraction with the sign-off's on
-the same layout. The totals agree within 7% in every class. The
+the same layout. The totals agree within 7% in every class but the ten
+lane nets (10%). The
 coupled capacitance does not compare, because the sign-off's extraction
 grounds every coupling under 0.1 fF, which on release 1.3's layout left 9% of
 the flow's coupled capacitance on clock nets and 57% on core logic. The
@@ -179,6 +210,19 @@ hold cells on the SRAM data inputs          515             591
 clock network power                         19.45 mW        17.81 mW
 ==========================================  ==============  ==============
 
+The insertion delay and spread of each branch of core_clk are given below in
+ns, mean and spread, from the clock report on the flow's parasitics.
+
+============================  ============  ============  ============  ============
+Branch                        Slow, 1.3     Slow, 1.4     Fast, 1.3     Fast, 1.4
+============================  ============  ============  ============  ============
+SRAM clocks                   1.895, 0.018  1.786, 0.034  0.848, 0.013  0.807, 0.026
+gated registers, central      2.283, 0.149  2.107, 0.157  1.007, 0.055  0.936, 0.080
+gated registers, hit band     2.276, 0.138  2.119, 0.126  1.034, 0.081  0.965, 0.076
+ungated registers, central    2.305, 0.117  2.111, 0.108  1.034, 0.047  0.953, 0.057
+ungated registers, hit band   2.299, 0.059  2.125, 0.063  1.055, 0.053  0.978, 0.027
+============================  ============  ============  ============  ============
+
 The branch figures are the clock report's, from the flow's parasitics, with
 the cell views of the sign-off, so release 1.3 reads a few picoseconds off
 its run record. The SRAM clocks now lead the latest register by 0.40 to
@@ -222,10 +266,11 @@ listed below.
 =====================================  ======  =======================================
 Fix, pass                              Cells   Change
 =====================================  ======  =======================================
-driver buffer, func slow (pass 1)         400  sg13g2_buf_4 behind the driver (16 later
-                                               turned into hold cells by the hold pass)
-driver sized up, func slow (pass 1)       221  inv_1 to inv_4 (102), buf_1 to buf_4
-                                               (71), buf_2 to buf_8 (9) and others
+driver buffer, func slow (pass 1)         400  sg13g2_buf_4 behind the driver, in
+                                               three rounds (324, 63, 13); 32 of them
+                                               resized later by the hold repair
+driver sized up, func slow (pass 1)       189  buffers and inverters fourfold, in
+                                               three rounds (166, 20, 3)
 hold, func slow (pass 1)                   10  sg13g2_buf_1, and 85 cells resized
 hold, func fast (pass 2)                   29  buffers and delay cells, 9 resized
 hold, shift fast (pass 3)                   1  sg13g2_buf_1
@@ -370,10 +415,46 @@ The lines of the sign-off of this run (``--record``) are given below::
 9 Release Run
 =============
 
-Release 1.4 is the commit that adds this record. The run from a clean clone
-of it, next to the locked limits and with an empty build folder, and the
-single run of the kit's extra DRC rules on its layout are added to this
-section when they have run.
+Release 1.4 is commit 2f55f7b, which adds this record. In a clean clone of
+it next to the locked limits, with an empty build folder, ``make signoff``
+synthesized the RTL and built the layout, whose DEF equals that of the
+working tree byte for byte, and gave SIGNOFF PASS with 30 checks passed, the
+goals (6 of 6) and the record check against runs/signoff.csv (21 of 21)
+included. The project's checks passed, the crosstalk estimate and the clock
+rule check among them. ``make -j 2 handoff`` and ``signoff run
+signoff/rdo_core.toml --release`` then ran side by side. The hand-off found
+the LEF's pins and size equal to those of release 1.2 and passed with 20
+views stamped 2f55f7b, the view check within 5.6 ps of flat timing. The
+release bars passed with nothing open, with the notes that the kit's extra
+rules and the density rules are not run above 10,000 cells. The lines of the
+release check::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+And of the project's checks in the clone::
+
+   CLOCK-RULES PASS: table in build/checks/clock_rules.rst
+   CROSSTALK-ESTIMATE PASS: report in build/checks/crosstalk/report.rst
+   Project checks passed
+
+The sign-off's DRC check ran once with the kit's extra rules, with ``[decks]
+extra_rules = true`` in a copy of the configuration and an output folder of
+its own, on a copy of the layout of commit 558c07f. Its DEF equals the one
+that the release clone built byte for byte, and its GDS differs from the
+clone's only in the date fields of its library and structure headers (1 and
+353 records). It ran 862 rules in 130 minutes on four jobs and found
+nothing::
+
+   PASS  drc          3 of 3 items passed, 7820 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+CI (``bash .ci/run`` with an empty HOME, in a fresh clone of 2f55f7b)
+printed "ci: 6 passed, 0 failed" in 688 s.
 
 10 Not Checked and Open
 =======================

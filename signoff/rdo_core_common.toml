@@ -120,8 +120,8 @@ workload = "test=workload"
 from_ns  = "busy_window_start_ns"
 to_ns    = "busy_window_end_ns"
 
-# The kit's extra rules (272 of them) ran once on the layout of release 1.1
-# and once on that of release 1.3 and found nothing (runs 09 and 12, 155 and
-# 139 minutes on four jobs). They stay off in routine runs for their run time.
+# The kit's extra rules (272 of them) ran once on the layouts of releases
+# 1.1, 1.3 and 1.4 and found nothing (runs 09, 12 and 13, 155, 139 and 130
+# minutes on four jobs). They stay off in routine runs for their run time.
 [decks]
 extra_rules = false

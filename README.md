@@ -47,7 +47,7 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 | Spare cells | about 1% of the standard-cell area | 74 clusters, 666 cells, 8,996 um2 (0.97%), all free | same plan, 0.97% | floorplan check and utilization script |
 | Global routing before detailed routing | no overflow | none, with the clock rule and the shield | none | flow |
 | DRC and LVS (kit decks) | no marker, clean | no marker, clean | same | sign-off |
-| DRC, the kit's extra rules, once on the layout | no marker | running on this layout (run 13, section 9) | no marker | sign-off drc with the extra rules |
+| DRC, the kit's extra rules, once on the layout | no marker | no marker (862 rules, 130 min on four jobs) | no marker | sign-off drc with the extra rules |
 | Coverage, lines and branches | 90% | 100% and 100% | same | sign-off |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | same | sign-off |
 | Timing views against flat timing, func and shift | 30 ps | func +2.6 / +5.6 ps, shift -3.6 / +2.5 ps (slow / fast) | +3.0 / +3.6, +3.0 / +3.2 ps | view check |
@@ -62,12 +62,13 @@ A release is named by its commit.
 | 1.1 | b8aff8a | [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 30 checks; release bars passed with nothing open; hand-off passed; the kit's extra DRC rules clean once | all (new layout) |
 | 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
 | 1.3 | 624754e | [runs/12_release.rst](runs/12_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
+| 1.4 | 2f55f7b | [runs/13_release.rst](runs/13_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed with the crosstalk estimate; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
 
 ## State
 
 Closed:
 
-- The layout of 558c07f passed sign-off with `--record` (29 checks), project checks and hand-off with the LEF pins and size of 1.2 (run 13).
+- Release 1.4 (2f55f7b) passed sign-off (30 checks), project checks with the crosstalk estimate, hand-off and release bars in a clean clone, and CI (run 13).
 - The crosstalk estimate passes in func and shift at slow and fast, and with coupling off it equals the plain reading to the picosecond in 120 figures (run 13).
 - Every core_clk and link_clk net above the leaf level carries the double-spacing rule (`make clock-rules`), and fwd_clk is shielded to the die edge.
 - Releases 1.1, 1.2 and 1.3 stay buildable and signed off from their own commits ([doc/build.rst](doc/build.rst)).
