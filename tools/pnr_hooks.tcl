@@ -75,3 +75,8 @@ proc hook_crosstalk_off {} {
     set_signoff_aim -plain
 }
 
+# Hold repair in the ECO pads only the ends that miss its margin
+proc hook_eco_hold_options {} {
+    list -hold_missed_only
+}
+
