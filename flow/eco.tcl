@@ -102,7 +102,7 @@ for {set round 1} {$mode eq "func" && "slow" in $corners && $round <= $flow(eco_
     report_clock_slack "crosstalk estimate, after driver round $round"
 }
 
-repair_timing -hold -hold_margin 0.0 -hold_missed_only
+repair_timing -hold -hold_margin 0.0 {*}[flow_hook eco_hold_options]
 mark_added ${pass}_hold
 report_clock_slack "crosstalk estimate, after the repair"
 
@@ -114,9 +114,9 @@ if {$mode eq "func"} {
     if {"slow" in $corners} {
         repair_timing -setup -setup_margin $flow(setup_margin)
     }
-    repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only
+    repair_timing -hold -hold_margin $flow(hold_margin) {*}[flow_hook eco_hold_options]
 } else {
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+    repair_timing -hold -hold_margin 0.0 {*}[flow_hook eco_hold_options]
 }
 mark_added ${pass}_plain
 report_clock_slack "plain, after the repair"

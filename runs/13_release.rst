@@ -253,7 +253,7 @@ whose edge at the slow corner is slower than 0.4 ns on a path that misses
 under the estimate is sized up fourfold where it is a buffer or inverter, and
 otherwise gets a sg13g2_buf_4 behind it that drives its net, in rounds until
 no such driver is left. Hold is then mended under the estimate with no
-margin over zero (``repair_timing -hold -hold_missed_only``), and the plain
+margin over zero, padding only the ends that miss, and the plain
 reading keeps the flow's margins. A first stage with both corners in one
 session read the fast corner 40 to 100 ps kinder than a session of its own,
 and left 95 end points failing hold in the estimate. The stage now runs five
