@@ -54,7 +54,7 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 
 ## Releases
 
-A release is named by its commit.
+A release is named by its commit. The commits after 2f55f7b touch the documents and move one option of the ECO's hold repair into the tool hooks, with a DEF equal byte for byte to that of release 1.4.
 
 | Release | Commit | Run record | Verdict | Masks changed |
 |---|---|---|---|---|
