@@ -22,8 +22,8 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 
 | Target (specification) | Limit | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Crosstalk estimate, setup and hold, func and shift, slow and fast | slack >= 0 | setup +0.029 ns (func slow), hold +0.001 ns (func fast), +0.003 ns (shift fast) | setup -1.880 ns, hold -0.283 ns (slow), -0.151 ns (fast) | crosstalk estimate, runs 13 and 12 |
-| Crosstalk estimate, lanes against fwd_clk and lane-to-lane skew | +/-0.35 ns, 0.5 ns | -0.084 to +0.075 ns, 0.106 ns slow; -0.042 to +0.028 ns, 0.047 ns fast | -0.082 to +0.089, 0.106 ns slow | crosstalk estimate, runs 13 and 12 |
+| Crosstalk estimate, setup and hold, func and shift, slow and fast | slack >= 0 | setup +0.029 ns (func slow), hold +0.001 ns (func fast), +0.003 ns (shift fast) | setup -1.798 ns, hold -0.253 ns (slow), -0.130 ns (fast) | crosstalk estimate, runs 13 and 12 |
+| Crosstalk estimate, lanes against fwd_clk and lane-to-lane skew | +/-0.35 ns, 0.5 ns | -0.084 to +0.075 ns, 0.106 ns slow; -0.042 to +0.028 ns, 0.047 ns fast | -0.074 to +0.082, 0.104 ns slow | crosstalk estimate, runs 13 and 12 |
 | Power on the sustained workload (estimate, typical corner) | at most 61.5 mW | 58.6 mW | 60.2 mW | sign-off power and goals |
 | Standard-cell area | at most 940,000 um2 | 927,329 um2 | 930,862 um2 | sign-off goals |
 | Repair buffers and delay cells | at most 10,000 | 9,650 (78,025 um2) | 8,792 (67,156 um2) | utilization script |
