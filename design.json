@@ -86,7 +86,7 @@
       "+test=link_reset,link_up",
       "+test=ring_reset",
       "+test=config",
-      "+test=dense",
+      "+test=dense,queue_room",
       "+test=priority",
       "+test=random +seed=1"
     ]

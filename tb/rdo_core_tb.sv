@@ -40,7 +40,17 @@ module rdo_core_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
-  rdo_core dut (
+  // The sign-off bench builds the default depth with no parameter list, as a
+  // gate netlist has none. BENCH_QUEUE_DEPTH gives another depth to the RTL.
+`ifdef BENCH_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `BENCH_QUEUE_DEPTH;
+  `define DUT_PARAMETERS #(.QUEUE_DEPTH(`BENCH_QUEUE_DEPTH))
+`else
+  localparam int QUEUE_DEPTH = 34;
+  `define DUT_PARAMETERS
+`endif
+
+  rdo_core `DUT_PARAMETERS dut (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .link_clk          (link_clk),
@@ -69,6 +79,8 @@ module rdo_core_tb;
     .scan_out          (scan_out)
   );
 
+  `undef DUT_PARAMETERS
+
   // ==========================================================================
   // Port timing of the design
   // ==========================================================================
@@ -86,6 +98,8 @@ module rdo_core_tb;
   localparam int FIRST_NUMBER       = 23;
 
   localparam int LINK_IDLE_WORDS    = 4;
+  localparam int LARGEST_PACKET     = 34;
+  localparam int REQUEST_SLOTS      = 4;
   localparam int RING_SYNC_ZEROS    = 46;
   localparam int LATENCY_CORE       = 9;
   localparam int LATENCY_LINK       = 28;
@@ -842,6 +856,68 @@ module rdo_core_tb;
       fail({name, ": packets out of order"});
   endfunction
 
+  // Reads by name in the order of their packets on the link, then those
+  // with no packet
+  function automatic string sent_order(input int ids[$], input string names[$]);
+    int    rank[$];
+    int    remaining[$];
+    int    best;
+    string text;
+    string missing;
+
+    foreach (ids[index])
+      remaining.push_back(index);
+    while (remaining.size() > 0) begin
+      best = 0;
+      foreach (remaining[index])
+        if (answer_order.exists(ids[remaining[index]]) &&
+            (!answer_order.exists(ids[remaining[best]]) ||
+             answer_order[ids[remaining[index]]] < answer_order[ids[remaining[best]]]))
+          best = index;
+      rank.push_back(remaining[best]);
+      remaining.delete(best);
+    end
+
+    foreach (rank[index])
+      if (answer_order.exists(ids[rank[index]]))
+        text = {text, text.len() > 0 ? " " : "", names[rank[index]]};
+      else
+        missing = {missing, " ", names[rank[index]]};
+    if (missing.len() > 0)
+      text = {text, ", no packet for", missing};
+    return text;
+  endfunction
+
+  // Every read answered, in the order given
+  function automatic void expect_sequence(input int ids[$], input string names[$],
+                                          input string name);
+    string expected;
+    bit    in_order;
+
+    in_order = 1'b1;
+    foreach (ids[index]) begin
+      expected = {expected, index > 0 ? " " : "", names[index]};
+      if (!answer_order.exists(ids[index]))
+        in_order = 1'b0;
+      else if (index > 0 && answer_order.exists(ids[index - 1]) &&
+               answer_order[ids[index]] < answer_order[ids[index - 1]])
+        in_order = 1'b0;
+    end
+    if (!in_order)
+      fail($sformatf("%s: packets sent as %s, %s expected", name, sent_order(ids, names),
+                     expected));
+  endfunction
+
+  function automatic int reads_taken(input int ids[$]);
+    int count;
+
+    count = 0;
+    foreach (ids[index])
+      if (accept_cycle.exists(ids[index]))
+        count++;
+    return count;
+  endfunction
+
   // Stores each pattern under its tag, two crossings apart, and returns
   // when the last trigger is taken.
   task automatic store_events(input logic [6:0] tags[$], input logic [255:0] patterns[$]);
@@ -1127,6 +1203,7 @@ module rdo_core_tb;
   function automatic void begin_packet(input link_word_t word);
     bit           regional;
     read_record_t record;
+    int           lost;
 
     regional = word[8];
 
@@ -1139,6 +1216,25 @@ module rdo_core_tb;
       packets_lost++;
       if (verbose)
         note($sformatf("packet of tag %0d lost in the link reset", record.tag));
+    end
+
+    // A packet missing outside a link reset is reported once, and the
+    // receiver goes on with the read that the start word answers.
+    lost = 0;
+    if (pending[regional].size() > 1 && pending[regional][0].tag != word[19:13]) begin
+      lost = 1;
+      while (lost < pending[regional].size() && pending[regional][lost].tag != word[19:13])
+        lost++;
+      if (lost == pending[regional].size())
+        lost = 0;
+    end
+    repeat (lost) begin
+      record = pending[regional].pop_front();
+      fail($sformatf("no packet for the %0s read of tag %0d (%s), the next one answers tag %0d",
+                     regional ? "regional" : "full", record.tag, record.label, word[19:13]));
+      answer(record);
+      tag_busy[record.tag]--;
+      packets_lost++;
     end
 
     if (pending[regional].size() == 0) begin
@@ -3660,6 +3756,11 @@ module rdo_core_tb;
     string        name;
     string        first_kind;
     string        second_kind;
+    int           regional_ids[$];
+    int           sequence_ids[$];
+    string        sequence_names[$];
+    real          worst_ns;
+    longint       symbols_before;
 
     hit_mode = 0;
     wait_core_ready();
@@ -3733,6 +3834,76 @@ module rdo_core_tb;
     $display("FIGURE regional_loaded_latency_ns %0.1f", loaded_ns);
     check_counters("S4 no read offered with its ready low is counted");
 
+    // Four regional reads of largest packets are taken while a full packet is
+    // on the link, its words fill the low packet queue and four full reads
+    // wait. The regional packets follow the one on the link, ahead of every
+    // waiting full packet.
+    errors_before = errors;
+    name = "S4 four regional reads ahead of five waiting full reads";
+    tags.delete();
+    patterns.delete();
+    for (int index = 0; index < 10; index++) begin
+      tags.push_back(7'(index));
+      patterns.push_back('1);
+    end
+    store_events(tags, patterns);
+
+    // The first full read is placed four core cycles after a symbol ends at
+    // the hub. Each regional end word then enters link_fifo with a second
+    // place free in the next cycle, before the next regional start word is
+    // written, so a full packet waiting in the low queue could slip in. The
+    // window is about four cycles wide and drifts by one cycle in some 150 us
+    // of run time, because a symbol is 15.0006 core cycles.
+    symbols_before = symbols_received;
+    while (symbols_received == symbols_before)
+      core_step();
+    wait_core(4);
+
+    sequence_ids.delete();
+    sequence_names.delete();
+    full_ids.delete();
+    for (int index = 0; index < 6; index++) begin
+      read_event(1'b0, tags[index], 4'hf, "full read behind a largest packet");
+      full_ids.push_back(last_read_id);
+    end
+    while (!(packet_open && packet_read.tag == tags[0]))
+      core_step();
+
+    regional_ids.delete();
+    for (int index = 6; index < 10; index++) begin
+      read_event(1'b1, tags[index], 4'hf, "regional read behind a largest packet");
+      regional_ids.push_back(last_read_id);
+    end
+    while (reads_taken(regional_ids) < regional_ids.size())
+      core_step();
+    if (!(packet_open && packet_read.tag == tags[0]))
+      fail($sformatf("%s: the first full packet is no longer on the link", name));
+    foreach (regional_ids[index])
+      if (accept_full_ready[regional_ids[index]] !== 1'b0)
+        fail($sformatf("%s: regional read of tag %0d taken with rd_full_ready high", name,
+                       tags[6 + index]));
+    wait_reads();
+
+    sequence_ids.push_back(full_ids[0]);
+    sequence_names.push_back("F0");
+    foreach (regional_ids[index]) begin
+      sequence_ids.push_back(regional_ids[index]);
+      sequence_names.push_back($sformatf("R%0d", tags[6 + index]));
+    end
+    for (int index = 1; index < 6; index++) begin
+      sequence_ids.push_back(full_ids[index]);
+      sequence_names.push_back($sformatf("F%0d", tags[index]));
+    end
+    expect_sequence(sequence_ids, sequence_names, name);
+
+    worst_ns = 0.0;
+    foreach (regional_ids[index])
+      if (answer_latency.exists(regional_ids[index]) &&
+          answer_latency[regional_ids[index]] > worst_ns)
+        worst_ns = answer_latency[regional_ids[index]];
+    note($sformatf("%s: worst regional latency %0.1f ns", name, worst_ns));
+    case_done(name, errors_before);
+
     // In the first cycle after a core reset in which the readies are high, a
     // read of one kind is taken, and one of the other kind in the next cycle.
     for (int regional = 0; regional < 2; regional++) begin
@@ -3803,6 +3974,122 @@ module rdo_core_tb;
   endtask
 
   // ==========================================================================
+  // Run: packet queue room
+  // ==========================================================================
+
+  // Reads of the given kind with the link down, offered in every cycle. The
+  // packets started stay in their queue, so the reads taken are the packets
+  // that fit and four waiting. Returns the reads and their names in the
+  // order they were asked for.
+  task automatic reads_with_link_down(input bit regional, input logic [6:0] tags[$],
+                                      input string label, output int ids[$],
+                                      output string names[$]);
+    // The core side sees the pin up to four cycles late, and a start word
+    // moved before then would be dropped with link_fifo.
+    link_rst_n = 1'b0;
+    wait_core(5);
+
+    ids.delete();
+    names.delete();
+    foreach (tags[index]) begin
+      read_event(regional, tags[index], 4'hf, label);
+      ids.push_back(last_read_id);
+      names.push_back($sformatf("%s%0d", regional ? "R" : "F", tags[index]));
+    end
+  endtask
+
+  // Returns once no read has been taken for 200 cycles, time enough to
+  // build a largest packet
+  task automatic wait_reads_settled(input int ids[$], output int taken);
+    longint last_change;
+
+    taken       = reads_taken(ids);
+    last_change = core_cycle;
+    while (core_cycle - last_change < 200) begin
+      core_step();
+      if (reads_taken(ids) != taken) begin
+        taken       = reads_taken(ids);
+        last_change = core_cycle;
+      end
+    end
+  endtask
+
+  task automatic test_queue_room();
+    int           errors_before;
+    logic [255:0] single;
+    logic [6:0]   tags[$];
+    logic [255:0] patterns[$];
+    int           ids[$];
+    string        names[$];
+    int           started;
+    int           taken;
+    string        kind;
+    string        name;
+
+    hit_mode = 0;
+    wait_core_ready();
+    single  = strip_set('{11});
+    started = (QUEUE_DEPTH - LARGEST_PACKET) / 3 + 1;
+
+    // Events of every case, one cluster each but for tags 45 and 65
+    for (int regional = 0; regional < 2; regional++) begin
+      for (int index = 0; index < 12; index++) begin
+        tags.push_back(7'(20 * regional + index));
+        patterns.push_back(single);
+      end
+      for (int index = 0; index < 6; index++) begin
+        tags.push_back(7'(40 + 20 * regional + index));
+        patterns.push_back(index < 5 ? single : '1);
+      end
+    end
+    store_events(tags, patterns);
+
+    // Room count with three-word packets
+    for (int regional = 0; regional < 2; regional++) begin
+      errors_before = errors;
+      kind = regional ? "regional" : "full";
+      name = $sformatf("%s reads of three-word packets taken with the link down, QUEUE_DEPTH %0d",
+                       kind, QUEUE_DEPTH);
+      tags.delete();
+      for (int index = 0; index < 12; index++)
+        tags.push_back(7'(20 * regional + index));
+      reads_with_link_down(regional[0], tags, "three words, link down", ids, names);
+      wait_reads_settled(ids, taken);
+      note($sformatf("%s: %0d reads taken", name, taken));
+      if (taken != started + REQUEST_SLOTS)
+        fail($sformatf("%s: %0d reads taken, %0d expected (%0d started, %0d waiting)", name,
+                       taken, started + REQUEST_SLOTS, started, REQUEST_SLOTS));
+      if ((regional ? rd_regional_ready : rd_full_ready) !== 1'b0)
+        fail($sformatf("%s: %s ready high with the packet queue and request queue full", name,
+                       kind));
+
+      link_rst_n = 1'b1;
+      wait_reads();
+      expect_sequence(ids, names, name);
+      case_done(name, errors_before);
+    end
+
+    // Five three-word packets leave 33 free entries at QUEUE_DEPTH 48, one
+    // short of a largest packet, so the sixth packet must wait for the link.
+    for (int regional = 0; regional < 2; regional++) begin
+      errors_before = errors;
+      kind = regional ? "regional" : "full";
+      name = $sformatf("%s reads of five three-word packets and a largest one, QUEUE_DEPTH %0d",
+                       kind, QUEUE_DEPTH);
+      tags.delete();
+      for (int index = 0; index < 6; index++)
+        tags.push_back(7'(40 + 20 * regional + index));
+      reads_with_link_down(regional[0], tags, "queue filled with the link down", ids, names);
+      wait_reads_settled(ids, taken);
+
+      link_rst_n = 1'b1;
+      wait_reads();
+      expect_sequence(ids, names, name);
+      case_done(name, errors_before);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
 
@@ -3865,9 +4152,9 @@ module rdo_core_tb;
   // ==========================================================================
 
   // Each run has a process of its own, which keeps the compiled bench small.
-  localparam string TESTS[13] = '{"workload", "latency", "edges", "triggers", "bcr", "core_reset",
+  localparam string TESTS[14] = '{"workload", "latency", "edges", "triggers", "bcr", "core_reset",
                                   "link_reset", "ring_reset", "config", "dense", "priority",
-                                  "random", "link_up"};
+                                  "random", "link_up", "queue_room"};
 
   event  start_test;
   bit    test_done = 1'b0;
@@ -3897,6 +4184,7 @@ module rdo_core_tb;
   `RUN(priority)
   `RUN(random)
   `RUN(link_up)
+  `RUN(queue_room)
 
   `undef RUN
 

@@ -7,7 +7,7 @@
 
 BENCH_DIR    := build/bench
 BENCH_TESTS  := workload latency edges triggers bcr core_reset link_reset ring_reset config \
-                dense priority random link_up
+                dense priority random link_up queue_room
 BENCH_SEED   := 1
 BENCH_PERIOD := 8.333
 UPSET_SEED   := 3
@@ -27,7 +27,7 @@ bench_plusargs = +test=$(1) $$( [ $(1) = random ] && echo +seed=$(BENCH_SEED) ) 
 
 need_sim_run = $(if $(value SIM_RUN),,$(error SIM_RUN is not defined, tools/tools.mk defines it))
 
-.PHONY: bench bench-sim bench-upset queue-depth-case
+.PHONY: bench bench-sim bench-upset bench-queue-depth queue-depth-case
 
 # ============================================================================
 # Verilator
@@ -44,6 +44,26 @@ bench: $(BENCH_DIR)/verilator/rdo_core_tb
 	  log=$(BENCH_DIR)/verilator_$$test.log; \
 	  $< $(call bench_plusargs,$$test) > $$log 2>&1; \
 	  $(call bench_verdict,$$log,$$test); \
+	done; \
+	exit $$status
+
+# The sign-off bench stays at the default depth. This one is built with the
+# largest depth allowed and repeats the runs whose counts follow the depth.
+DEPTH_BENCH_DEPTH := 48
+DEPTH_BENCH_DIR   := $(BENCH_DIR)/queue_depth_$(DEPTH_BENCH_DEPTH)
+DEPTH_BENCH_TESTS := queue_room priority
+
+$(DEPTH_BENCH_DIR)/verilator/rdo_core_tb: $(BENCH_SOURCES)
+	@mkdir -p $(DEPTH_BENCH_DIR)
+	verilator $(VERILATOR_BENCH_FLAGS) +define+BENCH_QUEUE_DEPTH=$(DEPTH_BENCH_DEPTH) \
+	  --top-module rdo_core_tb -f tb/files.f --Mdir $(DEPTH_BENCH_DIR)/verilator -o rdo_core_tb
+
+bench-queue-depth: $(DEPTH_BENCH_DIR)/verilator/rdo_core_tb
+	@status=0; \
+	for test in $(DEPTH_BENCH_TESTS); do \
+	  log=$(DEPTH_BENCH_DIR)/verilator_$$test.log; \
+	  $< $(call bench_plusargs,$$test) > $$log 2>&1; \
+	  $(call bench_verdict,$$log,$$test at QUEUE_DEPTH $(DEPTH_BENCH_DEPTH)); \
 	done; \
 	exit $$status
 
