@@ -28,7 +28,7 @@ include eco/eco.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function link-reset place equivalence early check-floorplan
+CI_STEPS := function link-reset bench-queue-depth place equivalence early check-floorplan
 
 # Every step runs, and the count is that of the steps that passed or failed
 ci:

@@ -15,8 +15,8 @@ content of its inputs changes. The sign-off is the machine's ``signoff``
 command, and only SIGNOFF PASS signs the block off.
 
 The test command of CI is ``make ci``. It runs the function checks of the
-sign-off command with coverage and mutants, the link reset bench, the flow
-through global placement, the equivalence of the placed netlist with the RTL,
+sign-off command with coverage and mutants, the link reset bench, the
+testbench at QUEUE_DEPTH 48, the flow through global placement, the equivalence of the placed netlist with the RTL,
 the early sign-off check on the placed DEF and the floorplan check, each in
 turn, and prints how many passed and failed.
 
@@ -70,6 +70,8 @@ Target                                                     What it does
                                                            comparison
 ``make link-reset``, ``make link-reset-case``              the bench that checks every packet lost in a link reset
                                                            against Interface, section 9, and its bad-input case
+``make bench-queue-depth``                                 the testbench built at QUEUE_DEPTH 48, the largest depth
+                                                           allowed, with the runs queue_room and priority
 ``make model``                                             the Murphi models of the slot protocol (needs the Debian
                                                            package rumur)
 ``make eco``                                               the scripted timing-repair ECO stage on the routed

@@ -125,10 +125,12 @@ until the core is ready after it (section 9).
 A regional read keeps the stored event and scans the quarters set in
 rd_quarter. A full read ignores rd_quarter, scans all four quarters and frees
 the slot. Each accepted read is answered by one packet on the link. A waiting
-regional read is started ahead of every waiting full read, and packets of one
-kind are sent in the order in which their reads are accepted. A full packet
-already on the link is finished first, so the regional read latency of
-section 10 of the Specification holds without contention only.
+regional read is started ahead of every waiting full read, and its packet is
+sent ahead of every full packet whose start word is not yet in link_fifo.
+Packets of one kind are sent in the order in which their reads are accepted.
+A full packet whose start word is in link_fifo is finished first, so the
+regional read latency of section 10 of the Specification holds without
+contention only.
 
 4.1 Reads of One Tag
 --------------------
@@ -144,11 +146,11 @@ the tag has been triggered again since.
 
 Reads are looked up one at a time. A read accepted in cycle k waits from
 cycle k+1. In each cycle in which the scheduler is free, it picks a waiting
-regional read if the high packet queue has room for a largest packet, and
-otherwise a waiting full read if the low packet queue has room, and the read
-picked is looked up in the next cycle. With an empty scheduler and room in
-both queues, a read accepted in cycle 0 is picked in cycle 1 and looked up in
-cycle 2.
+regional read if the high packet queue has room for a largest packet, or,
+when no regional read waits, a waiting full read if the low packet queue has
+room. The read picked is looked up in the next cycle. With an empty scheduler
+and room in both queues, a read accepted in cycle 0 is picked in cycle 1 and
+looked up in cycle 2.
 
 The table below gives the outcome for a full read F and a regional read R of
 one stored event of tag T, with F accepted in cycle 0, an idle scheduler and
@@ -162,14 +164,15 @@ earlier            and frees the slot.
 cycle 0            Cannot occur, because one read is accepted per cycle.
 cycle +1, +2 or    F is looked up in cycle 2, before R. R answers header
 later              only, or returns the new event if a trigger of T has
-                   been stored since (below).
+                   been stored since (below). On an idle link, R's packet
+                   is sent first when R is accepted by cycle +4, before F's
+                   start word is moved into link_fifo in cycle 5.
 =================  ==========================================================
 
 When the scheduler is busy with an earlier packet, or the low packet queue has
 no room, F is not picked in cycle 1. R accepted in cycle k is then looked up
-before F when, in some cycle from k+1 on, the scheduler is free and the high
-packet queue has room before F has been picked. Otherwise F is looked up
-first.
+before F whenever F has not been picked by cycle k, because no full read is
+picked while a regional read waits.
 
 A trigger of T is decided in the cycle after it is accepted (section 3). A
 trigger decided before F's lookup cycle finds the entry valid and is skipped,

@@ -498,17 +498,18 @@ full-read queue is full. A full read ignores rd_quarter and scans all four
 quarters. A regional read with rd_quarter equal to 0 reads the event as usual
 and sends a start word and an end word with no clusters.
 
-One packet is built at a time. A waiting regional read is started first when
-the high queue has room, and otherwise a waiting full read is started when the
-low queue has room. Room means at least 34 free entries, the size of the
-largest packet (section 8.4), so QUEUE_DEPTH must be 34 or more, and
-elaboration stops with an error below that. The packet builder therefore does
-not stall inside a packet, and a regional read waits at most for the packet in
-progress. Because a full packet already on the link is finished first, the
-latency of section 10 holds without contention only. The testbench measures
-the latency of a regional read accepted while the full-read queue and the low
-packet queue are full (FIGURE regional_loaded_latency_ns, recorded without a
-target).
+One packet is built at a time. A waiting regional read is started when the
+high queue has room. A waiting full read is started when no regional read
+waits and the low queue has room. Room means at least 34 free entries, the
+size of the largest packet (section 8.4), counting the word that the builder
+writes in the same cycle, so QUEUE_DEPTH must be 34 or more, and elaboration
+stops with an error below that. The packet builder therefore does not stall
+inside a packet, and a regional read waits at most for the packet in
+progress. A full packet whose start word is already in link_fifo is finished
+first, so the latency of section 10 holds without contention only. The
+testbench measures the latency of a regional read accepted while the
+full-read queue and the low packet queue are full (FIGURE
+regional_loaded_latency_ns, recorded without a target).
 
 Reads of one tag are ordered by their lookups. A full read makes its entry
 invalid in its lookup cycle, and a regional read sees the entry as it stands
@@ -690,7 +691,9 @@ come before it.
 
 link_arbiter moves words from the queues into link_fifo, one a core cycle while
 the FIFO is not full. Between packets it takes the high queue first, and once
-a start word is moved it stays on that queue through the end word. The link
+a start word is moved it stays on that queue through the end word. From the
+acceptance of a regional read until its start word is in the high queue, it
+starts no full packet. The link
 starts a packet as soon as its start word is in link_fifo. The packet builder
 writes a cluster word about every two core cycles once the slices run, about
 seven times faster than the link sends words (one every 15 core cycles), and

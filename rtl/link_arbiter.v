@@ -6,6 +6,7 @@ module link_arbiter (
   input         clk,
   input         rst_n,
   input         link_up,
+  input         regional_pending,
   input         high_rd_valid,
   input  [33:0] high_rd_word,
   output        high_rd_pop,
@@ -30,9 +31,10 @@ module link_arbiter (
   // Queue choice
   // --------------------------------------------------------------------------
 
-  // Between packets the high queue goes first. Inside a packet the queue of
-  // its start word is kept through the end word.
-  wire        take_high  = in_packet ? from_high : high_rd_valid;
+  // Between packets the high queue goes first, and it is waited for while a
+  // regional packet is on its way into it. Inside a packet the queue of its
+  // start word is kept through the end word.
+  wire        take_high  = in_packet ? from_high : high_rd_valid | regional_pending;
   wire        head_valid = take_high ? high_rd_valid : low_rd_valid;
   wire [33:0] head_word  = take_high ? high_rd_word : low_rd_word;
   wire [1:0]  head_type  = head_word[33:32];

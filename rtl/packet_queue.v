@@ -89,8 +89,11 @@ module packet_queue #(
         head_word = entries[index*WIDTH +: WIDTH];
   end
 
+  // The builder's last word of a packet is still in flight in the cycle in
+  // which it reports ready, and room_reg has not counted it yet. Room is
+  // therefore held low while a word is written.
   assign rd_valid = count != 6'd0;
   assign rd_word  = head_word;
-  assign room     = room_reg;
+  assign room     = room_reg & ~wr_en;
 
 endmodule

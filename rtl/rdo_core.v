@@ -222,6 +222,7 @@ module rdo_core #(
   wire [255:0] event_hits;
   wire         release_valid;
   wire [6:0]   release_slot;
+  wire         regional_pending;
   wire         pkt_start;
   wire         pkt_regional;
   wire [6:0]   pkt_tag;
@@ -287,6 +288,7 @@ module rdo_core #(
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .unknown_pulse     (unknown_pulse),
+    .regional_pending  (regional_pending),
     .pkt_start         (pkt_start),
     .pkt_regional      (pkt_regional),
     .pkt_tag           (pkt_tag),
@@ -372,19 +374,24 @@ module rdo_core #(
   wire        fifo_rd_empty;
   wire        core_up;
 
+  // A start word without an event is written in the cycle after the
+  // scheduler's busy flag falls, so its write flag extends the wait.
+  wire high_pending = regional_pending | hi_wr_en;
+
   link_arbiter u_link_arbiter (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .link_up       (link_up),
-    .high_rd_valid (high_rd_valid),
-    .high_rd_word  (high_rd_word),
-    .high_rd_pop   (high_rd_pop),
-    .low_rd_valid  (low_rd_valid),
-    .low_rd_word   (low_rd_word),
-    .low_rd_pop    (low_rd_pop),
-    .wr_en         (fifo_wr_en),
-    .wr_word       (fifo_wr_word),
-    .wr_full       (fifo_wr_full)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .link_up          (link_up),
+    .regional_pending (high_pending),
+    .high_rd_valid    (high_rd_valid),
+    .high_rd_word     (high_rd_word),
+    .high_rd_pop      (high_rd_pop),
+    .low_rd_valid     (low_rd_valid),
+    .low_rd_word      (low_rd_word),
+    .low_rd_pop       (low_rd_pop),
+    .wr_en            (fifo_wr_en),
+    .wr_word          (fifo_wr_word),
+    .wr_full          (fifo_wr_full)
   );
 
   link_fifo u_link_fifo (

@@ -26,6 +26,7 @@ module read_scheduler (
   output        release_valid,
   output [6:0]  release_slot,
   output        unknown_pulse,
+  output        regional_pending,
   output        pkt_start,
   output        pkt_regional,
   output [6:0]  pkt_tag,
@@ -134,8 +135,10 @@ module read_scheduler (
 
   wire can_start = ~busy & pkt_ready;
 
+  // A full read also waits while a regional read waits for room, so that the
+  // builder is free for it as soon as the high queue has room.
   assign pick_high = can_start & high_waiting & hi_room;
-  assign pick_low  = can_start & ~pick_high & low_waiting & lo_room;
+  assign pick_low  = can_start & ~high_waiting & low_waiting & lo_room;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +257,9 @@ module read_scheduler (
   // ==========================================================================
   // Packet in progress
   // ==========================================================================
+
+  // From acceptance until the start word is formed
+  assign regional_pending = high_waiting | (busy & selected_regional);
 
   // Held from selection until the builder has its start pulse and, for an
   // event, its load pulse. The builder's own ready flag covers the rest.

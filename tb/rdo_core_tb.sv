@@ -2039,6 +2039,7 @@ module rdo_core_tb;
     logic [6:0]   tag;
     bit           skipped;
     bit           regional_first;
+    bit           regional_sent_first;
     int           busy_id;
     int           full_id;
     int           regional_id;
@@ -2199,52 +2200,56 @@ module rdo_core_tb;
     end
 
     // R18 regional read R and full read F of one event, F taken in cycle 0.
-    // With the scheduler idle F is looked up in cycle 2, so only R at -1 goes
-    // first. With the scheduler busy building a full packet, R goes first at
-    // every offset. Busy with a regional packet, the high queue has no room
-    // when the scheduler frees, and F goes first. R at +2 runs once on a
-    // plain event and once after a skipped trigger.
+    // With the scheduler idle F is looked up in cycle 2, so only R at -1 is
+    // looked up first, but R's packet leaves first up to R at +4, because F's
+    // start word is moved into link_fifo in cycle 5. With the scheduler busy,
+    // no full read is picked while R waits, and R goes first at every offset.
+    // R at +2 runs once on a plain event and once after a skipped trigger.
+    // The link order turns between +4 and +5, so those run idle only.
     hit_mode = 1;
     hit_density = 20;
-    offsets    = '{-1, 0, 1, 2, 2};
-    skip_first = '{0, 0, 0, 0, 1};
+    offsets    = '{-1, 0, 1, 2, 2, 4, 5};
+    skip_first = '{0, 0, 0, 0, 1, 0, 0};
     busy_kinds = '{"idle", "busy with a full packet", "busy with a regional packet"};
     foreach (busy_kinds[busy]) begin
       errors_before = errors;
       foreach (offsets[index]) begin
+        if (busy > 0 && offsets[index] > 2)
+          continue;
         tag = 7'(60 + index);
-        store_events('{tag, 7'd66}, '{random_clusters(6), ones});
+        store_events('{tag, 7'd67}, '{random_clusters(6), ones});
         skipped = skip_first[index];
         if (skipped) begin
           trigger_at(tag);
           wait_triggers();
         end
         if (busy > 0) begin
-          read_event(busy == 2, 7'd66, 4'hf, busy_kinds[busy], core_cycle + 2);
+          read_event(busy == 2, 7'd67, 4'hf, busy_kinds[busy], core_cycle + 2);
           busy_id = last_read_id;
         end
-        regional_first = busy == 1 || (busy == 0 && offsets[index] < 0);
+        regional_first = busy > 0 || offsets[index] < 0;
+        regional_sent_first = regional_first || offsets[index] <= 4;
         same_tag_pair(tag, offsets[index], regional_first, busy_kinds[busy], full_id,
                       regional_id);
         name = $sformatf("R at %0d, %s", offsets[index], busy_kinds[busy]);
         expect_answer(full_id, "event", {name, ", F"});
-        if (regional_first) begin
+        if (regional_first)
           expect_answer(regional_id, "event", {name, ", R"});
-          expect_before(regional_id, full_id, name);
-        end else begin
+        else
           expect_answer(regional_id, skipped ? "skipped" : "unknown", {name, ", R"});
-        end
-        if (busy == 0 && !regional_first)
+        if (regional_sent_first)
+          expect_before(regional_id, full_id, name);
+        else
           expect_before(full_id, regional_id, name);
         if (busy > 0)
           expect_before(busy_id, full_id, name);
         read_event(1'b0, tag, 4'hf, "tag after F and R");
-        read_event(1'b0, 7'd66, 4'hf, "drain");
+        read_event(1'b0, 7'd67, 4'hf, "drain");
         wait_reads();
       end
       if (busy == 0)
-        case_done({"C7 regional read at -1, +1 and +2 cycles from the full read with the ",
-                   "scheduler idle, also at 0 and at +2 after a skip"}, errors_before);
+        case_done({"C7 regional read at -1, +1, +2, +4 and +5 cycles from the full read with ",
+                   "the scheduler idle, also at 0 and at +2 after a skip"}, errors_before);
       else
         case_done($sformatf("R18 regional read at -1, 0, +1 and +2 cycles from the full read, %s",
                             busy_kinds[busy]), errors_before);

@@ -131,19 +131,22 @@ module link_reset_loss_tb;
 `endif
   );
 
+  // In rdo_core the arbiter also waits for the scheduler's regional reads.
+  // This bench has no scheduler, so only the high-queue writes hold it.
   link_arbiter u_link_arbiter (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .link_up       (link_up),
-    .high_rd_valid (high_rd_valid),
-    .high_rd_word  (high_rd_word),
-    .high_rd_pop   (high_rd_pop),
-    .low_rd_valid  (low_rd_valid),
-    .low_rd_word   (low_rd_word),
-    .low_rd_pop    (low_rd_pop),
-    .wr_en         (fifo_wr_en),
-    .wr_word       (fifo_wr_word),
-    .wr_full       (fifo_wr_full)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .link_up          (link_up),
+    .regional_pending (hi_wr_en),
+    .high_rd_valid    (high_rd_valid),
+    .high_rd_word     (high_rd_word),
+    .high_rd_pop      (high_rd_pop),
+    .low_rd_valid     (low_rd_valid),
+    .low_rd_word      (low_rd_word),
+    .low_rd_pop       (low_rd_pop),
+    .wr_en            (fifo_wr_en),
+    .wr_word          (fifo_wr_word),
+    .wr_full          (fifo_wr_full)
   );
 
   link_fifo u_link_fifo (
