@@ -160,15 +160,20 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clo
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
-# Ring requests are held from before their toggle, so they settle within a
-# core_clk period, two cycles before the synchronized toggle acts on them.
+# The last address or write data bit of a ring request is shifted in at the
+# ring_clk edge that flips the request toggle, so the fields launch with it.
+# The core takes them three core_clk edges after the toggle's first
+# synchronizer stage, so the bound must stay below two core_clk periods
+# (16.7 ns). The toggle and ring_ready pass two-flop synchronizers.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Read data and the core ready flag are held from before the acknowledge
-# toggle, which ring_clk needs two of its own cycles to see. Any bound under
-# its 100 ns would do, and the core_clk period of the other crossings is kept.
+# Read data is loaded at the core_clk edge that flips the acknowledge toggle,
+# and the ring takes it three ring_clk edges after the toggle's first
+# synchronizer stage, so the bound must stay below two ring_clk periods. The
+# toggle and core_ready pass two-flop synchronizers, and the core_clk period
+# of the other crossings is kept.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -854,16 +854,23 @@ link_clk  core_clk  link_fifo read pointer (Gray), link_ready       two-flop
                                                                     synchronizer
 ring_clk  core_clk  request toggle, ring_ready                      two-flop
                                                                     synchronizer
-ring_clk  core_clk  write flag, address and write data, held        qualified
-                    during the request
+ring_clk  core_clk  write flag, address and write data, the last    qualified
+                    bit launched with the request toggle
 core_clk  ring_clk  acknowledge toggle, core_ready                  two-flop
                                                                     synchronizer
-core_clk  ring_clk  read data, held during the acknowledge          qualified
+core_clk  ring_clk  read data, launched with the acknowledge        qualified
+                    toggle
 pins      each      core_rst_n, link_rst_n, ring_rst_n              reset
           domain                                                    synchronizer
 pins      core_clk  chip_id[3:0]                                    static
 pins      all       test_mode                                       static
 ========  ========  ==============================================  ============
+
+The qualified fields of the ring change at the edge that flips their toggle.
+The receiving side takes them three of its clock edges after the first
+synchronizer stage has taken the toggle, so the 8.0 ns bound of the
+functional constraints on these paths must stay below two periods of the
+receiving clock (16.7 ns for core_clk).
 
 14 Upset Tolerance
 ==================

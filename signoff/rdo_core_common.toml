@@ -68,12 +68,12 @@ reason = "link_fifo words, read only below the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_ring.write_reg", "u_config_ring.wdata_reg", "u_config_ring.addr_reg"]
-reason = "ring request fields, held from before the request toggle until the acknowledge"
+reason = "ring request fields, whose last address or write data bit launches with the request toggle and which the core takes three core_clk edges after the toggle's first synchronizer stage, so the 8.0 ns bound must stay below two core_clk periods"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_regs.rdata_reg"]
-reason = "read data, held from before the acknowledge toggle until the next request"
+reason = "read data, loaded at the edge that flips the acknowledge toggle and taken by the ring three ring_clk edges after the toggle's first synchronizer stage, so the 8.0 ns bound must stay below two ring_clk periods"
 
 [[crossing]]
 scheme = "static"
