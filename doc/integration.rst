@@ -256,9 +256,9 @@ budget against ring_clk.
 A ring reset of one chip cuts any frame that passes through it, and the chips
 further along the ring can execute the rest of that frame with zeros in place
 of the bits cut. The ring controller must send no frame while any ring reset of
-the module is asserted, and must leave at least 46 idle bits on the ring after
-it, because a chip takes a frame only after that many zero bits once its ring
-reset ends.
+the module is asserted, and must leave at least 48 idle bits on the ring after
+ring_rst_n rises (46 after the synchronizer releases), because a chip takes a
+frame only after 46 zero bits once its reset synchronizer releases.
 
 11 Checks of the Views and Their Limits
 =======================================

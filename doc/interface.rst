@@ -130,7 +130,8 @@ sent ahead of every full packet whose start word is not yet in link_fifo.
 Packets of one kind are sent in the order in which their reads are accepted.
 A full packet whose start word is in link_fifo is finished first, so the
 regional read latency of section 10 of the Specification holds without
-contention only.
+contention only. Under load it is bounded by 5,400 ns (Specification,
+section 6).
 
 4.1 Reads of One Tag
 --------------------
@@ -231,12 +232,15 @@ field and the status bit as 0. Frames can follow each other with one idle bit
 between them.
 
 A write to STATUS, CHIP or an unused address is acknowledged with status 1 and
-has no effect. A read returns the register value of the core cycle before the
-access executes.
+has no effect. A read returns the value that the register holds after the
+core_clk edge 42 to 59 ns after the request, one cycle before the executing
+edge (Specification, section 11.2).
 
 After a ring reset the receiver may be inside a frame. It takes a start bit
-only after 46 zero bits in a row on ring_in, which no frame contains. The
-controller must therefore leave at least 46 idle bits after a ring reset.
+only after 46 zero bits in a row on ring_in, which no frame contains, counted
+from the release of its reset synchronizer. The controller must therefore
+leave at least 48 idle bits after ring_rst_n rises (46 after the synchronizer
+releases).
 Frames that start earlier are forwarded but not executed, and their status bit
 stays as sent.
 
@@ -285,7 +289,9 @@ The fields are defined as follows.
   0 in this bit. Its timing around a link reset is given in section 8.
 
 A write executes in the core 50 to 67 ns after its request on the ring
-(Specification, section 11.2), and it takes effect from the next crossing on.
+(Specification, section 11.2). A new LATENCY applies to triggers of later
+crossings, and a new STRIP_MASK or HIT_CTRL to the crossing words formed after
+the write executes.
 Its order against the trigger of the crossing in which it executes is free
 (section 8).
 
@@ -360,8 +366,11 @@ register or port, or states that their order is free.
    * - trig_valid or rd_valid while the ready flag is low
      - Ignored, and nothing is counted.
    * - Ring write of LATENCY, STRIP_MASK or HIT_CTRL during traffic
-     - Triggers of later crossings use the new value, and events already
-       stored keep their data. The order against the trigger of the crossing
+     - A new LATENCY applies to triggers of later crossings, and a new
+       STRIP_MASK or HIT_CTRL to the crossing words formed after the write
+       executes, so a trigger up to LATENCY crossings later can still return
+       words formed with the old values. Events already stored keep their
+       data. The order against the trigger of the crossing
        in which the write executes is free. The crossing word of the crossing
        in which a HIT_CTRL write executes is undefined, because that crossing
        can be sampled twice or not at all.
@@ -396,7 +405,9 @@ register or port, or states that their order is free.
      - A core reset from which the core is ready again before the request of
        the frame (section 9) leaves the access to execute with status 1. A core
        reset between the request and the status bit gives status 0, with the
-       registers at their reset values. A core reset after the status bit
+       registers at their reset values, except that one within three
+       ring_clk cycles before the status bit can leave either value, because
+       the ring side sees core_ready through a synchronizer. A core reset after the status bit
        leaves status 1, although the registers are back at their reset values.
 
 9 Resets at the Ports
@@ -455,9 +466,11 @@ domain's clock after the pin rises.
        it addresses can execute it with those bits. The ring controller must
        therefore send no frame while a ring reset of the module is asserted.
        The configuration is unchanged and the core side takes no request.
-     - The receiver takes a frame only after 46 zero bits on ring_in. A
-       frame in the first cycle after the reset is forwarded but not
-       executed. A frame that starts after those 46 zero bits is executed.
+     - The receiver takes a frame only after 46 zero bits on ring_in,
+       counted from the release of the synchronizer. A frame in the first
+       cycle after the reset is forwarded but not executed. A frame whose
+       start bit follows at least 48 idle bits after ring_rst_n rises (46
+       after the synchronizer releases) is executed.
 
 A link reset loses the packets whose start word has left its queue by the
 core_clk edge at which link up falls and whose end word has not been sent

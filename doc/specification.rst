@@ -506,10 +506,15 @@ writes in the same cycle, so QUEUE_DEPTH must be 34 or more, and elaboration
 stops with an error below that. The packet builder therefore does not stall
 inside a packet, and a regional read waits at most for the packet in
 progress. A full packet whose start word is already in link_fifo is finished
-first, so the latency of section 10 holds without contention only. The
-testbench measures the latency of a regional read accepted while the
-full-read queue and the low packet queue are full (FIGURE
-regional_loaded_latency_ns, recorded without a target).
+first, so the latency of section 10 holds without contention only. Under load,
+with no other regional read waiting, at most 41 words are ahead of the
+regional start word: the rest of a largest full packet whose start word has
+just entered link_fifo (34 words) and the 7 earlier words that fill link_fifo
+with it. Each word takes one symbol period, and the first is taken within 10
+link cycles, so the start symbol ends at most 41 x 125 ns + 10 + 12 link
+cycles = 5,400 ns after the read is taken. This is a bound, not a sample. The
+testbench reports the largest latency that it sees under load (FIGURE
+regional_loaded_latency_ns).
 
 Reads of one tag are ordered by their lookups. A full read makes its entry
 invalid in its lookup cycle, and a regional read sees the entry as it stands
@@ -594,7 +599,8 @@ The start word carries the header. Its fields are shown below.
 =======  ==========  ==========================================================
 Bits     Field       Meaning
 =======  ==========  ==========================================================
-31:20    crossing    crossing number of the event, 0 in a header-only packet
+31:20    crossing    crossing number t of the trigger (the hits are those of
+                     crossing t - L), 0 in a header-only packet
 19:13    tag         tag of the read
 12:9     quarters    quarter mask, 1111 for a full read
 8        regional    1 for a regional read, 0 for a full read
@@ -796,7 +802,10 @@ The status bit is 1 when the request was sent, the answer came back, and the
 core ready flag did not fall between the request and the status bit. It is 0
 when the access was not executed, because core_rst_n or ring_rst_n was
 asserted or the core was not ready, and also when a core reset followed the
-access before the status bit. Read data is meaningful only with status 1.
+access more than three ring_clk cycles before the status bit. The ring side
+sees core_ready through a synchronizer, so a core reset within three ring_clk
+cycles before the status bit can leave either value. Read data is meaningful
+only with status 1.
 
 12 Reset of One Domain
 ======================

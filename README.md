@@ -39,7 +39,7 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 | Static IR drop per rail (block share of 3%) | 1.5% | 0.060%, fed at the assumed TopMetal2 crossings | 0.079% | sign-off ir |
 | Link use on the sustained workload | >= 95% | 100% | same | testbench |
 | Regional read to its first link symbol | 9 core + 28 link cycles (425 ns) | 319.6 ns | same | testbench |
-| Regional read with the full-read queue and low packet queue full | recorded, no target | 4,169.4 ns | same | testbench |
+| Regional read under load, no other regional read waiting | at most 5,400 ns, a derived bound (specification, section 6) | 4,169.4 ns, largest seen | same | testbench |
 | Die area at the RTL freeze | 3,800,000 um2 | 3,791,690 um2 (4,305.12 x 880.74 um, fixed) | same | sign-off goals |
 | Outline and starting utilization | about 5:1, 52% | core 4,284.96 x 858.06 um (5.0:1), 52.0% after routing | 52.1% after routing | utilization script |
 | Signal layers / supply layers | Metal1-Metal5 / TopMetal1 | as limited, nothing on TopMetal2 | same | sign-off routing and LEF check |
@@ -84,7 +84,7 @@ Open or not checked:
 - The scan_en and core reset trees (1,237 and 797 buffers, run 13) are sized by the fanout limit of 8.
 - The triplicated strip mask of config_regs stays ungated by design.
 - A link reset loses every packet held whole in link_fifo (Interface, section 9), as `make link-reset` checks.
-- A regional read waits for a full packet on the link, so its 425 ns is not bounded (4,169 ns, run 13).
+- Under load a regional read waits for the full packet whose start word is in link_fifo and the words ahead of it, so its latency is bounded by 5,400 ns in place of 425 ns (Specification, section 6). The largest seen is 4,169 ns (run 13).
 - Three mutants survive, as no input reaches an output through them ([tb/pending](tb/pending)).
 - The density rules were not run, and metal fill is left to the chip.
 - IR drop assumes TopMetal2 straps every 100 um per net ([doc/integration.rst](doc/integration.rst)).
