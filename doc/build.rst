@@ -132,6 +132,16 @@ with 30 checks passed. ``make -j 2 handoff`` and the release check then ran
 side by side. The hand-off passed with 20 views stamped 624754e, and the
 release bars passed with nothing open.
 
+3.4 Release 1.4
+---------------
+
+Release 1.4 adds the crosstalk estimate and its repair to the function of
+1.3, on a new layout with the outline and LEF pins of release 1.2. A clone of
+2f55f7b gives it with ``make signoff`` and then ``make handoff``, as for 1.3,
+and its project checks include the estimate. In run 13
+(`runs/13_release.rst <../runs/13_release.rst>`__) the clone built the DEF of
+the working tree byte for byte and gave SIGNOFF PASS with 30 checks passed.
+
 4 Contents
 ==========
 

@@ -35,6 +35,7 @@ Run  Record                  Commit    Stage reached   WNS (ns)   TNS (ns)  Hold
 11   11_baseline             a053d6f   breakdown       +0.265     0         +0.145     0         0      1,065,942     55.8
 12   12_release              f97ec48   full sign-off   +0.266     0         +0.061     0         0      930,862       52.1
 13   13_release              558c07f   full sign-off   +0.273     0         +0.087     0         0      927,329       52.0
+14   14_release              debc2c8   full sign-off   +0.269     0         +0.086     0         0      928,381       52.1
 ===  ======================  ========  ==============  =========  ========  =========  ========  =====  ============  ===============
 
 Run 01 is the synthesis at QUEUE_DEPTH 48 with ideal clocks, before any
