@@ -25,6 +25,11 @@ Step                                                                Wall time
 ``signoff run --record``, eight jobs                                20.5 min
 ``make project-checks``                                             1.1 min
 ``make -j 2 handoff``                                               6.8 min
+``make signoff``, clone of efee7d2                                  23 min
+``make -j 2 handoff``, clone of efee7d2                             8.0 min
+``signoff run --release``, clone of efee7d2, eight jobs             18.7 min
+DRC with the extra rules, same layout (four jobs)                   80.8 min
+``bash .ci/run``, clone of efee7d2                                  9.7 min
 ==================================================================  ==========
 
 1 Lost Packet at QUEUE_DEPTH 35 to 48
@@ -183,3 +188,38 @@ window of about four core cycles of the first full read against the symbol
 period, which the case aligns to. Every open item of release 1.4 stands
 (README).
 
+6 Release Run
+=============
+
+Release 1.5 is commit efee7d2, which adds this record. In a clean clone of
+it next to the locked limits, with an empty build folder, ``make signoff``
+synthesized the RTL and built the layout, whose DEF equals that of the
+working tree byte for byte, and gave SIGNOFF PASS with 30 checks passed, the
+goals (6 of 6) and the record check against runs/signoff.csv (21 of 21)
+included. The project's checks passed, the crosstalk estimate and the clock
+rule check among them. ``make -j 2 handoff`` and ``signoff run
+signoff/rdo_core.toml --release`` then ran side by side. The hand-off found
+the LEF's pins and size equal to those of release 1.2 and passed with 20
+views stamped efee7d2, the view check within 30 ps of flat timing. The
+release bars passed with nothing open, with the notes that the kit's extra
+rules and the density rules are not run above 10,000 cells. The lines of the
+release check::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdo_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off's DRC check ran once with the kit's extra rules, with ``[decks]
+extra_rules = true`` in a copy of the configuration and an output folder of
+its own, on a copy of a layout built from the same RTL, constraints and flow
+scripts in a separate checkout before debc2c8 was committed. Its DEF equals
+the one that the release clone built byte for byte, and KLayout's layout
+comparison finds its GDS equal to the clone's, the files differing in their
+date fields only. It ran 862 rules in 81 minutes on four jobs and found
+nothing::
+
+   PASS  drc          3 of 3 items passed, 4848 s
+
+CI (``bash .ci/run``, which sets an empty HOME) in another clean clone of
+efee7d2 printed "ci: 7 passed, 0 failed" in 579 s, with the testbench at
+QUEUE_DEPTH 48 (queue_room and priority passed) among its steps.

@@ -47,14 +47,14 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 | Spare cells | about 1% of the standard-cell area | 74 clusters, 666 cells, 8,996 um2 (0.97%), all free | same plan, 0.97% | floorplan check and utilization script |
 | Global routing before detailed routing | no overflow | none, with the clock rule and the shield | none | flow |
 | DRC and LVS (kit decks) | no marker, clean | no marker, clean | same | sign-off |
-| DRC, the kit's extra rules, once on the layout | no marker | not yet run on this layout | no marker (862 rules) | sign-off drc with the extra rules |
+| DRC, the kit's extra rules, once on the layout | no marker | no marker (862 rules, 81 min on four jobs) | no marker (862 rules) | sign-off drc with the extra rules |
 | Coverage, lines and branches | 90% | 100% and 100% | same | sign-off |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | same | sign-off |
 | Timing views against flat timing, func and shift | 30 ps | func +4.7 / +4.0 ps, shift -13.9 / +4.0 ps (slow / fast) | +2.6 / +5.6, -3.6 / +2.5 ps | view check |
 
 ## Releases
 
-A release is named by its commit.
+A release is named by its commit. The commit after efee7d2 adds the verdicts of its release run to the README and run 14.
 
 | Release | Commit | Run record | Verdict | Masks changed |
 |---|---|---|---|---|
@@ -63,12 +63,13 @@ A release is named by its commit.
 | 1.2 | 6d03170 | [runs/10_eco.rst](runs/10_eco.rst) | SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, record included), project checks passed on both layouts; release bars of the ECO passed with nothing open; hand-off passed with the LEF of 1.1 | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
 | 1.3 | 624754e | [runs/12_release.rst](runs/12_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
 | 1.4 | 2f55f7b | [runs/13_release.rst](runs/13_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed with the crosstalk estimate; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
+| 1.5 | efee7d2 | [runs/14_release.rst](runs/14_release.rst) | SIGNOFF PASS, 30 checks (goals and record included), project checks passed with the crosstalk estimate; release bars passed with nothing open; hand-off passed with the LEF pins and size of 1.2; the kit's extra DRC rules clean once | all (new layout, same outline and pins) |
 
 ## State
 
 Closed:
 
-- Release 1.5 passed sign-off with `--record` (29 checks, goals included), the project checks with the crosstalk estimate and the hand-off on the working tree of debc2c8 (run 14).
+- Release 1.5 (efee7d2) passed sign-off (30 checks), project checks with the crosstalk estimate, hand-off and release bars in a clean clone, and CI (run 14).
 - A packet queue starts a packet only with 34 free entries counted with the word in flight, so no packet is lost at QUEUE_DEPTH 35 to 48 (`make bench-queue-depth`, run 14).
 - A waiting regional read is started ahead of every waiting full read, and its packet is sent ahead of every full packet whose start word is not yet in link_fifo (test=priority, run 14).
 - The reasons of the ring crossing bounds state that the last field bit launches with its toggle and that the bound must stay below two periods of the receiving clock.
