@@ -130,8 +130,8 @@ sent ahead of every full packet whose start word is not yet in link_fifo.
 Packets of one kind are sent in the order in which their reads are accepted.
 A full packet whose start word is in link_fifo is finished first, so the
 regional read latency of section 10 of the Specification holds without
-contention only. Under load it is bounded by 5,400 ns (Specification,
-section 6).
+contention only. Its bound under load is derived in the Specification,
+section 6.
 
 4.1 Reads of One Tag
 --------------------
