@@ -54,7 +54,7 @@ the project's estimate (`make crosstalk`), not part of the sign-off.
 
 ## Releases
 
-A release is named by its commit. The commit after efee7d2 adds the verdicts of its release run to the README and run 14.
+A release is named by its commit. The commits after efee7d2 add the verdicts of its release run and touch the documents only.
 
 | Release | Commit | Run record | Verdict | Masks changed |
 |---|---|---|---|---|
