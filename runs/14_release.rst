@@ -185,8 +185,12 @@ the queue is empty when room is high and the arbiter moves words out while
 the next packet is built. queue_room at QUEUE_DEPTH 48 fails on it with six
 errors, so such a mutant is caught only by ``make bench-queue-depth``. The new priority case meets the old order only in a
 window of about four core cycles of the first full read against the symbol
-period, which the case aligns to. Every open item of release 1.4 stands
-(README).
+period, which the case aligns to. By reasoning, not measured: a regional
+read taken while the builder builds a full packet waits for that build
+(about 80 core cycles for a largest packet) with no full packet started on
+the link meanwhile, so the link can idle for part of that time once
+link_fifo runs dry. The sustained workload still fills 100% of its symbol
+periods. Every open item of release 1.4 stands (README).
 
 6 Release Run
 =============

@@ -89,6 +89,7 @@ Open or not checked:
 - The triplicated strip mask of config_regs stays ungated by design.
 - A link reset loses every packet held whole in link_fifo (Interface, section 9), as `make link-reset` checks.
 - Under load a regional read waits for the full packet whose start word is in link_fifo and the words ahead of it, so its latency is bounded by 5,400 ns in place of 425 ns (Specification, section 6). The largest seen is 4,169 ns (run 14).
+- A regional read taken while the builder builds a full packet waits for that build, and the link can idle meanwhile once link_fifo runs dry (by reasoning, run 14). The sustained workload still keeps the link 100% busy.
 - Three mutants survive, as no input reaches an output through them ([tb/pending](tb/pending)). A mutant of the room flag's in-flight term would also survive the sign-off bench, which builds QUEUE_DEPTH 34 only, and is caught by `make bench-queue-depth` (run 14).
 - The density rules were not run, and metal fill is left to the chip.
 - IR drop assumes TopMetal2 straps every 100 um per net ([doc/integration.rst](doc/integration.rst)).
